@@ -1,0 +1,31 @@
+module vimba_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  input  logic rst_pin_n,
+  output logic rst_out_n
+);
+
+  logic meta;
+  logic sync_n;
+
+  // asserts at once, releases after two edges
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      meta   <= 1'b0;
+      sync_n <= 1'b0;
+    end else begin
+      meta   <= 1'b1;
+      sync_n <= meta;
+    end
+  end
+
+  // in test mode every reset comes straight from the pin
+  sg13g2_mux2_2 u_bypass (
+    .A0(sync_n),
+    .A1(rst_pin_n),
+    .S (test_mode),
+    .X (rst_out_n)
+  );
+
+endmodule
