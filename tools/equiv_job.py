@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+"""Write the equivalence job for a netlist of the layout flow against the RTL."""
+import argparse
+
+parser = argparse.ArgumentParser()
+parser.add_argument('--reference', required=True)
+parser.add_argument('--netlist', required=True)
+parser.add_argument('--hints', required=True)
+parser.add_argument('--lib', action='append', required=True)
+parser.add_argument('--top', default='vimba_core')
+parser.add_argument('--clock', action='append', default=[])
+parser.add_argument('--hold', action='append', default=[], help='NAME=VALUE')
+parser.add_argument('--reset', action='append', default=[], help='NAME=VALUE')
+parser.add_argument('--reset-cycles', default='2')
+parser.add_argument('--threads', default='4')
+parser.add_argument('--wall', default='1800')
+parser.add_argument('--report', required=True)
+parser.add_argument('-o', '--output', required=True)
+args = parser.parse_args()
+
+boxes = args.reference + '.boxes'
+held = ', '.join(item.replace('=', ': ') for item in args.hold)
+reset = ', '.join(item.replace('=', ': ') for item in args.reset)
+lines = [
+    'input_paths:',
+    f"  - ['{args.reference}', '{boxes}']",
+    f"  - ['{args.netlist}', '{boxes}']",
+    f"verilog_design1_top: '{args.top}'",
+    f"verilog_design2_top: '{args.top}'",
+    'liberty_files: [' + ', '.join(f"'{lib}'" for lib in args.lib) + ']',
+    'mode: replace',
+    'golden_x: free',
+    'coarse_cells: true',
+    'clock: [' + ', '.join(f"'{clock}'" for clock in args.clock) + ']',
+    'control_rule: off',
+    f'constants: {{{held}}}',
+    f'reset: {{{reset}}}',
+    f'reset_cycles: {args.reset_cycles}',
+    f'threads: {args.threads}',
+    f"hints: ['{args.hints}']",
+    f'budget_wall_s: {args.wall}',
+    f"report_json: '{args.report}'",
+]
+with open(args.output, 'w') as handle:
+    handle.write('\n'.join(lines) + '\n')
