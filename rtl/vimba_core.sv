@@ -247,6 +247,7 @@ module vimba_core #(
   front_end u_front_end (
     .clk        (clk),
     .rst_n      (dp_rst_n),
+    .test_mode  (test_mode),
     .chan_en    (cfg_chan_en),
     .gain       (cfg_gain),
     .smp_valid  (smp_valid),
