@@ -123,6 +123,11 @@ Bits    Field    Meaning
 7:0     check    CRC-8 over bits 55:8, as in the command word
 ======= ======== ==================================================
 
+No operation, and the unused op codes 3 to 15, answer 0xA. Unused
+addresses read 0, and a write to them or to a read-only register has no
+effect and answers 0xA with the write data. The first frame after rst_n
+shifts out an all-zero word.
+
 A command is refused, with no effect, when it addresses a register in the
 clk domain (addresses 0x010 and above) while the datapath is held in reset,
 by the DP_RESET bit or by MBIST. Registers below 0x010 live in the ring_clk
@@ -153,7 +158,9 @@ Address  Name           Access Reset        Fields
                                             3n+2:3n): front-end output shift
 0x005    IRQ_EN         RW     0x0000_0000  bits 7:0: alert interrupt enable per
                                             channel
-0x006    MBIST          RW     0x0000_0000  write: bit 0 START, bit 1 RELEASE.
+0x006    MBIST          RW     0x0000_0000  write: bit 0 START, bit 1 RELEASE
+                                            (both set start a test; either is
+                                            ignored while a test runs).
                                             read: bits 11:0 FAIL, bit 12 DONE,
                                             bit 13 HOLD
 0x007    ALERT          RO/W1C 0x0000_0000  bits 7:0: alert state; write 1 clears
@@ -167,7 +174,7 @@ Address  Name           Access Reset        Fields
 0x010+n  CHAN_STATUS    RO     0            bits 3:0 acquisition state of channel n
 0x018+n  CHAN_FREQ      RO     0            NCO frequency word of channel n, sign
                                             extended from 24 bits
-0x020+n  CHAN_TIMING    RO     0            bits 8:0 timing delay of channel n
+0x020+n  CHAN_TIMING    RO     0x100        bits 8:0 timing delay of channel n
 0x028+n  CHAN_DECODE    RO     0            bits 7:0 result of the last decode
 0x030+n  FRAME_STATE    RW     0            bits 7:0 POSITION, bits 9:8 SYNC,
                                             bit 10 EXPECT, bit 11 DECODE (write
@@ -176,6 +183,12 @@ Address  Name           Access Reset        Fields
  ..0x3FF                                    j of the word is the soft byte of
                                             channel 4h + j
 ======== ============== ====== ============ ==========================================
+
+SAMPLE_LOSS is set when no sample has arrived for 64 clk cycles, counted
+from the first sample after a reset, once per gap. SYMBOL_LOSS of a channel
+is set when a locked channel has had no FFT for two of the longest symbols
+(289,800 clk cycles, measured in steps of 4,600 cycles); the channel then
+drops its lock and acquires again.
 
 Addresses 0x000 to 0x00F are held in the ring_clk domain. ALERT, STICKY,
 LOCK and SERVICE_MAX show copies of clk domain state that are refreshed
