@@ -9,23 +9,82 @@
     "rtl/vimba_sram_2p256x32.sv",
     "rtl/vimba_sram_1p64x64.sv",
     "rtl/vimba_sram_1p256x64.sv",
+    "rtl/capture.sv",
+    "rtl/fft.sv",
+    "rtl/fft_address.sv",
+    "rtl/fft_butterfly.sv",
+    "rtl/fft_cmul.sv",
+    "rtl/fft_guard_corr.sv",
+    "rtl/fft_read_select.sv",
+    "rtl/fft_scheduler.sv",
+    "rtl/fft_twiddle.sv",
+    "rtl/front_end.sv",
+    "rtl/front_end_farrow.sv",
+    "rtl/front_end_halfband.sv",
+    "rtl/front_end_nco.sv",
+    "rtl/front_end_scale.sv",
+    "rtl/front_end_sine.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/ring_bridge.sv",
+    "rtl/ring_crc.sv",
+    "rtl/ring_crossing.sv",
+    "rtl/ring_if.sv",
+    "rtl/ring_regs.sv",
+    "rtl/ring_shift.sv",
+    "rtl/sample_capture.sv",
+    "rtl/sample_if.sv",
+    "rtl/sample_receiver.sv",
+    "rtl/status_out.sv",
+    "rtl/status_service.sv",
+    "rtl/status_watchdog.sv",
+    "rtl/tmcc_decode.sv",
+    "rtl/tmcc_demod.sv",
+    "rtl/tracking.sv",
+    "rtl/tracking_cmult.sv",
+    "rtl/tracking_cordic.sv",
+    "rtl/tracking_scale.sv",
     "rtl/vimba_core.sv",
     "rtl/vimba_chip.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "s_clk", "period_ns": 123.0, "target_ns": 123.0},
-    {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "s_clk",
+      "period_ns": 123.0,
+      "target_ns": 123.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "vimba_tb",
     "files": ["tb/vimba_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 200,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=ring",
+      "+test=mbist",
+      "+test=acquisition",
+      "+test=decoder",
+      "+test=sample_stop",
+      "+test=sync"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/receiver.py",
@@ -36,7 +95,18 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/vimba_chip.mk", "sdc": ["constraints/vimba_chip.sdc"]},
-  "goal": {"figure": "bench_max_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/vimba_chip.mk",
+    "sdc": [
+      "constraints/vimba_chip.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

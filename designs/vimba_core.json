@@ -9,6 +9,40 @@
     "rtl/vimba_sram_2p256x32.sv",
     "rtl/vimba_sram_1p64x64.sv",
     "rtl/vimba_sram_1p256x64.sv",
+    "rtl/capture.sv",
+    "rtl/fft.sv",
+    "rtl/fft_address.sv",
+    "rtl/fft_butterfly.sv",
+    "rtl/fft_cmul.sv",
+    "rtl/fft_guard_corr.sv",
+    "rtl/fft_read_select.sv",
+    "rtl/fft_scheduler.sv",
+    "rtl/fft_twiddle.sv",
+    "rtl/front_end.sv",
+    "rtl/front_end_farrow.sv",
+    "rtl/front_end_halfband.sv",
+    "rtl/front_end_nco.sv",
+    "rtl/front_end_scale.sv",
+    "rtl/front_end_sine.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/ring_bridge.sv",
+    "rtl/ring_crc.sv",
+    "rtl/ring_crossing.sv",
+    "rtl/ring_if.sv",
+    "rtl/ring_regs.sv",
+    "rtl/ring_shift.sv",
+    "rtl/sample_capture.sv",
+    "rtl/sample_if.sv",
+    "rtl/sample_receiver.sv",
+    "rtl/status_out.sv",
+    "rtl/status_service.sv",
+    "rtl/status_watchdog.sv",
+    "rtl/tmcc_decode.sv",
+    "rtl/tmcc_demod.sv",
+    "rtl/tracking.sv",
+    "rtl/tracking_cmult.sv",
+    "rtl/tracking_cordic.sv",
+    "rtl/tracking_scale.sv",
     "rtl/vimba_core.sv"
   ],
   "inc": [],

@@ -98,3 +98,5 @@ These conventions are shared by the units and by the reference model.
 .. include:: plan/throughput.rst
 
 .. include:: plan/floorplan.rst
+
+.. include:: plan/chip.rst

@@ -55,15 +55,25 @@ module vimba_chip (
     .p2c(scan_en_core)
   );
 
-  genvar g_scan_in;
-  generate
-    for (g_scan_in = 0; g_scan_in < 4; g_scan_in++) begin : g_pad_scan_in
-      sg13g2_IOPadIn u_pad (
-        .pad(scan_in[g_scan_in]),
-        .p2c(scan_in_core[g_scan_in])
-      );
-    end
-  endgenerate
+  sg13g2_IOPadIn u_pad_scan_in_0 (
+    .pad(scan_in[0]),
+    .p2c(scan_in_core[0])
+  );
+
+  sg13g2_IOPadIn u_pad_scan_in_1 (
+    .pad(scan_in[1]),
+    .p2c(scan_in_core[1])
+  );
+
+  sg13g2_IOPadIn u_pad_scan_in_2 (
+    .pad(scan_in[2]),
+    .p2c(scan_in_core[2])
+  );
+
+  sg13g2_IOPadIn u_pad_scan_in_3 (
+    .pad(scan_in[3]),
+    .p2c(scan_in_core[3])
+  );
 
   sg13g2_IOPadIn u_pad_s_clk (
     .pad(s_clk),
@@ -75,15 +85,55 @@ module vimba_chip (
     .p2c(s_strobe_core)
   );
 
-  genvar g_s_data;
-  generate
-    for (g_s_data = 0; g_s_data < 10; g_s_data++) begin : g_pad_s_data
-      sg13g2_IOPadIn u_pad (
-        .pad(s_data[g_s_data]),
-        .p2c(s_data_core[g_s_data])
-      );
-    end
-  endgenerate
+  sg13g2_IOPadIn u_pad_s_data_0 (
+    .pad(s_data[0]),
+    .p2c(s_data_core[0])
+  );
+
+  sg13g2_IOPadIn u_pad_s_data_1 (
+    .pad(s_data[1]),
+    .p2c(s_data_core[1])
+  );
+
+  sg13g2_IOPadIn u_pad_s_data_2 (
+    .pad(s_data[2]),
+    .p2c(s_data_core[2])
+  );
+
+  sg13g2_IOPadIn u_pad_s_data_3 (
+    .pad(s_data[3]),
+    .p2c(s_data_core[3])
+  );
+
+  sg13g2_IOPadIn u_pad_s_data_4 (
+    .pad(s_data[4]),
+    .p2c(s_data_core[4])
+  );
+
+  sg13g2_IOPadIn u_pad_s_data_5 (
+    .pad(s_data[5]),
+    .p2c(s_data_core[5])
+  );
+
+  sg13g2_IOPadIn u_pad_s_data_6 (
+    .pad(s_data[6]),
+    .p2c(s_data_core[6])
+  );
+
+  sg13g2_IOPadIn u_pad_s_data_7 (
+    .pad(s_data[7]),
+    .p2c(s_data_core[7])
+  );
+
+  sg13g2_IOPadIn u_pad_s_data_8 (
+    .pad(s_data[8]),
+    .p2c(s_data_core[8])
+  );
+
+  sg13g2_IOPadIn u_pad_s_data_9 (
+    .pad(s_data[9]),
+    .p2c(s_data_core[9])
+  );
 
   sg13g2_IOPadIn u_pad_ring_clk (
     .pad(ring_clk),
@@ -101,45 +151,115 @@ module vimba_chip (
   );
 
   // output pads
-  genvar g_scan_out;
-  generate
-    for (g_scan_out = 0; g_scan_out < 4; g_scan_out++) begin : g_pad_scan_out
-      sg13g2_IOPadOut16mA u_pad (
-        .pad(scan_out[g_scan_out]),
-        .c2p(scan_out_core[g_scan_out])
-      );
-    end
-  endgenerate
+  sg13g2_IOPadOut16mA u_pad_scan_out_0 (
+    .pad(scan_out[0]),
+    .c2p(scan_out_core[0])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_scan_out_1 (
+    .pad(scan_out[1]),
+    .c2p(scan_out_core[1])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_scan_out_2 (
+    .pad(scan_out[2]),
+    .c2p(scan_out_core[2])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_scan_out_3 (
+    .pad(scan_out[3]),
+    .c2p(scan_out_core[3])
+  );
 
   sg13g2_IOPadOut16mA u_pad_ring_out (
     .pad(ring_out),
     .c2p(ring_out_core)
   );
 
-  genvar g_alert;
-  generate
-    for (g_alert = 0; g_alert < 8; g_alert++) begin : g_pad_alert
-      sg13g2_IOPadOut16mA u_pad (
-        .pad(alert[g_alert]),
-        .c2p(alert_core[g_alert])
-      );
-    end
-  endgenerate
+  sg13g2_IOPadOut16mA u_pad_alert_0 (
+    .pad(alert[0]),
+    .c2p(alert_core[0])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_alert_1 (
+    .pad(alert[1]),
+    .c2p(alert_core[1])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_alert_2 (
+    .pad(alert[2]),
+    .c2p(alert_core[2])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_alert_3 (
+    .pad(alert[3]),
+    .c2p(alert_core[3])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_alert_4 (
+    .pad(alert[4]),
+    .c2p(alert_core[4])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_alert_5 (
+    .pad(alert[5]),
+    .c2p(alert_core[5])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_alert_6 (
+    .pad(alert[6]),
+    .c2p(alert_core[6])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_alert_7 (
+    .pad(alert[7]),
+    .c2p(alert_core[7])
+  );
 
   sg13g2_IOPadOut16mA u_pad_irq (
     .pad(irq),
     .c2p(irq_core)
   );
 
-  genvar g_lock;
-  generate
-    for (g_lock = 0; g_lock < 8; g_lock++) begin : g_pad_lock
-      sg13g2_IOPadOut16mA u_pad (
-        .pad(lock[g_lock]),
-        .c2p(lock_core[g_lock])
-      );
-    end
-  endgenerate
+  sg13g2_IOPadOut16mA u_pad_lock_0 (
+    .pad(lock[0]),
+    .c2p(lock_core[0])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_lock_1 (
+    .pad(lock[1]),
+    .c2p(lock_core[1])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_lock_2 (
+    .pad(lock[2]),
+    .c2p(lock_core[2])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_lock_3 (
+    .pad(lock[3]),
+    .c2p(lock_core[3])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_lock_4 (
+    .pad(lock[4]),
+    .c2p(lock_core[4])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_lock_5 (
+    .pad(lock[5]),
+    .c2p(lock_core[5])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_lock_6 (
+    .pad(lock[6]),
+    .c2p(lock_core[6])
+  );
+
+  sg13g2_IOPadOut16mA u_pad_lock_7 (
+    .pad(lock[7]),
+    .c2p(lock_core[7])
+  );
 
   // supply pads, one I/O pair and three core pads on each side
   (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_north ();

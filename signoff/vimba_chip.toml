@@ -36,3 +36,15 @@ name = "vimba_core"
 lef = "build/vimba_core/views/vimba_core.lef"
 gds = "build/vimba_core/final.gds"
 lib = { slow = "build/vimba_core/views/vimba_core_slow.lib", typical = "build/vimba_core/views/vimba_core_typ.lib", fast = "build/vimba_core/views/vimba_core_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vimba_chip.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vimba_chip.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/vimba_chip.sdc"]

@@ -1,0 +1,156 @@
+PYTHON ?= python3
+DESIGN = vimba_core
+BUILD = build/$(DESIGN)
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+include flow/vimba_core.mk
+
+# folders of extra RTL, for units that design.json does not list yet (EXTRA_RTL=rtl)
+EXTRA_RTL ?=
+RTL_FILES := $(shell $(PYTHON) scripts/rtl_files.py design.json $(EXTRA_RTL))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# a stage is redone when the content of its inputs changes: each key holds a
+# hash of the files and settings it depends on, and is rewritten only when
+# that hash changes
+define content_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@ changed"; fi
+endef
+
+SYNTH_OUT = $(BUILD)/synth
+FLOORPLAN_OUT = $(BUILD)/floorplan
+PDN_OUT = $(BUILD)/pdn
+GLOBAL_OUT = $(BUILD)/place_global
+DETAIL_OUT = $(BUILD)/place_detail
+
+.PHONY: all synth floorplan pdn place place-global ci-flow equiv floorplan-check pad-delays \
+        floorplan-check-fails flow-checks flow-checks-fails clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# synthesis
+$(BUILD)/synth.key: FORCE
+	$(call content_key,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SDC_MODE))
+
+$(SYNTH_OUT)/$(DESIGN).v: $(BUILD)/synth.key
+	@mkdir -p $(SYNTH_OUT)
+	SDC_MODE=$(SDC_MODE) $(SYNTH) $(SYNTH_OUT) $(SDC_FILE) $(RTL_FILES) > $(SYNTH_OUT)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
+	$(PYTHON) scripts/unit_cells.py $(SYNTH_OUT)/cells.rpt | tee $(SYNTH_OUT)/units.txt
+	cp $@ $(BUILD)/synth.v
+
+synth: $(SYNTH_OUT)/$(DESIGN).v
+
+# floorplan, pins, region fence and scan flops
+FLOORPLAN_SETTINGS = $(foreach name,$(sort $(filter FP_% MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_%,$(.VARIABLES))),$(name)=$($(name)))
+
+$(BUILD)/floorplan.key: $(SYNTH_OUT)/$(DESIGN).v FORCE
+	$(call content_key,$(SYNTH_OUT)/$(DESIGN).v $(SYNTH_OUT)/area.rpt $(SYNTH_OUT)/cells.rpt $(SDC_FILES) \
+	  flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl,$(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN_OUT)/floorplan.odb: $(BUILD)/floorplan.key
+	@mkdir -p $(FLOORPLAN_OUT)
+	$(PYTHON) flow/floorplan.py --area $(SYNTH_OUT)/area.rpt --cells $(SYNTH_OUT)/cells.rpt --out $(FLOORPLAN_OUT)
+	SYNTH_NETLIST=$(SYNTH_OUT)/$(DESIGN).v PLAN_TCL=$(FLOORPLAN_OUT)/plan.tcl STAGE_OUT=$@ \
+	  $(PNR) flow/floorplan.tcl > $(FLOORPLAN_OUT)/floorplan.log 2>&1 || { tail -20 $(FLOORPLAN_OUT)/floorplan.log; exit 1; }
+
+floorplan: $(FLOORPLAN_OUT)/floorplan.odb
+
+# power grid
+PDN_SETTINGS = $(foreach name,$(sort $(filter PDN_TOP_% PDN_SRAM_% FP_HALO,$(.VARIABLES))),$(name)=$($(name)))
+
+$(BUILD)/pdn.key: $(BUILD)/floorplan.key FORCE
+	$(call content_key,$(BUILD)/floorplan.key flow/pdn.tcl flow/design.tcl,$(PDN_SETTINGS))
+
+$(PDN_OUT)/pdn.odb: $(BUILD)/pdn.key $(FLOORPLAN_OUT)/floorplan.odb
+	@mkdir -p $(PDN_OUT)
+	STAGE_IN=$(FLOORPLAN_OUT)/floorplan.odb STAGE_OUT=$@ \
+	  $(PNR) flow/pdn.tcl > $(PDN_OUT)/pdn.log 2>&1 || { tail -20 $(PDN_OUT)/pdn.log; exit 1; }
+	$(PYTHON) scripts/log_check.py pdn $(PDN_OUT)/pdn.log
+
+pdn: $(PDN_OUT)/pdn.odb
+
+# global placement, then the scan chains by location
+GLOBAL_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY) CELL_PAD=$(CELL_PAD) DONT_USE_CELLS=$(DONT_USE_CELLS) \
+  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND=$(SCAN_BAND) SCAN_OUT_BUFFER=$(SCAN_OUT_BUFFER)
+
+$(BUILD)/place_global.key: $(BUILD)/pdn.key FORCE
+	$(call content_key,$(BUILD)/pdn.key flow/place_global.tcl flow/scan_stitch.tcl flow/design.tcl,$(GLOBAL_SETTINGS))
+
+$(GLOBAL_OUT)/place_global.odb: $(BUILD)/place_global.key $(PDN_OUT)/pdn.odb
+	@mkdir -p $(GLOBAL_OUT)
+	STAGE_IN=$(PDN_OUT)/pdn.odb STAGE_OUT=$@ \
+	  $(PNR) flow/place_global.tcl > $(GLOBAL_OUT)/place_global.log 2>&1 || { tail -20 $(GLOBAL_OUT)/place_global.log; exit 1; }
+
+place-global: $(GLOBAL_OUT)/place_global.odb
+
+# legal placement with repair, and placed timing at both corners
+DETAIL_SETTINGS = SETUP_MARGIN=$(SETUP_MARGIN) DONT_USE_CELLS=$(DONT_USE_CELLS)
+
+$(BUILD)/place_detail.key: $(BUILD)/place_global.key FORCE
+	$(call content_key,$(BUILD)/place_global.key flow/place_detail.tcl flow/reports.tcl flow/design.tcl,$(DETAIL_SETTINGS))
+
+$(DETAIL_OUT)/place_detail.odb: $(BUILD)/place_detail.key $(GLOBAL_OUT)/place_global.odb
+	@mkdir -p $(DETAIL_OUT)
+	STAGE_IN=$(GLOBAL_OUT)/place_global.odb STAGE_OUT=$@ \
+	  $(PNR) flow/place_detail.tcl > $(DETAIL_OUT)/place_detail.log 2>&1 || { tail -20 $(DETAIL_OUT)/place_detail.log; exit 1; }
+	$(PYTHON) scripts/log_check.py grid $(DETAIL_OUT)/place_detail.log
+	@grep '^timing ' $(DETAIL_OUT)/place_detail.log
+
+place: $(DETAIL_OUT)/place_detail.odb
+
+# pad delays behind the core's port budgets
+pad-delays:
+	@mkdir -p $(BUILD)/pads
+	PAD_NETLIST=$(BUILD)/pads/pads.v $(PNR) flow/pad_delays.tcl > $(BUILD)/pads/pad_delays.log 2>&1 \
+	  || { tail -20 $(BUILD)/pads/pad_delays.log; exit 1; }
+	@grep -E 'Corner|u_in/p2c|u_out/pad' $(BUILD)/pads/pad_delays.log
+
+# the flow's own checks on the placed database, in every mode of the constraints
+SDC_MODES = func shift mbist layout
+flow-checks: $(GLOBAL_OUT)/place_global.odb
+	@for mode in $(SDC_MODES); do \
+	  echo "stage checks in mode $$mode"; \
+	  SDC_MODE=$$mode STAGE_IN=$< $(PNR) flow/check_stage.tcl > $(GLOBAL_OUT)/checks_$$mode.log 2>&1 \
+	    || { tail -20 $(GLOBAL_OUT)/checks_$$mode.log; exit 1; }; \
+	  $(PYTHON) scripts/log_check.py stage $(GLOBAL_OUT)/checks_$$mode.log || exit 1; \
+	done
+
+# the stage checks must reject constraints that leave endpoints open and name
+# a port that does not exist
+flow-checks-fails: $(GLOBAL_OUT)/place_global.odb
+	@SDC_FILE=tests/cases/flow_check_bad/vimba_core.sdc STAGE_IN=$< \
+	  $(PNR) flow/check_stage.tcl > $(GLOBAL_OUT)/checks_bad.log 2>&1 || true
+	@if $(PYTHON) scripts/log_check.py stage $(GLOBAL_OUT)/checks_bad.log; then \
+	  echo "the stage checks passed bad constraints"; exit 1; \
+	else echo "the stage checks rejected the bad constraints, as they must"; fi
+
+include tools/equiv.mk
+
+# CI: synthesis, floorplan and global placement with their checks, then equivalence
+ci-flow: flow-checks equiv
+
+# floorplan and scan targets on the placed design
+floorplan-check: $(DETAIL_OUT)/place_detail.odb
+	$(PYTHON) scripts/floorplan_check.py --def $(DETAIL_OUT)/place_detail.def --plan $(FLOORPLAN_OUT)/plan.json
+
+# the check must reject the bad fixture
+floorplan-check-fails:
+	@if $(PYTHON) scripts/floorplan_check.py --def tests/cases/floorplan_bad/placed.def \
+	    --plan tests/cases/floorplan_bad/plan.json; then \
+	  echo "floorplan-check passed a bad floorplan"; exit 1; \
+	else echo "floorplan-check rejected the bad floorplan, as it must"; fi
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place_global place_detail equiv pads synth.v) $(BUILD)/*.key
+
+# chip level, in a make of its own
+include flow/chip/chip.mk

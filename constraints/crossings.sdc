@@ -1,0 +1,16 @@
+# every crossing goes through a synchronizer or a held word behind a
+# synchronized toggle, so its data path is bounded to one clk period and its
+# hold check is dropped
+set bound 8.695
+if {$mode ne "shift"} {
+  foreach {launch capture} {s_clk clk clk s_clk ring_clk clk clk ring_clk} {
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+  }
+}
+
+# rst_n asserts asynchronously and is released through the reset synchronizers
+if {$mode ne "shift"} {
+  set_max_delay $bound -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}

@@ -1,0 +1,5 @@
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load $port_load [all_outputs]
+
+source /opt/signoff/sdc.tcl

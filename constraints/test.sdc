@@ -1,0 +1,30 @@
+set core [if {$against eq "pin"} {list -clock clk} else {at_mean_arrival clk}]
+
+# scan ports; the layout mode shifts at the functional clock, so their share of
+# the 40 ns shift period is kept
+set scale 1.0
+if {$mode ne "shift"} {
+  set scale [expr {$clk_period / 40.0}]
+}
+set_input_delay {*}$core -max [expr {$scale * $budget(scan_in_max)}] [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min [expr {$scale * $budget(scan_in_min)}] [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max [expr {$scale * $budget(scan_out_max)}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min [expr {$scale * $budget(scan_out_min)}] [get_ports {scan_out[*]}]
+
+# in shift every port is timed on clk within the scan ports' budget; rst_n
+# then reaches every flop straight from the pin, driven by the tester on clk
+if {$mode eq "shift"} {
+  set functional_in [get_ports {s_data[*] s_strobe ring_in ring_frame rst_n}]
+  set functional_out [get_ports {ring_out alert[*] irq lock[*]}]
+  set_input_delay {*}$core -max $budget(scan_in_max) $functional_in
+  set_input_delay {*}$core -min $budget(scan_in_min) $functional_in
+  set_output_delay {*}$core -max $budget(scan_out_max) $functional_out
+  set_output_delay {*}$core -min $budget(scan_out_min) $functional_out
+}
+
+# scan_en settles long before the first shift edge; in the layout mode it is
+# timed at 40% of the clk period so that its buffer tree is built
+if {$mode eq "layout"} {
+  set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports scan_en]
+  set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+}

@@ -1,0 +1,234 @@
+Floorplan
+---------
+
+The partition is laid out around its twelve SRAM strips. Each strip has all
+signal pins on Metal2 along one long edge and blocks Metal1 to Metal4, so
+signals can cross it only on Metal5, which runs horizontally. The strips
+therefore stand in two columns on the west and east edges, with a vertical
+logic spine between them and a logic band along the north edge. Every pair
+of strips that is read or written by the same logic faces that logic across
+a channel, and the channels open into the spine, where the front end writes
+all capture buffers and the capture read selector collects their read data
+for the FFT.
+
+Strips
+~~~~~~
+
+The columns are stacked from the south edge. A strip in R0 has its pins on
+its south edge, and one in MX on its north edge. Each strip starts on a row
+boundary (3.78 um), so the gaps below are those of the plan rounded up to
+the row grid.
+
+===== =========================== ======== ============ ======= ===============
+Slot  Instance                    Orient   Origin (um)  Pins    Faces
+===== =========================== ======== ============ ======= ===============
+C0    ``g_cap[0]`` 2P 512x32      MX       0, 0         north   C1
+C1    ``g_cap[1]``                R0       0, 302.40    south   C0
+C2    ``g_cap[2]``                MX       0, 544.32    north   C3
+C3    ``g_cap[3]``                R0       0, 846.72    south   C2
+T     pilot store 1P 64x64        MX       0, 1088.64   north   P
+P     frame store 1P 256x64       R0       0, 1236.06   south   T
+C4    ``g_cap[4]``                MX       1128.48, 0   north   C5
+C5    ``g_cap[5]``                R0       1128.48,     south   C4
+                                           302.40
+C6    ``g_cap[6]``                MX       1128.48,     north   C7
+                                           544.32
+C7    ``g_cap[7]``                R0       1128.48,     south   C6
+                                           846.72
+F0    ``g_bank[0]`` 2P 256x32     MX       1111.20,     north   F1
+                                           1088.64
+F1    ``g_bank[1]``               R0       1111.20,     south   F0
+                                           1387.26
+===== =========================== ======== ============ ======= ===============
+
+The strips lie flush with the west and east core edges. Sizes are those of
+the SRAM views: 2P 512x32 685.49 x 219.77 um, 2P 256x32 702.83 x 136.97,
+1P 64x64 784.48 x 64.36 and 1P 256x64 784.48 x 118.78.
+
+=============================== ========== ======================================
+Gap                             Width (um) Holds
+=============================== ========== ======================================
+channel C0/C1, C2/C3, C4/C5,    82.6       write and read registers of the
+C6/C7                                      strips, MBIST comparators, hold
+                                           delay cells of the SRAM inputs
+T/P channel                     83.1       SRAM side of tracking and tmcc_demod
+butterfly channel F0/F1         161.7      FFT butterfly and its bank registers
+back to back C1/C2, C3/T,       22.2       nothing: two halos of 10 um
+C5/C6, C7/F0
+spine                           307.1      front_end, capture read selector,
+                                           mbist_ctrl, clock trunk
+=============================== ========== ======================================
+
+Channels are at least 80 um wide and back-to-back strips 20 um apart. The
+butterfly channel is twice a plain channel because the butterfly's
+read-modify-write loop between the two banks, with its two-stage complex
+multiply, is the largest block that must sit between strips. Its size sets
+the east column at 1,524.2 um, against 1,354.8 um for the west column.
+
+Every strip has a placement halo of 10 um on the sides that face the core.
+The rows are cut by the same halo, so no cell stands under or beside a strip
+closer than 10 um.
+
+Outline
+~~~~~~~
+
+The core is square and fills the partition with no margin, because the
+chip's core ring lies outside it. Its side is the largest of three bounds,
+rounded up to 30.24 um, the least common multiple of the row height (3.78 um)
+and the site width (0.48 um):
+
+* width: the widest west strip, a 300 um spine and the widest east strip,
+  784.48 + 300 + 702.83 = 1,787.3 um;
+* height: the east column, its top halo and a north band of at least 200 um,
+  1,524.2 + 10 + 200 = 1,734.2 um;
+* area: the strips, their halos and the cells at the utilization target.
+
+The area bound is computed from the synthesized netlist. Every flip-flop is
+counted as its scan twin, and the sum grows by 17.5% for the clock tree and
+repair. The utilization target is 56% of the area that the strips and halos
+leave free.
+
+======================================== ==================================
+Figure                                   Value
+======================================== ==================================
+strips                                   1.541 mm2
+halos (inside the core)                  0.180 mm2
+cells after synthesis                    0.645 mm2
+flip-flops, and the scan increase        7,127, 0.103 mm2
+cells placed, estimate                   0.879 mm2
+side by area, width, height              1,814.1, 1,787.3, 1,734.2 um
+core side                                1,814.40 um
+core area, free area                     3.292 mm2, 1.571 mm2
+utilization of the free area, estimate   56.0%
+======================================== ==================================
+
+These figures come from a trial synthesis of the RTL before its freeze, and
+they are estimates. The outline is fixed at RTL freeze from the synthesized
+area, so that the routed partition stands at 56%.
+``flow/floorplan.py`` computes the outline and every place in this chapter
+from the netlist and the SRAM views, and the floorplan stage reads its
+result.
+
+Regions
+~~~~~~~
+
+The north band holds sample_if, ring_if, tmcc_decode and status_out, and
+tracking and tmcc_demod beside the T/P channel. It consists of three boxes:
+the full width above the east column (from y = 1,534.2 um), the part above
+the west column up to the east column's halo (from y = 1,364.8 um), and the
+T/P channel. Its cell budget is 70% of its free area, and the floorplan check
+holds it to that. The spine units (front_end, capture, fft and mbist_ctrl)
+use the spine, the channels and the butterfly channel.
+
+The band can be made a placement fence for its units (``FP_NORTH_FENCE``).
+It is off, because the buffers that repair adds join no group: with the
+fence, the reset trees of the north units were buffered from outside the
+band, and recovery missed by 1.4 ns.
+
+Pins
+~~~~
+
+Pins stand on the edge nearest their logic, on Metal3 (west and east) and
+Metal2 (north and south), at least 4 um apart.
+
+====== ============================================ ===========================
+Edge   Ports                                        Span (um)
+====== ============================================ ===========================
+west   s_clk, s_strobe, s_data[9:0]                 y 1,364.8 to 1,814.4, above
+                                                    the west column
+east   alert[7:0], irq                              y 1,534.2 to 1,814.4, above
+                                                    the east column
+north  lock[7:0], ring_clk, ring_frame, ring_in,    whole edge
+       ring_out
+south  clk, rst_n, test_mode, scan_en,              x 794.5 to 1,101.6, the
+       scan_in[3:0], scan_out[3:0]                  spine
+====== ============================================ ===========================
+
+Power grid
+~~~~~~~~~~
+
+The standard cells take VDD and VSS from Metal1 rails along the rows. The
+partition's supply pins are TopMetal1 straps, 2.2 um wide, a VDD and a VSS
+strap every 75.6 um across the whole partition, and the rails join them by
+via stacks. The strips have their VDD!, VDDARRAY! and VSS! pins on Metal4,
+upright, with VDD! in the lower 47 um of a 2P strip and 39 um of a 1P strip
+and VDDARRAY! above it. Metal5 straps 1.6 um wide, a pair every 12 um, run
+across each strip, so that every supply pin is crossed at least once, and
+join its pins below and the TopMetal1 straps above. VDDARRAY! and VDD! are
+one net. The chip reaches the TopMetal1 straps from TopMetal2.
+
+Signals route on Metal2 to Metal5. Metal1 carries the rails and the cell
+pins.
+
+Port budgets
+~~~~~~~~~~~~
+
+The chip's budgets at its pins are given in the specification. The core's
+budgets at its ports are those less the pad delays, measured from the pad
+views with the chip's driver (sg13g2_buf_4) and load (10 pF) by
+``make pad-delays``:
+
+================================ ============ ============
+Pad delay (ns)                   slow         fast
+================================ ============ ============
+sg13g2_IOPadIn, pad to p2c       0.125-0.772  0.050-0.320
+sg13g2_IOPadOut16mA into 10 pF   4.048-4.273  1.488-1.824
+================================ ============ ============
+
+With the 5% derate, a data input and its clock, both through input pads,
+can part by 0.7 ns at most. An output's path adds the clock's input pad
+(0.8 ns at most) and the output pad (4.5 ns at most, 1.4 ns at least). The
+core's port delays count from the mean clock arrival at its registers, so the
+clock's insertion delay in the core, which the pin budgets include, is
+allowed for by 1.5 ns. Inputs lose it from their minimum and outputs from
+their maximum.
+
+=========================== ========= ======================= ======================
+Ports                       Clock     Chip (ns)               Core (ns)
+=========================== ========= ======================= ======================
+s_data[9:0] (both edges),   s_clk     input 2.0 to 28.0       input -0.2 to 28.7
+s_strobe
+ring_in, ring_frame         ring_clk  input 0.0 to 50.0       input -2.2 to 50.7
+ring_out                    ring_clk  output 0.0 to 50.0      output 1.4 to 56.8
+alert[7:0], irq, lock[7:0]  clk       output 0.0 to 7.0,      output 1.4 to 13.8,
+                                      two cycles              two cycles
+scan_in[3:0]                clk       input 0.0 to 16.0       input -2.2 to 16.7
+                            (shift)
+scan_out[3:0]               clk       output 0.0 to 16.0      output 1.4 to 22.8
+                            (shift)
+=========================== ========= ======================= ======================
+
+Every core input is driven by sg13g2_buf_4 and every output sees 0.15 pF,
+the output pad's c2p pin and the wire across the ring gap. The layout flow
+times scan shift at the functional clock, with the scan ports at the same
+share of the period.
+
+Clocking
+~~~~~~~~
+
+clk enters at the south edge, under the spine, and its trunk runs north in
+the spine to the channels, the butterfly channel and the north band. s_clk
+enters on the west edge beside sample_if, and ring_clk on the north edge
+beside ring_if. Each of the two passes a clock mux (``u_s_clk_mux``,
+``u_ring_clk_mux``), which in test mode puts its flops on clk. Each domain
+has its own reset synchronizer (``u_rst_clk``, ``u_rst_ring``, ``u_rst_dp``
+and the sample interface's own), which in test mode passes rst_n straight
+on. The reset nets of the datapath reach every register of the partition
+and are timed for recovery and removal like data.
+
+All crossings between the three clocks pass a synchronizer or a held word
+behind a synchronized toggle. Their data paths are bounded to 8.695 ns,
+without clock latency, and have no hold check.
+
+Scan
+~~~~
+
+After the floorplan every flip-flop is replaced by its scan twin
+(sg13g2_sdfrbp or sg13g2_sdfrbpq of the same drive), with its scan enable on
+scan_en. After the first global placement the flops are stitched into four
+chains of equal length (within one flop) along a serpentine over the die
+in bands of 50 um. The falling-edge sample flops lead chain 0, so that no
+lock-up latch is needed, and a chain whose last flop would be the first
+stage of a synchronizer ends on the flop before it instead. Each scan_out
+is driven by a buffer beside its pin. The scan enable gets its buffer tree
+from repair.

@@ -1,0 +1,87 @@
+set results $::env(RESULTS_DIR)
+read_db $results/1_floorplan.odb
+
+set block [ord::get_db_block]
+set core [$block findInst $::env(CORE_INSTANCE)]
+set core_box [$core getBBox]
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set diode_width [$diode_master getWidth]
+set diode_height [$diode_master getHeight]
+set gap [expr {round(($::env(DIODE_ROW_HALO) + 1.0) * [$block getDefUnits])}]
+
+# The partition's abstract carries no antenna figures, so every input gets a
+# diode beside its pin ahead of global routing.
+set diodes {}
+foreach iterm [$core getITerms] {
+  set mterm [$iterm getMTerm]
+  if {[$mterm getSigType] != "SIGNAL" || [$mterm getIoType] != "INPUT"} continue
+  set net [$iterm getNet]
+  if {$net == "NULL"} continue
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $diode_width / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $diode_height / 2}]
+  if {[$pin xMin] <= [$core_box xMin]} {
+    set x [expr {[$core_box xMin] - $gap - $diode_width}]
+  } elseif {[$pin xMax] >= [$core_box xMax]} {
+    set x [expr {[$core_box xMax] + $gap}]
+  } elseif {[$pin yMin] <= [$core_box yMin]} {
+    set y [expr {[$core_box yMin] - $gap - $diode_height}]
+  } else {
+    set y [expr {[$core_box yMax] + $gap}]
+  }
+  set name "u_diode_[regsub -all {[\[\]]} [$mterm getName] _]"
+  set name [string trimright $name _]
+  set diode [odb::dbInst_create $block $diode_master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  lappend diodes [list $diode $iterm]
+}
+puts "place: [llength $diodes] antenna diodes at the partition's inputs"
+global_connect
+
+# global placement of the top's own cells; the diodes stay where they were put
+set movable 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && [$master getType] != "CORE_ANTENNACELL"} {
+    incr movable
+  }
+}
+foreach entry $diodes {
+  [lindex $entry 0] setPlacementStatus FIRM
+}
+if {$movable > 0} {
+  global_placement -density $::env(PLACE_DENSITY) -skip_io
+} else {
+  puts "place: no standard cells besides the diodes, global placement has nothing to move"
+}
+foreach entry $diodes {
+  [lindex $entry 0] setPlacementStatus PLACED
+}
+
+detailed_placement -max_displacement $::env(DIODE_MAX_DISPLACEMENT)
+check_placement -verbose
+
+# every diode must stay beside its pin
+set limit [expr {round($::env(DIODE_MAX_DISPLACEMENT) * [$block getDefUnits])}]
+set worst 0
+foreach entry $diodes {
+  lassign $entry diode iterm
+  set cell [$diode getBBox]
+  set pin [$iterm getBBox]
+  set dx [expr {max(0, max([$cell xMin] - [$pin xMax], [$pin xMin] - [$cell xMax]))}]
+  set dy [expr {max(0, max([$cell yMin] - [$pin yMax], [$pin yMin] - [$cell yMax]))}]
+  set worst [expr {max($worst, $dx + $dy)}]
+  if {$dx + $dy > $limit} {
+    utl::error FLW 10 "[$diode getName] lies [ord::dbu_to_microns [expr {$dx + $dy}]] um from its pin"
+  }
+}
+puts "place: farthest diode [ord::dbu_to_microns $worst] um from its pin"
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $results/2_place.odb
+write_def $results/2_place.def

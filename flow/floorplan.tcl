@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design vimba_core
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+source $::env(PLAN_TCL)
+
+# square core with no margin; the chip's ring lies outside the partition
+initialize_floorplan -die_area "0 0 $core_side $core_side" -core_area "0 0 $core_side $core_side" -site CoreSite
+source $platform/make_tracks.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# SRAM strips, found by master and by the index in their generate scope
+set block [ord::get_db_block]
+foreach slot $macro_slots {
+  lassign $slot name master index x y orient
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {$index ne "" && [string first "\[$index\]" [string map {\\ {}} [$inst getName]]] < 0} continue
+    lappend found $inst
+  }
+  if {[llength $found] != 1} {
+    error "slot $name: [llength $found] instances of $master match index '$index'"
+  }
+  set inst [lindex $found 0]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts "slot $name: [$inst getName] at $x $y $orient"
+}
+
+# rows stop a halo short of every strip
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# pins on the edge nearest their logic
+foreach side $pin_sides {
+  lassign $side edge low high patterns
+  set_io_pin_constraint -pin_names [get_ports $patterns] -region "$edge:$low-$high"
+}
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 4
+
+# fence of the north band for its own units; without it the band's cell
+# budget is held by the floorplan check alone
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $region_boxes {
+  lassign $entry name boxes units
+  if {!$::env(FP_NORTH_FENCE)} continue
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set top [lindex [split [$inst getName] /] 0]
+    if {[string match u_* $top] && [string range $top 2 end] in $units} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "region $name: $members cells"
+}
+
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+write_db $::env(STAGE_OUT)
