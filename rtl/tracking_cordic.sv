@@ -1,0 +1,106 @@
+module tracking_cordic (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               start,
+  input  logic signed [29:0] x_in,
+  input  logic signed [29:0] y_in,
+  output logic               done,
+  output logic signed [15:0] angle,
+  output logic signed [11:0] x_norm,
+  output logic signed [11:0] y_norm
+);
+
+  localparam logic [15:0] ATAN [16] = '{16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326,
+                                        16'd163, 16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1,
+                                        16'd0, 16'd0};
+
+  typedef enum logic [1:0] {
+    IDLE,
+    NORMALIZE,
+    ROTATE
+  } state_t;
+
+  state_t             state;
+  logic signed [29:0] x_wide;
+  logic signed [29:0] y_wide;
+  logic signed [20:0] x;
+  logic signed [20:0] y;
+  logic [3:0]         step;
+
+  logic               fits;
+  logic signed [20:0] x_start;
+  logic signed [20:0] y_start;
+  logic signed [20:0] x_shifted;
+  logic signed [20:0] y_shifted;
+
+  assign fits = (x_wide[29:11] == {19{x_wide[11]}}) && (y_wide[29:11] == {19{y_wide[11]}});
+  assign x_start = {{3{x_wide[11]}}, x_wide[11:0], 6'd0};
+  assign y_start = {{3{y_wide[11]}}, y_wide[11:0], 6'd0};
+  assign x_shifted = x >>> step;
+  assign y_shifted = y >>> step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      x_wide <= '0;
+      y_wide <= '0;
+      x <= '0;
+      y <= '0;
+      step <= 4'd0;
+      done <= 1'b0;
+      angle <= '0;
+      x_norm <= '0;
+      y_norm <= '0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            x_wide <= x_in;
+            y_wide <= y_in;
+            state <= NORMALIZE;
+          end
+        end
+
+        // shift until both components fit 12 bits
+        NORMALIZE: begin
+          if (fits) begin
+            x_norm <= x_wide[11:0];
+            y_norm <= y_wide[11:0];
+            step <= 4'd0;
+            if (x_wide[11]) begin
+              x <= -x_start;
+              y <= -y_start;
+              angle <= 16'h8000;
+            end else begin
+              x <= x_start;
+              y <= y_start;
+              angle <= 16'd0;
+            end
+            state <= ROTATE;
+          end else begin
+            x_wide <= x_wide >>> 1;
+            y_wide <= y_wide >>> 1;
+          end
+        end
+
+        ROTATE: begin
+          x <= x + (y_shifted ^ {21{y[20]}}) + 21'(y[20]);
+          y <= y + (x_shifted ^ {21{!y[20]}}) + 21'(!y[20]);
+          angle <= angle + (ATAN[step] ^ {16{y[20]}}) + 16'(y[20]);
+          if (step == 4'd13) begin
+            done <= 1'b1;
+            state <= IDLE;
+          end else begin
+            step <= step + 4'd1;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
