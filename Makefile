@@ -154,3 +154,37 @@ clean:
 
 # chip level, in a make of its own
 include flow/chip/chip.mk
+
+# continuous integration: the sign-off command on the sources of both levels,
+# the core flow to global placement with equivalence, the early sign-off of
+# both levels on their placed layouts, and the floorplan checks
+SIGNOFF ?= signoff
+SIGNOFF_OUT = build/signoff
+
+signoff-sources:
+	$(SIGNOFF) run signoff/vimba_core.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-core
+	$(SIGNOFF) run signoff/vimba_chip.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-chip
+
+signoff-early: $(GLOBAL_OUT)/place_global.odb chip-place
+	$(SIGNOFF) run signoff/vimba_core.toml --early $(GLOBAL_OUT)/place_global.def --out $(SIGNOFF_OUT)/early-core
+	$(SIGNOFF) run signoff/vimba_chip.toml --early build/vimba_chip/results/2_place.def --out $(SIGNOFF_OUT)/early-chip
+
+ci: signoff-sources ci-flow flow-checks-fails floorplan-check floorplan-check-fails signoff-early
+
+.PHONY: ci signoff-sources signoff-early
+
+# unit benches against the bit-accurate models, and the self-checking control benches
+unit:
+	$(PYTHON) tests/unit/sample_if_check.py --seeds 4
+	$(PYTHON) tests/unit/front_end_check.py --seed 1 --samples 12000
+	$(PYTHON) tests/unit/capture_check.py --seed 1 --cycles 200000
+	$(PYTHON) tests/unit/fft_check.py --seed 1
+	$(PYTHON) tests/unit/tracking_check.py
+	$(PYTHON) tests/unit/tmcc_check.py
+	$(PYTHON) tests/unit/control_check.py
+
+# samples to alert over whole TMCC frames, about three minutes; outside the bench and CI
+full-frame:
+	PYTHON=$(PYTHON) tests/full_frame/run.sh
+
+.PHONY: unit full-frame
