@@ -71,28 +71,32 @@
   },
   "bench": {
     "top": "vimba_tb",
-    "files": ["tb/vimba_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "seconds": 200,
+    "files": [
+      "tb/vimba_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 75,
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=ring",
       "+test=mbist",
-      "+test=acquisition",
-      "+test=decoder",
-      "+test=sample_stop",
-      "+test=sync"
+      "+test=ring",
+      "+test=decoder"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/receiver.py",
+  "model": "model/make_cases.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "vimba_core"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

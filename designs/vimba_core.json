@@ -80,14 +80,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 75,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=mbist",
+      "+test=ring",
+      "+test=decoder"
     ],
     "instance": "dut.u_core"
   },
   "spec": "doc/plan.rst",
-  "model": "model/receiver.py",
+  "model": "model/make_cases.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",

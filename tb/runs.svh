@@ -1,0 +1,766 @@
+// runs of vimba_tb, one task each, selected by +test=NAME
+
+localparam logic [15:0] SYNC_W0 = 16'h35EE;
+localparam logic [15:0] SYNC_W1 = 16'hCA11;
+localparam int SCRATCH_ROW = 230;
+localparam int SERVICE_LIMIT = 12000;
+localparam logic [31:0] TIMING_RESET = 32'h100;
+
+// s_clk of the runs other than the workload: 13.3 clk cycles per sample,
+// above the 13 that the front end needs
+localparam real FAST_S_CLK_NS = 116.0;
+// a quarter of the rate: samples still come within 64 clk cycles, but a
+// symbol takes longer than the symbol watchdog allows
+localparam real SLOW_S_CLK_NS = 480.0;
+
+task automatic tune(input int channel, input int source, input int offset, input int delay);
+  chan_source[channel] = source;
+  chan_offset[channel] = offset;
+  chan_delay[channel] = delay % stream_length[source];
+endtask
+
+function automatic int guard_samples(input int channel);
+  return (chan_source[channel] == SOURCE_G128) ? 128 : 16;
+endfunction
+
+task automatic start_all(input logic [7:0] enable, input logic [7:0] irq_enable);
+  logic [31:0] data;
+  power_on(1000.0);
+  configure(enable, guard_word(), 24'd0, irq_enable);
+  reg_read(REG_STICKY, data);
+  check(data == 32'd0, $sformatf("STICKY reads %08h after start", data));
+endtask
+
+task automatic check_locked_channels(input logic [7:0] mask, input int least_bits, input string what);
+  logic [31:0] data;
+  int phase;
+  reg_expect(REG_LOCK, 32'hFF, {24'd0, mask}, what);
+  for (int channel = 0; channel < 8; channel++) begin
+    if (!mask[channel]) continue;
+    reg_expect(REG_CHAN_STATUS + channel, 32'hFFFF_FFFF, STATE_LOCK, $sformatf("%s: channel %0d state", what, channel));
+    check_frequency(channel, what);
+    reg_read(REG_CHAN_TIMING + channel, data);
+    check(data[31:9] == 23'd0, $sformatf("%s: CHAN_TIMING %0d reads %08h", what, channel, data));
+    $display("%0t ns: %s: channel %0d timing %0d", $time, what, channel, data[8:0]);
+    if (least_bits > 0) check_tmcc_bits(channel, least_bits, what, phase);
+  end
+endtask
+
+task automatic wait_symbol_end(input int channel);
+  int source;
+  source = chan_source[channel];
+  do @(posedge s_clk);
+  while (bus_slot != 0 || ((bus_sample + longint'(chan_delay[channel])) % longint'(stream_symbol[source])) != 0);
+endtask
+
+// reads the state of one channel in mask per frame until one is past the
+// search, at most four frames after it; the response to the last read is
+// left in the chip
+task automatic wait_search_done(input logic [7:0] mask, input real timeout_us, input string what);
+  logic [55:0] response;
+  logic [11:0] addr;
+  realtime start;
+  bit done;
+  int channel;
+  start = $realtime;
+  done = 1'b0;
+  channel = 0;
+  addr = 12'h000;
+  while (!done && $realtime - start < timeout_us * 1000.0) begin
+    do channel = (channel + 1) % 8;
+    while (!mask[channel]);
+    ring_xfer(ring_word(OP_READ, REG_CHAN_STATUS + channel, 32'd0), response);
+    if (addr != 12'h000) begin
+      ring_expect_response(response, STATUS_DONE, addr, what);
+      done = response[39:8] > STATE_SRCH;
+    end
+    addr = REG_CHAN_STATUS + 12'(channel);
+  end
+  check(done, $sformatf("%s: no channel of %b past the search within %0.0f us", what, mask, timeout_us));
+endtask
+
+task automatic wait_state_left(input int channel, input int state, input real timeout_us, input string what);
+  logic [31:0] data;
+  realtime start;
+  start = $realtime;
+  do reg_read(REG_CHAN_STATUS + channel, data);
+  while (data == state && $realtime - start < timeout_us * 1000.0);
+  check(data != state, $sformatf("%s: channel %0d still in state %0d after %0.0f us", what, channel, state, timeout_us));
+endtask
+
+// decoder rows and their expected results
+
+logic [63:0] decoder_rows[184];
+logic [7:0] decoder_expect[8];
+
+initial begin
+  $readmemh("tests/cases/decoder_rows.hex", decoder_rows);
+  $readmemh("tests/cases/decoder_expect.hex", decoder_expect);
+end
+
+function automatic logic [7:0] decoder_alerts();
+  logic [7:0] mask;
+  for (int lane = 0; lane < 8; lane++) mask[lane] = decoder_expect[lane][2] & decoder_expect[lane][1];
+  return mask;
+endfunction
+
+task automatic write_code_rows(input logic [1:0] halves);
+  logic [11:0] addrs[$];
+  logic [31:0] values[$];
+  for (int row = 0; row < 184; row++) begin
+    for (int half = 0; half < 2; half++) begin
+      if (!halves[half]) continue;
+      addrs.push_back(store_addr(20 + row, half));
+      values.push_back(decoder_rows[row][32 * half +: 32]);
+    end
+  end
+  reg_write_burst(addrs, values);
+endtask
+
+task automatic wait_alert(input logic [7:0] expected, input string what);
+  realtime start;
+  start = $realtime;
+  while (alert != expected && $realtime - start < 100000.0) #1000.0;
+  check(alert == expected, $sformatf("%s: alert %b, expected %b", what, alert, expected));
+endtask
+
+// frame sync on live symbols
+
+task automatic wait_symbol_written(input int channel, input int position, output bit written);
+  logic [31:0] state;
+  realtime start;
+  start = $realtime;
+  do begin
+    reg_read(REG_FRAME_STATE + channel, state);
+  end while (state[7:0] == position && $realtime - start < 3.0 * symbol_ns(guard_samples(channel)));
+  written = state[7:0] != position;
+  check(written, $sformatf("channel %0d wrote no symbol", channel));
+endtask
+
+// sets the frame state so that the next live symbol decides, with its bit
+// predicted from the bits already in the frame store
+task automatic arm_frame_state(input int channel, input int sync, input int position, input bit complete,
+                               output bit armed, output bit next_bit, output logic [15:0] word);
+  logic [31:0] state;
+  logic [31:0] written;
+  int phase;
+  armed = 1'b0;
+  for (int attempt = 0; attempt < 3 && !armed; attempt++) begin
+    // start right after a symbol of the channel, so that no soft byte comes
+    // between the rows read and the write
+    bit seen;
+    reg_read(REG_FRAME_STATE + channel, state);
+    wait_symbol_written(channel, state[7:0], seen);
+    check_tmcc_bits(channel, 3, "sync", phase);
+    if (phase < 0) return;
+    reg_read(REG_FRAME_STATE + channel, state);
+    next_bit = stream_tmcc[chan_source[channel]][phase];
+    if (complete) word = next_bit ? SYNC_W1 : SYNC_W0;
+    else word = next_bit ? SYNC_W0 : SYNC_W1;
+    written = frame_state(position, sync, word == SYNC_W1, 1'b0, {1'b0, word[15:1]});
+    if (sync == 0) written = frame_state(position, 0, 0, 1'b0, {1'b0, word[15:1]});
+    reg_write(REG_FRAME_STATE + channel, written);
+    reg_read(REG_FRAME_STATE + channel, state);
+    armed = state == written;
+  end
+  check(armed, $sformatf("channel %0d frame state could not be set between two symbols", channel));
+endtask
+
+
+
+// channel 0: a candidate confirmed by its sync word; channel 1: a candidate
+// broken by the next symbol; channel 2: a sync word found in search. Rows 20
+// to 203 of lanes 0 to 3 must hold the decoder rows and IRQ_EN bit 0 be set.
+task automatic check_frame_sync();
+  logic [31:0] data;
+  logic [15:0] word;
+  bit armed;
+  bit written;
+  bit next_bit;
+
+  arm_frame_state(0, 1, 16, 1'b1, armed, next_bit, word);
+  if (armed) begin
+    wait_symbol_written(0, 16, written);
+    reg_read(REG_FRAME_STORE + 2 * 16, data);
+    check(data[7] == next_bit, "sync: channel 0 live bit was not the predicted one");
+    reg_expect(REG_FRAME_STATE + 0, 32'hFFFF_FFFF, frame_state(17, 2, word != SYNC_W1, 1'b0, word),
+               "confirmed frame state");
+    wait_alert(8'h01, "confirmed frame");
+    reg_expect(REG_CHAN_DECODE + 0, 32'hFFFF_FFFF, decoder_expect[0], "decode of the confirmed frame");
+    check(irq == 1'b1, "irq low with the alert of an enabled channel");
+  end
+
+  arm_frame_state(1, 1, 16, 1'b0, armed, next_bit, word);
+  if (armed) begin
+    wait_symbol_written(1, 16, written);
+    reg_read(REG_FRAME_STORE + 2 * 16, data);
+    check(data[15] == next_bit, "sync: channel 1 live bit was not the predicted one");
+    reg_read(REG_FRAME_STATE + 1, data);
+    check(data[9:0] == 10'd17, $sformatf("unconfirmed candidate: FRAME_STATE 1 reads %08h", data));
+    wait_us(100.0);
+    check(alert[1] == 1'b0, "alert from an unconfirmed candidate");
+    reg_expect(REG_CHAN_DECODE + 1, 32'hFFFF_FFFF, 32'd0, "decode of an unconfirmed candidate");
+  end
+
+  arm_frame_state(2, 0, 100, 1'b1, armed, next_bit, word);
+  if (armed) begin
+    wait_symbol_written(2, 100, written);
+    reg_read(REG_FRAME_STORE + 2 * 100, data);
+    check(data[23] == next_bit, "sync: channel 2 live bit was not the predicted one");
+    reg_expect(REG_FRAME_STATE + 2, 32'hFFFF_FFFF, frame_state(17, 1, word != SYNC_W1, 1'b0, word),
+               "candidate found in search");
+    reg_expect(REG_CHAN_DECODE + 2, 32'hFFFF_FFFF, 32'd0, "decode of a candidate");
+  end
+  check(alert == 8'h01, $sformatf("sync: alert %b at the end", alert));
+endtask
+
+// workload: eight channels at G = 16 from reset to several locked symbols, at
+// the ends of the pull-in range (+-16 and +-16.4 carriers), at +-397 Hz and
+// two other offsets, one channel in each eighth of the symbol; then frame
+// sync on live symbols
+
+int workload_offsets[8] = '{262144, -262144, 6556, 268698, -6556, -268698, 37683, -148275};
+
+task automatic run_workload();
+  logic [31:0] data;
+  bit locked;
+  for (int channel = 0; channel < 8; channel++) begin
+    tune(channel, SOURCE_G16, workload_offsets[channel], 311 + 1189 * channel);
+  end
+  start_all(8'hFF, 8'h01);
+  write_code_rows(2'b01);
+  wait_lock(8'hFF, 30000.0, "workload", locked);
+  if (!locked) return;
+  lock_fell = 8'd0;
+
+  wait_us(4.0 * symbol_ns(16) / 1000.0);
+  check(lock == 8'hFF && lock_fell == 8'd0, $sformatf("workload: lock %b, fell %b after locking", lock, lock_fell));
+  check_locked_channels(8'hFF, 7, "workload");
+
+  reg_read(REG_STICKY, data);
+  check(data == 32'd0, $sformatf("workload: STICKY reads %08h (OVERRUN %02h)", data, data[15:8]));
+  check(irq == 1'b0 && alert == 8'd0, $sformatf("workload: irq %b, alert %b", irq, alert));
+
+  reg_read(REG_SERVICE_MAX, data);
+  check(data[31:16] == 16'd0, $sformatf("SERVICE_MAX reads %08h", data));
+  check(data[15:0] > 2370 && data[15:0] <= SERVICE_LIMIT,
+        $sformatf("SERVICE_MAX %0d cycles, expected above one FFT and at most %0d", data[15:0], SERVICE_LIMIT));
+  $display("FIGURE symbol_cycles %0d", data[15:0]);
+  check(lock == 8'hFF && lock_fell == 8'd0, $sformatf("workload: lock %b, fell %b", lock, lock_fell));
+
+  check_frame_sync();
+  check(lock == 8'hFF && lock_fell == 8'd0, $sformatf("workload: lock %b, fell %b at the end", lock, lock_fell));
+endtask
+
+// s_clk stops half way through a symbol of channel 0 and starts again; the
+// real time that passed is skipped in the streams
+task automatic stop_samples();
+  logic [31:0] data;
+  longint stopped;
+  longint skipped;
+  reg_read(REG_SERVICE_MAX, data);
+  check(data[15:0] != 16'd0, "SERVICE_MAX is 0 before the stop");
+  wait_symbol_end(0);
+  wait_us(symbol_ns(guard_samples(0)) / 2000.0);
+  check(irq == 1'b0, "irq high before the stop");
+  @(negedge s_clk);
+  s_clk_running = 1'b0;
+  stopped = clk_cycles();
+  wait_cycles(150);
+  check(irq == 1'b1, "irq not high 150 cycles after the last sample");
+  wait_cycles(2000);
+  check(lock == 8'd0, $sformatf("lock %b 2,000 cycles after the samples stopped", lock));
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'h1, "STICKY with s_clk stopped");
+  reg_write(REG_SERVICE_MAX, 32'd0);
+  reg_expect(REG_SERVICE_MAX, 32'hFFFF_FFFF, 32'd0, "SERVICE_MAX cleared with s_clk stopped");
+  reg_read(REG_CHAN_STATUS + 2, data);
+  check(data == STATE_WAIT1, $sformatf("channel 2 state %0d with s_clk stopped", data));
+  wait_us(100.0);
+
+  skipped = longint'(real'(clk_cycles() - stopped) * clk_step / (8.0 * s_clk_period));
+  bus_sample = bus_sample + skipped;
+  s_clk_running = 1'b1;
+  wait_us(10.0);
+  check(irq == 1'b1, "irq fell before SAMPLE_LOSS was cleared");
+  reg_write(REG_STICKY, 32'h1);
+  wait_us(2.0);
+  check(irq == 1'b0, "irq high after SAMPLE_LOSS was cleared");
+endtask
+
+// symbol watchdog of the locked channels in mask
+task automatic slow_samples(input logic [7:0] mask);
+  logic [31:0] data;
+  longint slowed;
+  lock_fell = 8'd0;
+  s_clk_period = SLOW_S_CLK_NS;
+  slowed = clk_cycles();
+  wait_cycles(140000);
+  check(lock_fell == 8'd0, $sformatf("lock fell on %b within 140,000 cycles of the slow-down", lock_fell));
+  while (lock != 8'd0 && clk_cycles() - slowed < 800000) wait_cycles(1000);
+  check(lock == 8'd0, $sformatf("lock %b 800,000 cycles after the slow-down", lock));
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, {8'd0, mask, 16'd0}, "STICKY after the symbol watchdog");
+  check(irq == 1'b0, "irq high after a symbol loss");
+  reg_read(REG_CHAN_STATUS + 6, data);
+  check(data >= STATE_ACQ1 && data < STATE_TRACK,
+        $sformatf("channel 6 state %0d after the symbol watchdog, expected acquisition", data));
+  s_clk_period = s_clk_base;
+endtask
+
+// each reset in mid-traffic: a channel disable and a datapath reset of
+// locked channels, the relock after it, the symbol watchdog, a sample reset
+// and rst_n while a frame is shifted
+
+int reset_offsets[8] = '{37683, -93389, 181862, -3277, 122061, -222822, 9830, -148275};
+
+task automatic tune_all(input int source, input int delay_step, input int delay_base);
+  for (int channel = 0; channel < 8; channel++) tune(channel, source, reset_offsets[channel], delay_base + channel * delay_step);
+endtask
+
+task automatic run_resets();
+  logic [31:0] data;
+  logic [55:0] response;
+  bit locked;
+  s_clk_base = FAST_S_CLK_NS;
+  s_clk_period = s_clk_base;
+  tune_all(SOURCE_G16, 1733, 57);
+  start_all(8'hFF, 8'h00);
+  wait_lock(8'hFF, 30000.0, "resets: start", locked);
+  if (!locked) return;
+
+  // channel disable
+  lock_fell = 8'd0;
+  reg_write(REG_CHAN_EN, 32'hF7);
+  reg_expect(REG_CHAN_STATUS + 3, 32'hFFFF_FFFF, STATE_OFF, "disabled channel state");
+  reg_expect(REG_CHAN_FREQ + 3, 32'hFFFF_FFFF, 32'd0, "disabled channel frequency");
+  reg_expect(REG_CHAN_TIMING + 3, 32'hFFFF_FFFF, TIMING_RESET, "disabled channel timing");
+  reg_expect(REG_FRAME_STATE + 3, 32'hFFFF_FFFF, 32'd0, "disabled channel frame state");
+  check(lock[3] == 1'b0, "lock[3] still high with the channel disabled");
+  reg_expect(REG_LOCK, 32'hFF, 32'hF7, "LOCK with channel 3 disabled");
+  ring_xfer(ring_word(OP_WRITE, REG_CHAN_EN, 32'hFF), response);
+  ring_xfer(ring_word(OP_READ, REG_CHAN_STATUS + 3, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_CHAN_EN, "enable channel 3");
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_CHAN_STATUS + 3, "state read after enable");
+  check(response[39:8] == STATE_ACQ1 || response[39:8] == STATE_WAIT1,
+        $sformatf("channel 3 state %0d right after enable, expected acquisition", response[39:8]));
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY after channel disable");
+  check((lock_fell & 8'hF7) == 8'd0, $sformatf("channel disable dropped other locks: %b", lock_fell));
+
+  // datapath reset with seven channels locked
+  reg_write(REG_FRAME_STORE + 2 * SCRATCH_ROW, 32'h1234_5678);
+  reg_write(REG_FRAME_STORE + 2 * SCRATCH_ROW + 1, 32'h9ABC_DEF0);
+  reg_read(REG_SERVICE_MAX, data);
+  check(data[15:0] != 16'd0, "SERVICE_MAX is 0 with locked channels");
+  check((lock & 8'hF7) == 8'hF7, $sformatf("lock %b before DP_RESET", lock));
+  reg_write(REG_CONTROL, 32'h1);
+  check(lock == 8'd0, $sformatf("lock %b right after DP_RESET", lock));
+  reg_refused(OP_READ, REG_CHAN_STATUS + 0, 32'd0, "CHAN_STATUS read in datapath reset");
+  reg_refused(OP_WRITE, REG_FRAME_STATE + 1, 32'h0000_0005, "FRAME_STATE write in datapath reset");
+  reg_refused(OP_READ, REG_FRAME_STORE + 2 * SCRATCH_ROW, 32'd0, "frame store read in datapath reset");
+  reg_refused(OP_WRITE, REG_FRAME_STORE + 2 * SCRATCH_ROW, 32'hDEAD_BEEF, "frame store write in datapath reset");
+  reg_expect(REG_CHAN_EN, 32'hFFFF_FFFF, 32'hFF, "CHAN_EN in datapath reset");
+  reg_expect(REG_LOCK, 32'hFFFF_FFFF, 32'd0, "LOCK in datapath reset");
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY in datapath reset");
+  reg_expect(REG_ALERT, 32'hFFFF_FFFF, 32'd0, "ALERT in datapath reset");
+  reg_expect(REG_SERVICE_MAX, 32'hFFFF_FFFF, 32'd0, "SERVICE_MAX in datapath reset");
+  reg_expect(REG_MBIST, 32'hFFFF_FFFF, 32'd0, "MBIST in datapath reset");
+  reg_write(REG_CHAN_EN, 32'h7F);
+  check(lock == 8'd0 && irq == 1'b0 && alert == 8'd0, "pins not cleared in datapath reset");
+  ring_xfer(ring_word(OP_WRITE, REG_CONTROL, 32'h0), response);
+  ring_xfer(ring_word(OP_READ, REG_CHAN_STATUS + 0, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_CONTROL, "DP_RESET release");
+  ring_xfer(ring_word(OP_READ, REG_FRAME_STORE + 2 * SCRATCH_ROW, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_CHAN_STATUS + 0, "first access after DP_RESET");
+  check(response[39:8] == STATE_ACQ1 || response[39:8] == STATE_WAIT1,
+        $sformatf("channel 0 state %0d right after DP_RESET, expected acquisition", response[39:8]));
+  ring_xfer(ring_word(OP_READ, REG_CHAN_STATUS + 7, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_FRAME_STORE + 2 * SCRATCH_ROW, "frame store after DP_RESET");
+  check(response[39:8] == 32'h1234_5678, $sformatf("frame store row lost in DP_RESET: %08h", response[39:8]));
+  ring_xfer(ring_word(OP_READ, REG_FRAME_STATE + 0, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_CHAN_STATUS + 7, "state of channel 7");
+  check(response[39:8] == STATE_OFF, "CHAN_EN written in DP_RESET did not take effect");
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_FRAME_STATE + 0, "frame state after DP_RESET");
+  check(response[39:8] == 32'd0, $sformatf("FRAME_STATE 0 reads %08h after DP_RESET", response[39:8]));
+
+  // the one relock of this run
+  wait_lock(8'h7F, 30000.0, "resets: after DP_RESET", locked);
+  for (int channel = 0; channel < 7; channel++) check_frequency(channel, "after DP_RESET");
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY after the relock");
+  if (!locked) return;
+
+  // symbol watchdog
+  slow_samples(8'h7F);
+  reg_write(REG_STICKY, 32'hFFFF_FFFF);
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY cleared after the symbol watchdog");
+
+  // sample reset while the channels acquire
+  reg_read(REG_SERVICE_MAX, data);
+  check(data[15:0] != 16'd0, "SERVICE_MAX is 0 after tracked symbols");
+  reg_write(REG_CONTROL, 32'h2);
+  reg_expect(REG_CHAN_STATUS + 0, 32'hFFFF_FFF0, 32'd0, "clk register during sample reset");
+  wait_us(20.0);
+  check(lock == 8'd0, $sformatf("lock %b during sample reset", lock));
+  check(irq == 1'b1, "irq low during sample reset");
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'h1, "STICKY during sample reset");
+  reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h2, "CONTROL during sample reset");
+  reg_expect(REG_CHAN_EN, 32'hFFFF_FFFF, 32'h7F, "CHAN_EN during sample reset");
+  reg_expect(REG_CHAN_STATUS + 0, 32'hFFFF_FFFF, STATE_WAIT1, "channel 0 state during sample reset");
+  reg_read(REG_SERVICE_MAX, data);
+  check(data[15:0] != 16'd0, "SERVICE_MAX cleared by the sample reset");
+  reg_write(REG_CONTROL, 32'h0);
+  wait_us(10.0);
+  reg_write(REG_STICKY, 32'hFFFF_FFFF);
+
+  // samples resume: capture 1 of every channel completes
+  for (int channel = 0; channel < 7; channel++) wait_state_left(channel, STATE_WAIT1, 4000.0, "after sample reset");
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY after sample reset");
+  reg_expect(REG_FRAME_STORE + 2 * SCRATCH_ROW, 32'hFFFF_FFFF, 32'h1234_5678, "frame store after sample reset");
+
+  // rst_n while a frame is being shifted, with SAMPLE_LOSS raising irq
+  reg_write(REG_CONTROL, 32'h2);
+  wait_us(2.0);
+  check(irq == 1'b1, "irq low before rst_n");
+  fork
+    ring_xfer(ring_word(OP_WRITE, REG_IRQ_EN, 32'hAA), response);
+    begin
+      #(30.0 * RING_PERIOD_NS);
+      rst_n = 1'b0;
+      #(8000.0);
+      rst_n = 1'b1;
+    end
+  join
+  check(lock == 8'd0 && irq == 1'b0 && alert == 8'd0, "pins not cleared by rst_n");
+  ring_xfer(ring_word(OP_READ, REG_ID, 32'd0), response);
+  check(response == 56'd0, $sformatf("first frame after rst_n returned %014h", response));
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_ID, "ID after rst_n");
+  check(response[39:8] == ID_VALUE, "ID after rst_n");
+  for (int addr = 1; addr <= 15; addr++) begin
+    reg_expect(12'(addr), 32'hFFFF_FFFF, 32'd0, $sformatf("register %03h after rst_n", addr));
+  end
+  for (int channel = 0; channel < 8; channel++) begin
+    reg_expect(REG_CHAN_STATUS + channel, 32'hFFFF_FFFF, 32'd0, "CHAN_STATUS after rst_n");
+    reg_expect(REG_CHAN_FREQ + channel, 32'hFFFF_FFFF, 32'd0, "CHAN_FREQ after rst_n");
+    reg_expect(REG_CHAN_TIMING + channel, 32'hFFFF_FFFF, TIMING_RESET, "CHAN_TIMING after rst_n");
+    reg_expect(REG_CHAN_DECODE + channel, 32'hFFFF_FFFF, 32'd0, "CHAN_DECODE after rst_n");
+    reg_expect(REG_FRAME_STATE + channel, 32'hFFFF_FFFF, 32'd0, "FRAME_STATE after rst_n");
+  end
+  reg_expect(REG_FRAME_STORE + 2 * SCRATCH_ROW + 1, 32'hFFFF_FFFF, 32'h9ABC_DEF0, "frame store after rst_n");
+  configure(8'hFF, guard_word(), 24'd0, 8'h00);
+  reg_read(REG_CHAN_STATUS + 4, data);
+  check(data == STATE_ACQ1 || data == STATE_WAIT1, $sformatf("channel 4 state %0d after rst_n, expected acquisition", data));
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY after rst_n");
+endtask
+
+// register ring protocol
+
+task automatic ring_bad_frame(input logic [167:0] bits, input int count, input string what);
+  logic [167:0] seen;
+  logic [55:0] response;
+  ring_shift(bits, count, seen);
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  check(response == 56'hE0_0000_0000_00A1, $sformatf("%s: response %014h, expected DISCARDED", what, response));
+endtask
+
+task automatic run_ring();
+  logic [31:0] data;
+  logic [55:0] response;
+  logic [55:0] word;
+  logic [55:0] behind;
+  logic [167:0] seen;
+  logic [11:0] addrs[$];
+  logic [31:0] values[$];
+  logic [31:0] read_back[$];
+  bit locked;
+
+  tune_all(SOURCE_G16, 1000, 0);
+  power_on(800.0);
+
+  // first frame three cycles after reset, with an all-zero response
+  ring_xfer(ring_word(OP_READ, REG_ID, 32'd0), response);
+  check(response == 56'd0, $sformatf("first response after reset %014h", response));
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_ID, "ID");
+  check(response[39:8] == ID_VALUE, $sformatf("ID reads %08h", response[39:8]));
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  check(response == ring_word(STATUS_DONE, 12'h000, 32'd0), $sformatf("no-operation response %014h", response));
+
+  // read and write, unused bits
+  reg_write(REG_CHAN_EN, 32'hFFFF_FF5A);
+  reg_expect(REG_CHAN_EN, 32'hFFFF_FFFF, 32'h5A, "CHAN_EN");
+  reg_write(REG_GUARD, 32'hFFFF_1B4E);
+  reg_expect(REG_GUARD, 32'hFFFF_FFFF, 32'h1B4E, "GUARD");
+  reg_write(REG_GAIN, 32'hFF12_3456);
+  reg_expect(REG_GAIN, 32'hFFFF_FFFF, 32'h12_3456, "GAIN");
+  reg_write(REG_IRQ_EN, 32'h1234_56C3);
+  reg_expect(REG_IRQ_EN, 32'hFFFF_FFFF, 32'hC3, "IRQ_EN");
+  reg_write(REG_CONTROL, 32'hFFFF_FFFC);
+  reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL unused bits");
+  reg_write(REG_ID, 32'h0);
+  reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+  reg_write(REG_LOCK, 32'hFF);
+  reg_expect(REG_LOCK, 32'hFFFF_FFFF, 32'h0, "LOCK after a write");
+  for (int addr = 12'h00B; addr <= 12'h00F; addr++) begin
+    reg_write(12'(addr), 32'hFFFF_FFFF);
+    reg_expect(12'(addr), 32'hFFFF_FFFF, 32'h0, $sformatf("unused register %03h", addr));
+  end
+
+  // other op codes act as no operation
+  for (int op = 3; op < 16; op += 4) begin
+    reg_access(4'(op), REG_CHAN_EN, 32'h0000_0003, STATUS_DONE, "other op code", data);
+    check(data == 32'd0, $sformatf("op %0d response data %08h", op, data));
+  end
+  reg_expect(REG_CHAN_EN, 32'hFFFF_FFFF, 32'h5A, "CHAN_EN after other op codes");
+
+  // aborted, short, long and corrupted frames are discarded with no effect
+  word = ring_word(OP_WRITE, REG_CHAN_EN, 32'h0000_000F);
+  ring_bad_frame({112'd0, word} >> 36, 20, "aborted frame");
+  ring_bad_frame({112'd0, word} >> 1, 55, "55-bit frame");
+  ring_bad_frame({111'd0, word, 1'b1}, 57, "57-bit frame");
+  ring_bad_frame({112'd0, word ^ 56'h1}, 56, "bad check field");
+  ring_bad_frame({112'd0, word ^ 56'h10_0000_0000_0000}, 56, "corrupted op");
+  ring_bad_frame({56'd0, word, word ^ 56'h80}, 112, "chain with a bad last word");
+  reg_expect(REG_CHAN_EN, 32'hFFFF_FFFF, 32'h5A, "CHAN_EN after discarded frames");
+
+  // daisy chain: the first word passes through to the chip behind
+  behind = ring_word(OP_WRITE, REG_CHAN_EN, 32'h0000_0081);
+  word = ring_word(OP_WRITE, REG_IRQ_EN, 32'h0000_003C);
+  ring_shift({56'd0, behind, word}, 112, seen);
+  check(seen[55:0] == behind, $sformatf("chain: passed %014h, sent %014h", seen[55:0], behind));
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_IRQ_EN, "chain write");
+  reg_expect(REG_IRQ_EN, 32'hFFFF_FFFF, 32'h3C, "IRQ_EN written through a chain");
+  reg_expect(REG_CHAN_EN, 32'hFFFF_FFFF, 32'h5A, "CHAN_EN not written by the word for the chip behind");
+  ring_shift({behind, behind, ring_word(OP_READ, REG_IRQ_EN, 32'd0)}, 168, seen);
+  check(seen[111:56] == behind && seen[55:0] == behind, "three-word chain did not pass the first two words");
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_IRQ_EN, "read through a chain");
+  check(response[39:8] == 32'h3C, "read through a chain");
+
+  // clk-domain registers at the shortest gap
+  reg_write(REG_CHAN_EN, 32'h00);
+  reg_write(REG_GUARD, 32'h0);
+  for (int channel = 0; channel < 8; channel++) addrs.push_back(REG_CHAN_STATUS + channel);
+  for (int channel = 0; channel < 8; channel++) addrs.push_back(REG_CHAN_FREQ + channel);
+  for (int channel = 0; channel < 8; channel++) addrs.push_back(REG_CHAN_DECODE + channel);
+  reg_read_burst(addrs, read_back);
+  foreach (read_back[index]) check(read_back[index] == 32'd0, $sformatf("register %03h reads %08h", addrs[index], read_back[index]));
+  reg_expect(12'h040, 32'hFFFF_FFFF, 32'd0, "unused address 040");
+
+  // frame store rows
+  addrs = {};
+  values = {};
+  for (int row = 204; row < 212; row++) begin
+    for (int half = 0; half < 2; half++) begin
+      addrs.push_back(store_addr(row, half));
+      values.push_back(32'h0101_0101 * (row - 200) ^ (half ? 32'hA5A5_0000 : 32'h0000_5A5A));
+    end
+  end
+  reg_write_burst(addrs, values);
+  reg_read_burst(addrs, read_back);
+  foreach (read_back[index]) begin
+    check(read_back[index] == values[index],
+          $sformatf("frame store %03h reads %08h, wrote %08h", addrs[index], read_back[index], values[index]));
+  end
+
+  // frame state of an enabled channel
+  reg_write(REG_CHAN_EN, 32'h01);
+  wait_us(20.0);
+  reg_write(REG_FRAME_STATE + 0, frame_state(123, 1, 1, 1'b0, 16'hA5C3));
+  reg_expect(REG_FRAME_STATE + 0, 32'hFFFF_FFFF, frame_state(123, 1, 1, 1'b0, 16'hA5C3), "FRAME_STATE");
+  reg_write(REG_FRAME_STATE + 0, 32'hFFFF_F7FF);
+  reg_expect(REG_FRAME_STATE + 0, 32'hFFFF_FFFF, 32'hFFFF_07FF, "FRAME_STATE unused bits");
+  reg_write(REG_FRAME_STATE + 1, frame_state(5, 1, 0, 1'b0, 16'h1234));
+  reg_expect(REG_FRAME_STATE + 1, 32'hFFFF_FFFF, 32'd0, "FRAME_STATE of a disabled channel");
+
+  // SERVICE_MAX clears on any write
+  reg_write(REG_SERVICE_MAX, 32'h1234);
+  reg_expect(REG_SERVICE_MAX, 32'hFFFF_FFFF, 32'd0, "SERVICE_MAX after a write");
+
+  // a strobe at slot 5 is flagged, and the next regular strobe realigns
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY before the slot error");
+  bus_drop_strobe = 1'b1;
+  wait_us(2.0);
+  bus_drop_strobe = 1'b0;
+  wait_us(2.0);
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY after a missing strobe");
+  bus_extra_strobe = 5;
+  wait_us(4.0);
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'h2, "STICKY after a strobe at slot 5");
+  reg_write(REG_STICKY, 32'h2);
+  wait_us(4.0);
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY after clearing SLOT_ERROR");
+endtask
+
+// memory test
+
+task automatic wait_mbist_done(input string what, output logic [31:0] data);
+  realtime start;
+  start = $realtime;
+  do begin
+    reg_read(REG_MBIST, data);
+  end while (!data[12] && $realtime - start < 200000.0);
+  check(data[12] == 1'b1, $sformatf("%s: MBIST not done after 200 us: %08h", what, data));
+  check(data[11:0] == 12'd0 && data[31:14] == 18'd0, $sformatf("%s: MBIST reads %08h", what, data));
+endtask
+
+// memory test in the first FFTs; the relock after it is the acquisition at
+// G = 128: +-397 Hz and +-16 carriers at spread timings on channels 0 to 3,
+// and channels 4 to 7 at one timing so that their FFTs run back to back.
+// Then s_clk stops in the middle of a symbol.
+
+int mbist_offsets[8] = '{6556, -6556, 262144, -262144, 122061, -93389, 181862, -222822};
+int mbist_delays[8] = '{200, 1797, 3394, 4991, 700, 1980, 3260, 4540};
+
+task automatic run_mbist();
+  logic [31:0] data;
+  logic [55:0] response;
+  bit locked;
+  s_clk_base = FAST_S_CLK_NS;
+  s_clk_period = s_clk_base;
+  for (int channel = 0; channel < 8; channel++) begin
+    tune(channel, SOURCE_G128, mbist_offsets[channel], mbist_delays[channel]);
+  end
+  start_all(8'hFF, 8'h00);
+
+  // channels 4 to 7 search the FFTs that follow one symbol end; the start
+  // comes once the first of them is done, while the others run
+  wait_search_done(8'hF0, 8000.0, "mbist: search");
+  ring_xfer(ring_word(OP_WRITE, REG_MBIST, 32'h1), response);
+  ring_xfer(ring_word(OP_READ, REG_MBIST, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_MBIST, "MBIST start");
+  check(lock == 8'd0, $sformatf("lock %b after MBIST start", lock));
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_MBIST, "MBIST during the test");
+  check(response[8 + 13] == 1'b1, $sformatf("HOLD not set during the test: %08h", response[39:8]));
+  reg_refused(OP_READ, REG_CHAN_STATUS + 0, 32'd0, "CHAN_STATUS during MBIST");
+  wait_mbist_done("first test", data);
+  check(data[13] == 1'b1, "HOLD fell at DONE");
+
+  // the hold stays until RELEASE
+  wait_us(100.0);
+  reg_expect(REG_MBIST, 32'hFFFF_FFFF, 32'h3000, "MBIST held");
+  reg_refused(OP_READ, REG_FRAME_STORE + 2 * SCRATCH_ROW, 32'd0, "frame store during MBIST hold");
+  reg_refused(OP_WRITE, REG_FRAME_STATE + 2, 32'h5, "FRAME_STATE during MBIST hold");
+  check(lock == 8'd0, "lock during MBIST hold");
+
+  // a second START restarts the test; RELEASE while it runs is ignored
+  ring_xfer(ring_word(OP_WRITE, REG_MBIST, 32'h1), response);
+  ring_xfer(ring_word(OP_WRITE, REG_MBIST, 32'h2), response);
+  ring_expect_response(response, STATUS_DONE, REG_MBIST, "second START");
+  ring_xfer(ring_word(OP_READ, REG_MBIST, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_MBIST, "RELEASE during the test");
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_MBIST, "MBIST during the second test");
+  check(response[21:8] == 14'h2000, $sformatf("second test: MBIST reads %08h, expected HOLD without DONE", response[39:8]));
+  wait_mbist_done("second test", data);
+  wait_us(20.0);
+  reg_expect(REG_MBIST, 32'hFFFF_FFFF, 32'h3000, "MBIST after RELEASE during the test");
+
+  // release, the memories read 0, and the channels acquire again
+  reg_write(REG_MBIST, 32'h2);
+  reg_expect(REG_MBIST, 32'hFFFF_FFFF, 32'h1000, "MBIST after RELEASE");
+  reg_expect(REG_FRAME_STORE + 2 * SCRATCH_ROW, 32'hFFFF_FFFF, 32'd0, "frame store after MBIST");
+  reg_expect(REG_FRAME_STORE + 2 * 3 + 1, 32'hFFFF_FFFF, 32'd0, "frame store after MBIST");
+  reg_expect(REG_FRAME_STATE + 0, 32'hFFFF_FFFF, 32'd0, "FRAME_STATE after MBIST");
+  reg_read(REG_CHAN_STATUS + 5, data);
+  check(data == STATE_ACQ1 || data == STATE_WAIT1, $sformatf("channel 5 state %0d after MBIST", data));
+  wait_lock(8'hFF, 40000.0, "mbist: acquisition after release", locked);
+  if (!locked) return;
+  lock_fell = 8'd0;
+  wait_us(2.0 * symbol_ns(128) / 1000.0);
+  check_locked_channels(8'hFF, 3, "acquisition");
+  check(lock_fell == 8'd0, $sformatf("acquisition: lock fell on %b", lock_fell));
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY after the acquisition");
+
+  stop_samples();
+
+  // the result survives a datapath reset and clears with rst_n
+  reg_write(REG_CONTROL, 32'h1);
+  reg_expect(REG_MBIST, 32'hFFFF_FFFF, 32'h1000, "MBIST in datapath reset");
+  reg_write(REG_CONTROL, 32'h0);
+  reg_expect(REG_MBIST, 32'hFFFF_FFFF, 32'h1000, "MBIST after datapath reset");
+  power_on(500.0);
+  ring_xfer(ring_word(OP_READ, REG_MBIST, 32'd0), response);
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_MBIST, "MBIST after rst_n");
+  check(response[39:8] == 32'd0, $sformatf("MBIST reads %08h after rst_n", response[39:8]));
+endtask
+
+// decoder and alert through the frame store
+
+task automatic run_decoder();
+  logic [31:0] data;
+  logic [11:0] addrs[$];
+  logic [31:0] values[$];
+  logic [31:0] read_back[$];
+  logic [7:0] expected_alert;
+  tune_all(SOURCE_G16, 1000, 0);
+  start_all(8'd0, 8'hDF);
+  // every guard code in use while the channels acquire
+  reg_write(REG_GUARD, 32'h1B1B);
+  reg_write(REG_CHAN_EN, 32'hFF);
+  expected_alert = decoder_alerts();
+
+  write_code_rows(2'b11);
+  for (int row = 0; row < 184; row += 61) begin
+    addrs.push_back(store_addr(20 + row, 0));
+    addrs.push_back(store_addr(20 + row, 1));
+  end
+  reg_read_burst(addrs, read_back);
+  for (int index = 0; index < read_back.size(); index++) begin
+    check(read_back[index] == decoder_rows[61 * (index / 2)][32 * (index % 2) +: 32],
+          $sformatf("frame store %03h reads %08h", addrs[index], read_back[index]));
+  end
+  check(alert == 8'd0 && irq == 1'b0, "alert or irq before any decode");
+
+  // one decode request per lane, queued while the decoder is busy
+  addrs = {};
+  values = {};
+  for (int lane = 0; lane < 8; lane++) begin
+    addrs.push_back(REG_FRAME_STATE + lane);
+    values.push_back(frame_state(0, 0, 0, 1'b1, 16'd0));
+  end
+  reg_write_burst(addrs, values);
+  wait_alert(expected_alert, "decode of eight lanes");
+  wait_us(150.0);
+  for (int lane = 0; lane < 8; lane++) begin
+    reg_expect(REG_CHAN_DECODE + lane, 32'hFFFF_FFFF, decoder_expect[lane], $sformatf("CHAN_DECODE %0d", lane));
+  end
+  reg_expect(REG_ALERT, 32'hFFFF_FFFF, expected_alert, "ALERT after decode");
+  check(irq == |(expected_alert & 8'hDF), $sformatf("irq %b with alert %b", irq, alert));
+
+  // clearing: W1C per channel, irq follows IRQ_EN
+  reg_write(REG_ALERT, {24'd0, expected_alert & 8'hDF});
+  wait_us(2.0);
+  check(alert == (expected_alert & 8'h20), $sformatf("alert %b after W1C", alert));
+  check(irq == 1'b0, "irq high with only a masked alert");
+  reg_write(REG_IRQ_EN, 32'hFF);
+  wait_us(2.0);
+  check(irq == expected_alert[5], "irq does not follow IRQ_EN");
+  reg_write(REG_ALERT, 32'hFF);
+  wait_us(2.0);
+  check(alert == 8'd0 && irq == 1'b0, "alert or irq after clearing every alert");
+  reg_expect(REG_ALERT, 32'hFFFF_FFFF, 32'd0, "ALERT after clearing");
+
+  // a disabled channel drops its alert; a datapath reset drops all
+  reg_write(REG_FRAME_STATE + 0, frame_state(0, 0, 0, 1'b1, 16'd0));
+  reg_write(REG_FRAME_STATE + 4, frame_state(0, 0, 0, 1'b1, 16'd0));
+  wait_alert(expected_alert & 8'h11, "second decode of lanes 0 and 4");
+  reg_write(REG_CHAN_EN, 32'hFE);
+  wait_us(2.0);
+  check(alert == (expected_alert & 8'h10), $sformatf("alert %b after disabling channel 0", alert));
+  reg_write(REG_CHAN_EN, 32'hFF);
+  reg_write(REG_CONTROL, 32'h1);
+  check(alert == 8'd0 && irq == 1'b0, "alert or irq in datapath reset");
+  reg_write(REG_CONTROL, 32'h0);
+  reg_expect(REG_CHAN_DECODE + 1, 32'hFFFF_FFFF, 32'd0, "CHAN_DECODE after datapath reset");
+  reg_expect(REG_ALERT, 32'hFFFF_FFFF, 32'd0, "ALERT after datapath reset");
+
+  // the rows survive the reset and decode again
+  reg_write(REG_FRAME_STATE + 1, frame_state(0, 0, 0, 1'b1, 16'd0));
+  wait_alert(expected_alert & 8'h02, "decode of lane 1 after datapath reset");
+  reg_expect(REG_CHAN_DECODE + 1, 32'hFFFF_FFFF, decoder_expect[1], "CHAN_DECODE 1 after datapath reset");
+  check(irq == expected_alert[1], "irq after the last decode");
+endtask
