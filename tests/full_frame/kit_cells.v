@@ -1,0 +1,13 @@
+// behavioural stand-ins for the kit cells that the RTL instantiates
+module sg13g2_IOPadIn (input pad, output p2c); assign p2c = pad; endmodule
+module sg13g2_IOPadOut16mA (output pad, input c2p); assign pad = c2p; endmodule
+module sg13g2_IOPadIOVdd (); endmodule
+module sg13g2_IOPadIOVss (); endmodule
+module sg13g2_IOPadVdd (); endmodule
+module sg13g2_IOPadVss (); endmodule
+module sg13g2_mux2_2 (input A0, input A1, input S, output X); assign X = S ? A1 : A0; endmodule
+module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
+  reg enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
