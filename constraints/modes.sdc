@@ -8,6 +8,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode func
 }
 set constraints_dir [file dirname [info script]]
+set test_clocking [expr {$mode in {shift capture}}]
 
 source $constraints_dir/clocks.sdc
 
@@ -26,12 +27,22 @@ switch $mode {
     # as func, with the datapath held and the SRAMs on their BIST ports
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 1 [get_pins ${hier}u_mbist_ctrl/bist_en*/Q]
+    # at the chip level the partition is a block, whose views hold no BIST state
+    if {$hier eq ""} {
+      set_case_analysis 1 [get_pins u_mbist_ctrl/bist_en*/Q]
+    }
   }
   shift {
     # clk on every flop through the clock muxes, scan muxes on the chain
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+  }
+  capture {
+    # the capture cycle of a scan test: clk on every flop through the clock
+    # muxes, scan muxes on functional data, so that the paths between the
+    # three clock domains get hold checks on one clock
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
   }
   default {
     error "unknown mode $mode"

@@ -48,7 +48,6 @@ always @(negedge rst_n) ring_gap_needed = RING_GAP_AFTER_RESET;
 
 // kept as one function, since the unrolled loop is large
 function automatic logic [7:0] crc8(input logic [47:0] body);
-  /*verilator no_inline_task*/
   logic [7:0] crc;
   logic feedback;
   crc = 8'h00;
