@@ -80,7 +80,7 @@ pdn: $(PDN_OUT)/pdn.odb
 
 # global placement, then the scan chains by location
 GLOBAL_SETTINGS = PLACE_DENSITY=$(PLACE_DENSITY) CELL_PAD=$(CELL_PAD) DONT_USE_CELLS=$(DONT_USE_CELLS) \
-  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND=$(SCAN_BAND) SCAN_OUT_BUFFER=$(SCAN_OUT_BUFFER)
+  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND=$(SCAN_BAND) SCAN_OUT_GATE=$(SCAN_OUT_GATE)
 
 $(BUILD)/place_global.key: $(BUILD)/pdn.key FORCE
 	$(call content_key,$(BUILD)/pdn.key flow/place_global.tcl flow/scan_stitch.tcl flow/design.tcl,$(GLOBAL_SETTINGS))
@@ -188,3 +188,41 @@ full-frame:
 	PYTHON=$(PYTHON) tests/full_frame/run.sh
 
 .PHONY: unit full-frame
+
+# gate-level checks of the core netlist, by default the latest stage that exists
+GATE_NETLIST ?=
+GATE = $(PYTHON) tests/gate/gate_check.py
+
+gate-scan:
+	$(GATE) scan $(GATE_NETLIST)
+
+gate-mbist:
+	$(GATE) mbist $(GATE_NETLIST)
+
+gate-x:
+	$(GATE) x $(GATE_NETLIST)
+
+gate-x-rtl:
+	$(GATE) x --rtl
+
+# each must find its planted fault (exit 1); exit 3 means that it could not run
+gate-scan-fails:
+	@for fault in order stuck; do \
+	  $(GATE) scan --fault $$fault $(GATE_NETLIST); status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "gate-scan did not find the planted $$fault fault (exit $$status)"; exit 1; fi; \
+	done; echo "gate-scan found both planted faults, as it must"
+
+gate-mbist-fails:
+	@$(GATE) mbist --fault 'g_bank[1]' $(GATE_NETLIST); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "gate-mbist did not report the planted memory fault (exit $$status)"; exit 1; fi; \
+	echo "gate-mbist reported exactly the planted memory fault, as it must"
+
+gate-x-fails:
+	@$(GATE) x --fault reset $(GATE_NETLIST); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "gate-x did not find the planted unknown (exit $$status)"; exit 1; fi; \
+	echo "gate-x found the planted unknown, as it must"
+
+gate: gate-scan gate-mbist gate-x gate-x-rtl
+gate-fails: gate-scan-fails gate-mbist-fails gate-x-fails
+
+.PHONY: gate gate-fails gate-scan gate-mbist gate-x gate-x-rtl gate-scan-fails gate-mbist-fails gate-x-fails

@@ -27,16 +27,19 @@ foreach inst [$block getInsts] {
 set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $entry 2 }]
 puts "scan stitch: [llength $ordered] rising-edge and [llength $leading] falling-edge flops"
 
+# lengths within one flop of each other
 set total [expr {[llength $ordered] + [llength $leading]}]
-set length [expr {($total + $chains - 1) / $chains}]
-set members [list [concat $leading [lrange $ordered 0 [expr {$length - [llength $leading] - 1}]]]]
-set start [expr {$length - [llength $leading]}]
-for {set chain 1} {$chain < $chains} {incr chain} {
-  lappend members [lrange $ordered $start [expr {$start + $length - 1}]]
+set flops_all [concat $leading $ordered]
+set members {}
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+  lappend members [lrange $flops_all $start [expr {$start + $length - 1}]]
   incr start $length
 }
 
-set buffer [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+set gate [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+set test_mode [$block findNet test_mode]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set flops [lindex $members $chain]
 
@@ -57,7 +60,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$flop findITerm Q] getNet]
   }
 
-  # the tie cell on scan_out gives way to a buffer from the chain's last flop
+  # the tie cell on scan_out gives way to a gate from the chain's last flop;
+  # test_mode holds scan_out low in function, as the RTL does, because a
+  # chain may end on a flop without reset
   set port_net [$block findNet "scan_out\[$chain\]"]
   foreach iterm [$port_net getITerms] {
     set tie [$iterm getInst]
@@ -66,8 +71,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbInst_destroy $tie
     }
   }
-  set head [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+  set head [odb::dbInst_create $block $gate "scan_out_gate_$chain"]
   [$head findITerm A] connect $previous
+  [$head findITerm B] connect $test_mode
   [$head findITerm X] connect $port_net
   set pin_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
   $head setLocation [$pin_box xMin] [expr {[$pin_box yMin] + 5 * $dbu}]

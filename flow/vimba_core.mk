@@ -38,5 +38,5 @@ export PLACE_DENSITY = 0.60
 export CELL_PAD = 1
 export SCAN_CHAINS = 4
 export SCAN_BAND = 50
-export SCAN_OUT_BUFFER = sg13g2_buf_2
+export SCAN_OUT_GATE = sg13g2_and2_2
 export SETUP_MARGIN = 0.0
