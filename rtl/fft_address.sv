@@ -211,7 +211,13 @@ module fft_address (
         end
       end else if (trk_rd_req) begin
         bank_b_men[^trk_rd_bin] <= 1'b1;
-        bank_b_addr[(^trk_rd_bin)*8 +: 8] <= {<<{trk_rd_bin[7:0]}};
+        // constant part-selects, because a variable-base write becomes
+        // a negative-base select in the netlist
+        if (^trk_rd_bin) begin
+          bank_b_addr[15:8] <= {<<{trk_rd_bin[7:0]}};
+        end else begin
+          bank_b_addr[7:0] <= {<<{trk_rd_bin[7:0]}};
+        end
       end
 
       tags_0 <= job_abort ? '0 : slot_tags;

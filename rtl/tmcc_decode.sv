@@ -147,7 +147,13 @@ module tmcc_decode (
         end
 
         DONE: begin
-          dec_status[lane*8 +: 8] <= {inverted, alarm, (syndrome == 82'd0), 1'b1};
+          // constant part-selects, because a variable-base write becomes
+          // a negative-base select in the netlist
+          for (int n = 0; n < 8; n++) begin
+            if (lane == 3'(n)) begin
+              dec_status[n*8 +: 8] <= {inverted, alarm, (syndrome == 82'd0), 1'b1};
+            end
+          end
           alert_set <= alarm && (syndrome == 82'd0);
           alert_set_channel <= lane;
           state <= IDLE;

@@ -167,40 +167,50 @@ module tmcc_demod (
         ring_st_wdata <= rb_st_wdata;
       end
 
+      // constant part-selects, because a variable-base write becomes
+      // a negative-base select in the netlist
       if (update) begin
         tmcc_done <= 1'b1;
         tmcc_done_channel <= update_channel;
-        window[update_channel*16 +: 16] <= window_next;
-        position[update_channel*8 +: 8] <= position_next;
-        case (sync[update_channel*2 +: 2])
-          2'd0: begin
-            if (window_next == SYNC_W0 || window_next == SYNC_W1) begin
-              sync[update_channel*2 +: 2] <= 2'd1;
-              position[update_channel*8 +: 8] <= 8'd17;
-              expect_w1[update_channel] <= (window_next == SYNC_W0);
-            end
-          end
-          default: begin
-            if (row == 8'd16) begin
-              if (window_next == (expect_w1[update_channel] ? SYNC_W1 : SYNC_W0)) begin
-                sync[update_channel*2 +: 2] <= 2'd2;
-                expect_w1[update_channel] <= !expect_w1[update_channel];
-              end else begin
-                sync[update_channel*2 +: 2] <= 2'd0;
+        for (int lane = 0; lane < 8; lane++) begin
+          if (update_channel == 3'(lane)) begin
+            window[lane*16 +: 16] <= window_next;
+            position[lane*8 +: 8] <= position_next;
+            case (sync[lane*2 +: 2])
+              2'd0: begin
+                if (window_next == SYNC_W0 || window_next == SYNC_W1) begin
+                  sync[lane*2 +: 2] <= 2'd1;
+                  position[lane*8 +: 8] <= 8'd17;
+                  expect_w1[lane] <= (window_next == SYNC_W0);
+                end
               end
-            end
+              default: begin
+                if (row == 8'd16) begin
+                  if (window_next == (expect_w1[lane] ? SYNC_W1 : SYNC_W0)) begin
+                    sync[lane*2 +: 2] <= 2'd2;
+                    expect_w1[lane] <= !expect_w1[lane];
+                  end else begin
+                    sync[lane*2 +: 2] <= 2'd0;
+                  end
+                end
+              end
+            endcase
           end
-        endcase
+        end
       end else if (ring_st_pending) begin
         ring_st_pending <= 1'b0;
         rb_st_ack <= 1'b1;
         rb_st_rdata <= {window[ring_st_channel*16 +: 16], 5'd0, expect_w1[ring_st_channel],
                         sync[ring_st_channel*2 +: 2], position[ring_st_channel*8 +: 8]};
         if (ring_st_we) begin
-          position[ring_st_channel*8 +: 8] <= ring_st_wdata[7:0];
-          sync[ring_st_channel*2 +: 2] <= ring_st_wdata[9:8];
-          expect_w1[ring_st_channel] <= ring_st_wdata[10];
-          window[ring_st_channel*16 +: 16] <= ring_st_wdata[31:16];
+          for (int lane = 0; lane < 8; lane++) begin
+            if (ring_st_channel == 3'(lane)) begin
+              position[lane*8 +: 8] <= ring_st_wdata[7:0];
+              sync[lane*2 +: 2] <= ring_st_wdata[9:8];
+              expect_w1[lane] <= ring_st_wdata[10];
+              window[lane*16 +: 16] <= ring_st_wdata[31:16];
+            end
+          end
           rb_st_rdata <= 32'd0;
         end
       end

@@ -817,7 +817,13 @@ module tracking (
             acc_im <= acc_im_sum;
           end
           TAG_TP: begin
-            tp_re[result_count[1:0]*16 +: 16] <= narrow_tp(cmult_re[24:7]);
+            // constant part-selects, because a variable-base write becomes
+            // a negative-base select in the netlist
+            for (int n = 0; n < 4; n++) begin
+              if (result_count[1:0] == 2'(n)) begin
+                tp_re[n*16 +: 16] <= narrow_tp(cmult_re[24:7]);
+              end
+            end
           end
           TAG_SQUARE: begin
             square_re[0] <= square_re[1];
