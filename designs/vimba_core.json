@@ -86,7 +86,9 @@
       "+test=resets",
       "+test=mbist",
       "+test=ring",
-      "+test=decoder"
+      "+test=decoder",
+      "+test=estimate",
+      "+test=test_mode"
     ],
     "instance": "dut.u_core"
   },

@@ -11,8 +11,11 @@ if sys.path and pathlib.Path(sys.path[0]).resolve() == ROOT / "model":
 
 import numpy as np
 
+from model import fft
+from model import front_end
 from model import signal as ofdm
 from model import tmcc
+from model import tracking
 
 SEED = 20240611
 CASES = ROOT / "tests" / "cases"
@@ -24,6 +27,15 @@ STREAM_SNR_DB = 25.0
 # and the inverted sequence is no rotation of it
 STREAM_TMCC = (0, 0, 0, 1, 0, 1, 1, 1)
 STREAM_GUARDS = (16, 128)
+
+# one G = 16 symbol repeated without noise, its guard turned against the end
+# of the useful part, so that every capture that holds a whole guard gives
+# the same correlation
+PERIODIC_SEED = 5
+PERIODIC_GUARD = 16
+PERIODIC_TURN = 0.6
+PERIODIC_RMS = 30.0
+PERIODIC_MU = 256
 
 
 def stream(guard, rng):
@@ -51,6 +63,49 @@ def stream_info():
         pattern = sum(bit << index for index, bit in enumerate(STREAM_TMCC))
         words += [STREAM_SYMBOLS * symbol_length, symbol_length, STREAM_SYMBOLS, pattern]
     return words
+
+
+def periodic_stream():
+    rng = np.random.default_rng(PERIODIC_SEED)
+    ac1 = [rng.integers(0, 2, len(ofdm.AC1_CARRIERS))]
+    symbol = ofdm.ofdm_symbols([0], ac1, PERIODIC_GUARD, rng)[0]
+    symbol[:PERIODIC_GUARD] *= np.exp(1j * PERIODIC_TURN)
+    return ofdm.quantize(ofdm.upsample(symbol, cyclic=True), PERIODIC_RMS)
+
+
+def periodic_estimates(samples):
+    """nco_freq after acquisition step 3, for the two phases of the half-band decimation.
+
+    The channel is enabled with nco_freq 0 and timing_mu 256, so the front-end
+    output repeats every N samples. Every pair of captures half a symbol apart
+    must give the same estimate, whatever their start.
+    """
+    guard_code = PERIODIC_GUARD.bit_length() - 5
+    n = ofdm.USEFUL + PERIODIC_GUARD
+    estimates = []
+    for parity in range(2):
+        unit = front_end.FrontEnd(1)
+        out = []
+        index = parity
+        while len(out) < 8 * n:
+            sample = samples[index % len(samples)]
+            value = unit.process(0, int(sample.real), int(sample.imag), 0, PERIODIC_MU)
+            if value is not None:
+                out.append(value)
+            index += 1
+        # past the filters' start
+        out = out[16:]
+        found = set()
+        for start in range(n):
+            first = fft.guard_correlation(out[start:start + 1024], PERIODIC_GUARD)
+            second_start = start + n // 2 + 2 * n
+            second = fft.guard_correlation(out[second_start:second_start + 1024], PERIODIC_GUARD)
+            choice = tracking.choose_capture(first, second, guard_code)
+            found.add(None if choice is None else tracking.wrap(choice[1], 24))
+        if len(found) != 1 or None in found:
+            raise SystemExit("periodic stream: estimate depends on the capture start: %s" % sorted(found, key=str))
+        estimates.append(found.pop())
+    return estimates
 
 
 def soft_bytes(bits, rng):
@@ -125,6 +180,14 @@ def main():
         out.write(HEADER)
         for word in stream_info():
             out.write("%08x\n" % word)
+
+    samples = periodic_stream()
+    write_stream("stream_periodic.hex", samples)
+    with open(CASES / "periodic_expect.hex", "w") as out:
+        out.write(HEADER)
+        out.write("%08x\n" % len(samples))
+        for estimate in periodic_estimates(samples):
+            out.write("%08x\n" % (estimate & 0xFFFFFFFF))
 
     lanes, expected = decoder_lanes(rng)
     rows = [soft_bytes(lane, rng) for lane in lanes]

@@ -29,12 +29,18 @@ localparam logic [11:0] REG_FRAME_STORE = 12'h200;
 localparam int RING_WORD = 56;
 localparam int RING_GAP = 16;
 localparam int RING_GAP_AFTER_RESET = 3;
+// in test mode the ring flops run on clk, and the bridge's crossings take
+// more of its cycles than 16 gap cycles leave
+localparam int RING_GAP_TEST = 64;
+
+// the ring is clocked by clk in test mode
+wire ring_host_clk = test_mode ? clk : ring_clk;
 
 int ring_low_edges = 0;
 int ring_gap_needed = RING_GAP_AFTER_RESET;
 
 // rising edges with ring_frame low since the last frame or since rst_n
-always @(posedge ring_clk or negedge rst_n) begin
+always @(posedge ring_host_clk or negedge rst_n) begin
   if (!rst_n) begin
     ring_low_edges <= 0;
   end else if (ring_frame) begin
@@ -83,17 +89,17 @@ initial begin
   forever begin
     @(ring_job_start);
     ring_job_seen = '0;
-    @(negedge ring_clk);
-    while (ring_low_edges < ring_gap_needed || !rst_n) @(negedge ring_clk);
+    @(negedge ring_host_clk);
+    while (ring_low_edges < ring_gap_needed || !rst_n) @(negedge ring_host_clk);
     for (int index = ring_job_count - 1; index >= 0; index--) begin
       ring_job_seen[index] = ring_out;
       ring_in = ring_job_bits[index];
       ring_frame = 1'b1;
-      @(negedge ring_clk);
+      @(negedge ring_host_clk);
     end
     ring_frame = 1'b0;
     ring_in = 1'b0;
-    ring_gap_needed = rst_n ? RING_GAP : RING_GAP_AFTER_RESET;
+    ring_gap_needed = !rst_n ? RING_GAP_AFTER_RESET : test_mode ? RING_GAP_TEST : RING_GAP;
     ->ring_job_end;
   end
 end

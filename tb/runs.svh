@@ -3,7 +3,10 @@
 localparam logic [15:0] SYNC_W0 = 16'h35EE;
 localparam logic [15:0] SYNC_W1 = 16'hCA11;
 localparam int SCRATCH_ROW = 230;
-localparam int SERVICE_LIMIT = 12000;
+// fft_start to tmcc_done: the FFT (2,370), at most one acq_done served
+// first (about 90) and a whole tracked symbol (about 440), with 100 cycles
+// for the soft-byte write and the rounded figures
+localparam int SERVICE_LIMIT = 3000;
 localparam logic [31:0] TIMING_RESET = 32'h100;
 
 // s_clk of the runs other than the workload: 13.3 clk cycles per sample,
@@ -763,4 +766,102 @@ task automatic run_decoder();
   wait_alert(expected_alert & 8'h02, "decode of lane 1 after datapath reset");
   reg_expect(REG_CHAN_DECODE + 1, 32'hFFFF_FFFF, decoder_expect[1], "CHAN_DECODE 1 after datapath reset");
   check(irq == expected_alert[1], "irq after the last decode");
+endtask
+
+// acquisition of one channel on a repeated symbol whose guard is turned
+// against the end of its useful part: every capture that holds a whole guard
+// gives the same correlation, so the fractional estimate of step 3 is exact.
+// The model gives one value for each phase of the half-band decimation.
+
+localparam int ESTIMATE_CHANNEL = 0;
+// channel input sample at which the enable is written: the guard then lies
+// about 120 output samples into capture 1 and 400 into capture 2
+localparam int ESTIMATE_ENABLE_PHASE = 810;
+
+task automatic run_estimate();
+  logic [11:0] addrs[$];
+  logic [31:0] data[$];
+  logic [31:0] state;
+  int period;
+  realtime start;
+  s_clk_base = FAST_S_CLK_NS;
+  s_clk_period = s_clk_base;
+  tune(ESTIMATE_CHANNEL, SOURCE_PERIODIC, 0, 0);
+  period = stream_length[SOURCE_PERIODIC];
+  start_all(8'h00, 8'h00);
+
+  do @(posedge s_clk);
+  while (bus_slot != 0 || ((bus_sample + longint'(chan_delay[ESTIMATE_CHANNEL])) % longint'(period)) !=
+         ESTIMATE_ENABLE_PHASE);
+  reg_write(REG_CHAN_EN, 32'h1 << ESTIMATE_CHANNEL);
+
+  // single channel, so that each job follows a job of the same channel
+  start = $realtime;
+  do reg_read(REG_CHAN_STATUS + ESTIMATE_CHANNEL, state);
+  while (state != STATE_SRCH && state <= STATE_SRCH && $realtime - start < 8000.0 * 1000.0);
+  check(state == STATE_SRCH, $sformatf("estimate: channel state %0d, expected the search within 8 ms", state));
+  if (state != STATE_SRCH) return;
+
+  addrs = '{REG_CHAN_FREQ + ESTIMATE_CHANNEL, REG_CHAN_STATUS + ESTIMATE_CHANNEL};
+  reg_read_burst(addrs, data);
+  $display("%0t ns: estimate: frequency word %0d in state %0d, expected %0d or %0d", $time, signed_24(data[0]),
+           data[1], signed_24(periodic_expect[1]), signed_24(periodic_expect[2]));
+  check(data[1] == STATE_SRCH, $sformatf("estimate: state %0d when the frequency word was read", data[1]));
+  check(data[0] == periodic_expect[1] || data[0] == periodic_expect[2],
+        $sformatf("estimate: frequency word %08h after acquisition, expected %08h or %08h", data[0],
+                  periodic_expect[1], periodic_expect[2]));
+  reg_expect(REG_CHAN_TIMING + ESTIMATE_CHANNEL, 32'hFFFF_FFFF, TIMING_RESET, "estimate: timing before tracking");
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "estimate: STICKY");
+endtask
+
+// test mode with scan_en low: the s_clk and ring_clk flops run on clk, and
+// every reset comes straight from rst_n. The ring is served on clk, and a
+// reset clears the sample interface, so the first strobe after it starts a
+// new slot count whatever the count before it.
+
+task automatic run_test_mode();
+  logic [31:0] data;
+  logic [55:0] response;
+  s_clk_running = 1'b0;
+  test_mode = 1'b1;
+  test_strobe_slot = 0;
+  test_bus = 1'b1;
+  power_on(500.0);
+
+  ring_xfer(ring_word(OP_READ, REG_ID, 32'd0), response);
+  check(response == 56'd0, $sformatf("test mode: first response after reset %014h", response));
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_ID, "test mode: ID");
+  check(response[39:8] == ID_VALUE, $sformatf("test mode: ID reads %08h", response[39:8]));
+  reg_write(REG_IRQ_EN, 32'h5A);
+  reg_expect(REG_IRQ_EN, 32'hFFFF_FFFF, 32'h5A, "test mode: IRQ_EN");
+  reg_expect(REG_CHAN_TIMING + 3, 32'hFFFF_FFFF, TIMING_RESET, "test mode: CHAN_TIMING through the bridge");
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "test mode: STICKY with a strobe every eight words");
+
+  // reset at slot 2, strobes again from slot 4 on
+  while (test_slot != 2) @(posedge clk);
+  test_strobe_slot = -1;
+  rst_n = 1'b0;
+  wait_cycles(40);
+  rst_n = 1'b1;
+  wait_cycles(24);
+  while (test_slot != 3) @(posedge clk);
+  test_strobe_slot = 4;
+  wait_cycles(200);
+  check(irq == 1'b0 && lock == 8'd0 && alert == 8'd0, "test mode: pins after the reset");
+  ring_xfer(ring_word(OP_READ, REG_IRQ_EN, 32'd0), response);
+  check(response == 56'd0, $sformatf("test mode: first response after the second reset %014h", response));
+  ring_xfer(ring_word(OP_READ, REG_STICKY, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_IRQ_EN, "test mode: IRQ_EN after reset");
+  check(response[39:8] == 32'd0, $sformatf("test mode: IRQ_EN reads %08h after reset", response[39:8]));
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_STICKY, "test mode: STICKY after reset");
+  check(response[39:8] == 32'd0,
+        $sformatf("test mode: STICKY reads %08h after a reset and a new strobe phase", response[39:8]));
+
+  // a strobe out of phase is still flagged
+  test_strobe_slot = 6;
+  wait_cycles(200);
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'h2, "test mode: STICKY after a strobe at slot 2");
+  test_bus = 1'b0;
 endtask

@@ -126,25 +126,35 @@ module vimba_tb;
   localparam int STREAM_DEPTH = 16384;
   localparam int SOURCE_G16 = 0;
   localparam int SOURCE_G128 = 1;
+  localparam int SOURCE_PERIODIC = 2;
+  localparam int PERIODIC_DEPTH = 2048;
 
   logic [19:0] stream_g16[STREAM_DEPTH];
   logic [19:0] stream_g128[STREAM_DEPTH];
+  logic [19:0] stream_periodic[PERIODIC_DEPTH];
+  logic [31:0] periodic_expect[3];
   logic [31:0] stream_info[8];
-  int stream_length[2];
-  int stream_symbol[2];
-  int stream_symbols[2];
-  logic [7:0] stream_tmcc[2];
+  int stream_length[3];
+  int stream_symbol[3];
+  int stream_symbols[3];
+  logic [7:0] stream_tmcc[3];
 
   initial begin
     $readmemh("tests/cases/stream_g16.hex", stream_g16);
     $readmemh("tests/cases/stream_g128.hex", stream_g128);
     $readmemh("tests/cases/stream_info.hex", stream_info);
+    $readmemh("tests/cases/stream_periodic.hex", stream_periodic);
+    $readmemh("tests/cases/periodic_expect.hex", periodic_expect);
     for (int index = 0; index < 2; index++) begin
       stream_length[index] = stream_info[4 * index];
       stream_symbol[index] = stream_info[4 * index + 1];
       stream_symbols[index] = stream_info[4 * index + 2];
       stream_tmcc[index] = stream_info[4 * index + 3][7:0];
     end
+    stream_length[SOURCE_PERIODIC] = periodic_expect[0];
+    stream_symbol[SOURCE_PERIODIC] = periodic_expect[0];
+    stream_symbols[SOURCE_PERIODIC] = 1;
+    stream_tmcc[SOURCE_PERIODIC] = 8'd0;
   end
 
   // tuner settings of each channel: source, start in the stream, offset word
@@ -176,7 +186,11 @@ module vimba_tb;
     int source;
     source = chan_source[channel];
     position = (n + longint'(chan_delay[channel])) % longint'(stream_length[source]);
-    word = (source == SOURCE_G16) ? stream_g16[position] : stream_g128[position];
+    case (source)
+      SOURCE_G16: word = stream_g16[position];
+      SOURCE_G128: word = stream_g128[position];
+      default: word = stream_periodic[position];
+    endcase
     i_in = real'(sample_10(word[19:10]));
     q_in = real'(sample_10(word[9:0]));
     phase_word = (n * longint'(chan_offset[channel])) & 64'hFF_FFFF;
@@ -208,6 +222,29 @@ module vimba_tb;
         bus_sample++;
       end else begin
         bus_slot++;
+      end
+    end
+  end
+
+  // sample bus in test mode, where the s_clk flops run on clk: one word per
+  // clk cycle, I and the strobe after the rising edge, Q after the falling
+  // edge; the slot count runs on through resets, and test_strobe_slot picks
+  // the slot that carries the strobe (-1 for none)
+  bit test_bus = 1'b0;
+  int test_slot = 0;
+  int test_strobe_slot = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (test_bus) begin
+        #2.0;
+        s_strobe = test_slot == test_strobe_slot;
+        s_data = 10'(37 * test_slot + 5);
+        @(negedge clk);
+        #2.0;
+        s_data = 10'(300 - 11 * test_slot);
+        test_slot = (test_slot + 1) % 8;
       end
     end
   end
@@ -397,6 +434,8 @@ module vimba_tb;
       "mbist": watchdog_us = 70000.0;
       "ring": watchdog_us = 5000.0;
       "decoder": watchdog_us = 10000.0;
+      "estimate": watchdog_us = 12000.0;
+      "test_mode": watchdog_us = 2000.0;
       default: watchdog_us = 1000.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -414,7 +453,7 @@ module vimba_tb;
     #0.5;
     $display("test %s, clk %0.3f ns, s_clk %0.1f ns, ring_clk %0.1f ns", test_name, clk_period, s_clk_period,
              RING_PERIOD_NS);
-    if (!(test_name inside {"workload", "resets", "ring", "mbist", "decoder"})) begin
+    if (!(test_name inside {"workload", "resets", "ring", "mbist", "decoder", "estimate", "test_mode"})) begin
       check(1'b0, $sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -456,6 +495,22 @@ module vimba_tb;
     #1.0;
     if (test_name == "decoder") begin
       run_decoder();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1.0;
+    if (test_name == "estimate") begin
+      run_estimate();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1.0;
+    if (test_name == "test_mode") begin
+      run_test_mode();
       finish_bench();
     end
   end
