@@ -1,4 +1,5 @@
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 DESIGN = vimba_core
 BUILD = build/$(DESIGN)
 export PDK_ROOT ?= /opt/pdk
@@ -24,13 +25,22 @@ define content_key
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@ changed"; fi
 endef
 
+# timing of a saved stage in every mode: database, report folder, parasitics
+define mode_timing
+	@for mode in $(CHECK_MODES); do \
+	  SDC_MODE=$$mode STAGE_IN=$(1) REPORT_DIR=$(2) PARASITICS=$(3) \
+	    $(PNR) flow/mode_reports.tcl > $(2)/timing_$$mode.log 2>&1 || { tail -20 $(2)/timing_$$mode.log; exit 1; }; \
+	  grep '^timing ' $(2)/timing_$$mode.log; \
+	done
+endef
+
 SYNTH_OUT = $(BUILD)/synth
 FLOORPLAN_OUT = $(BUILD)/floorplan
 PDN_OUT = $(BUILD)/pdn
 GLOBAL_OUT = $(BUILD)/place_global
 DETAIL_OUT = $(BUILD)/place_detail
 
-.PHONY: all synth floorplan pdn place place-global ci-flow equiv floorplan-check pad-delays \
+.PHONY: all synth floorplan pdn place place-global cts repair spares global-route route eco gds views ci-flow equiv floorplan-check pad-delays \
         floorplan-check-fails flow-checks flow-checks-fails clean FORCE
 .DELETE_ON_ERROR:
 
@@ -107,6 +117,137 @@ $(DETAIL_OUT)/place_detail.odb: $(BUILD)/place_detail.key $(GLOBAL_OUT)/place_gl
 
 place: $(DETAIL_OUT)/place_detail.odb
 
+# clock trees, then port budgets on the built tree
+CTS_OUT = $(BUILD)/cts
+TREE_SETTINGS = $(foreach name,$(sort $(filter CTS_%,$(.VARIABLES))),$(name)=$($(name))) DONT_USE_CELLS=$(DONT_USE_CELLS) HOLD_MARGIN=$(HOLD_MARGIN)
+
+$(BUILD)/cts.key: $(BUILD)/place_detail.key FORCE
+	$(call content_key,$(BUILD)/place_detail.key flow/cts.tcl flow/hold_chain.tcl flow/tree_reports.tcl flow/reports.tcl flow/design.tcl,$(TREE_SETTINGS))
+
+$(CTS_OUT)/cts.odb: $(BUILD)/cts.key $(DETAIL_OUT)/place_detail.odb
+	@mkdir -p $(CTS_OUT)
+	STAGE_IN=$(DETAIL_OUT)/place_detail.odb STAGE_OUT=$@ \
+	  $(PNR) flow/cts.tcl > $(CTS_OUT)/cts.log 2>&1 || { tail -20 $(CTS_OUT)/cts.log; exit 1; }
+	@grep -E '^(timing|tree|sram|clock) ' $(CTS_OUT)/cts.log
+
+cts: $(CTS_OUT)/cts.odb
+
+# setup and hold repair on the tree, one mode at a time, then every mode timed
+REPAIR_OUT = $(BUILD)/repair
+REPAIR_SETTINGS = REPAIR_MODES=$(REPAIR_MODES) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) \
+  DONT_USE_CELLS=$(DONT_USE_CELLS) CHECK_MODES=$(CHECK_MODES) \
+  HOLD_CHAIN_CELL=$(HOLD_CHAIN_CELL) RESET_BYPASS_PINS=$(RESET_BYPASS_PINS) \
+  SAMPLE_RESET_BYPASS=$(SAMPLE_RESET_BYPASS)
+
+$(BUILD)/repair.key: $(BUILD)/cts.key FORCE
+	$(call content_key,$(BUILD)/cts.key flow/repair.tcl flow/hold_chain.tcl flow/mode_reports.tcl flow/design.tcl,$(REPAIR_SETTINGS))
+
+$(REPAIR_OUT)/repair.odb: $(BUILD)/repair.key $(CTS_OUT)/cts.odb
+	@mkdir -p $(REPAIR_OUT)
+	@input=$(CTS_OUT)/cts.odb; step=0; \
+	for mode in $(REPAIR_MODES); do \
+	  step=$$((step + 1)); output=$(REPAIR_OUT)/repair_$$step.odb; \
+	  REPAIR_STEP=$$step SDC_MODE=$$mode STAGE_IN=$$input STAGE_OUT=$$output $(PNR) flow/repair.tcl > $(REPAIR_OUT)/repair_$$step.log 2>&1 \
+	    || { tail -20 $(REPAIR_OUT)/repair_$$step.log; exit 1; }; \
+	  grep '^repair ' $(REPAIR_OUT)/repair_$$step.log; input=$$output; \
+	done; cp $$input $@
+	$(call mode_timing,$@,$(REPAIR_OUT),placement)
+
+repair: $(REPAIR_OUT)/repair.odb
+
+# spare-cell groups with tied inputs
+SPARES_OUT = $(BUILD)/spares
+SPARES_SETTINGS = $(foreach name,$(sort $(filter SPARE_% PORT_BUFFER,$(.VARIABLES))),$(name)=$($(name)))
+
+$(BUILD)/spares.key: $(BUILD)/repair.key FORCE
+	$(call content_key,$(BUILD)/repair.key flow/spares.tcl flow/design.tcl,$(SPARES_SETTINGS))
+
+$(SPARES_OUT)/spares.odb: $(BUILD)/spares.key $(REPAIR_OUT)/repair.odb
+	@mkdir -p $(SPARES_OUT)
+	PLAN_JSON=$(FLOORPLAN_OUT)/plan.json STAGE_IN=$(REPAIR_OUT)/repair.odb STAGE_OUT=$@ \
+	  $(PNR) flow/spares.tcl > $(SPARES_OUT)/spares.log 2>&1 || { tail -20 $(SPARES_OUT)/spares.log; exit 1; }
+	@grep -E '^(spare|timing) ' $(SPARES_OUT)/spares.log
+
+spares: $(SPARES_OUT)/spares.odb
+
+# global route, antennas and decap
+GROUTE_OUT = $(BUILD)/global_route
+GROUTE_SETTINGS = $(foreach name,$(sort $(filter GRT_% ANTENNA_% DECAP_CELLS NARROW_FILL_CELLS,$(.VARIABLES))),$(name)=$($(name)))
+
+$(BUILD)/global_route.key: $(BUILD)/spares.key FORCE
+	$(call content_key,$(BUILD)/spares.key flow/global_route.tcl flow/design.tcl,$(GROUTE_SETTINGS))
+
+$(GROUTE_OUT)/global_route.odb: $(BUILD)/global_route.key $(SPARES_OUT)/spares.odb
+	@mkdir -p $(GROUTE_OUT)
+	STAGE_IN=$(SPARES_OUT)/spares.odb STAGE_OUT=$@ \
+	  $(PNR) flow/global_route.tcl > $(GROUTE_OUT)/global_route.log 2>&1 || { tail -20 $(GROUTE_OUT)/global_route.log; exit 1; }
+	@grep -E '^timing |overflow|GRT-0096|ANT-0002' $(GROUTE_OUT)/global_route.log | tail -8
+
+global-route: $(GROUTE_OUT)/global_route.odb
+
+# detailed route and fill
+ROUTE_OUT = $(BUILD)/route
+ROUTE_SETTINGS = ROUTE_THREADS=$(ROUTE_THREADS) FILL_CELLS=$(FILL_CELLS)
+
+$(BUILD)/route.key: $(BUILD)/global_route.key FORCE
+	$(call content_key,$(BUILD)/global_route.key flow/detail_route.tcl flow/design.tcl,$(ROUTE_SETTINGS))
+
+$(ROUTE_OUT)/route.odb: $(BUILD)/route.key $(GROUTE_OUT)/global_route.odb
+	@mkdir -p $(ROUTE_OUT)
+	ROUTE_GUIDES=$(GROUTE_OUT)/route.guide STAGE_IN=$(GROUTE_OUT)/global_route.odb STAGE_OUT=$@ \
+	  $(PNR) flow/detail_route.tcl > $(ROUTE_OUT)/route.log 2>&1 || { tail -20 $(ROUTE_OUT)/route.log; exit 1; }
+	@grep -E '^wiring|DRT-0199|Number of violations' $(ROUTE_OUT)/route.log | tail -4
+	$(call mode_timing,$@,$(ROUTE_OUT),extracted)
+
+route: $(ROUTE_OUT)/route.odb
+
+# hold ECO on the routed database, mode by mode, then the final database
+ECO_OUT = $(BUILD)/eco
+ECO_SETTINGS = ECO_MODES=$(ECO_MODES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_WINDOW=$(ECO_WINDOW)
+
+$(BUILD)/eco.key: $(BUILD)/route.key FORCE
+	$(call content_key,$(BUILD)/route.key flow/eco.tcl flow/final.tcl flow/design.tcl,$(ECO_SETTINGS))
+
+$(ECO_OUT)/eco.odb: $(BUILD)/eco.key $(ROUTE_OUT)/route.odb
+	@mkdir -p $(ECO_OUT)
+	@input=$(ROUTE_OUT)/route.odb; step=0; \
+	for mode in $(ECO_MODES); do \
+	  step=$$((step + 1)); output=$(ECO_OUT)/eco_$$step.odb; \
+	  SDC_MODE=$$mode STAGE_IN=$$input STAGE_OUT=$$output $(PNR) flow/eco.tcl > $(ECO_OUT)/eco_$$step.log 2>&1 \
+	    || { tail -20 $(ECO_OUT)/eco_$$step.log; exit 1; }; \
+	  grep -E '^(eco|wiring) |Number of violations' $(ECO_OUT)/eco_$$step.log | tail -6; input=$$output; \
+	done; cp $$input $@
+	STAGE_IN=$@ STAGE_OUT=$(BUILD)/final.odb $(PNR) flow/final.tcl > $(ECO_OUT)/final.log 2>&1 || { tail -20 $(ECO_OUT)/final.log; exit 1; }
+	@grep -E '^final:' $(ECO_OUT)/final.log
+	$(call mode_timing,$@,$(ECO_OUT),extracted)
+
+eco: $(ECO_OUT)/eco.odb
+
+# GDS with the cells' and SRAMs' layouts
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+$(BUILD)/final.gds: $(ECO_OUT)/eco.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final.def --top $(DESIGN) \
+	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) \
+	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
+
+gds: $(BUILD)/final.gds
+
+# LEF and Liberty of the routed partition, a session for each corner, from
+# the constraints without their input drivers
+VIEWS_OUT = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+$(VIEWS_OUT)/vimba_core.lef: $(ECO_OUT)/eco.odb flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_OUT)/constraints
+	for file in $(SDC_FILES); do grep -v set_driving_cell $$file > $(VIEWS_OUT)/constraints/$$(basename $$file); done
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_OUT) VIEW_SDC=$(VIEWS_OUT)/constraints/$(DESIGN).sdc STAGE_IN=$< \
+	    $(PNR) flow/views.tcl > $(VIEWS_OUT)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_OUT)/views_$$corner.log; exit 1; }; \
+	done
+
+views: $(VIEWS_OUT)/vimba_core.lef
+
 # pad delays behind the core's port budgets
 pad-delays:
 	@mkdir -p $(BUILD)/pads
@@ -115,7 +256,7 @@ pad-delays:
 	@grep -E 'Corner|u_in/p2c|u_out/pad' $(BUILD)/pads/pad_delays.log
 
 # the flow's own checks on the placed database, in every mode of the constraints
-SDC_MODES = func shift mbist layout
+SDC_MODES = func shift capture mbist layout
 flow-checks: $(GLOBAL_OUT)/place_global.odb
 	@for mode in $(SDC_MODES); do \
 	  echo "stage checks in mode $$mode"; \
@@ -150,7 +291,8 @@ floorplan-check-fails:
 	else echo "floorplan-check rejected the bad floorplan, as it must"; fi
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place_global place_detail equiv pads synth.v) $(BUILD)/*.key
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place_global place_detail cts repair spares global_route route eco \
+	  views equiv pads synth.v final.odb final.def final.v final_pg.v final.gds) $(BUILD)/*.key
 
 # chip level, in a make of its own
 include flow/chip/chip.mk
@@ -162,7 +304,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT = build/signoff
 
 signoff-sources:
-	$(SIGNOFF) run signoff/vimba_core.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-core
+	$(SIGNOFF) run signoff/vimba_core.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-core
 	$(SIGNOFF) run signoff/vimba_chip.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-chip
 
 signoff-early: $(GLOBAL_OUT)/place_global.odb chip-place
@@ -188,7 +330,6 @@ full-frame:
 	PYTHON=$(PYTHON) tests/full_frame/run.sh
 
 .PHONY: unit full-frame
-
 # gate-level checks of the core netlist, by default the latest stage that exists
 GATE_NETLIST ?=
 GATE = $(PYTHON) tests/gate/gate_check.py

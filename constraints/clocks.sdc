@@ -1,13 +1,13 @@
 set clk_period 8.695
-if {$mode eq "shift"} {
+if {$test_clocking} {
   set clk_period 40.0
 }
 
 # core clock
 create_clock -name clk -period $clk_period [get_ports clk]
 
-# sample and ring clocks exist only outside shift, where the muxes pass them
-if {$mode ne "shift"} {
+# sample and ring clocks exist only outside test, where the muxes pass them
+if {!$test_clocking} {
   create_clock -name s_clk -period 123.0 [get_ports s_clk]
   create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
 }

@@ -2,15 +2,17 @@
 # synchronized toggle, so its data path is bounded to one clk period and its
 # hold check is dropped
 set bound 8.695
-if {$mode ne "shift"} {
+if {!$test_clocking} {
   foreach {launch capture} {s_clk clk clk s_clk ring_clk clk clk ring_clk} {
     set_max_delay $bound -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }
 }
 
-# rst_n asserts asynchronously and is released through the reset synchronizers
-if {$mode ne "shift"} {
-  set_max_delay $bound -ignore_clock_latency -from [get_ports rst_n]
+# rst_n asserts asynchronously and is released through the reset synchronizers;
+# the bound ends at the registers, since the test bypasses of the
+# synchronizers, closed by test_mode, would otherwise end paths of their own
+if {!$test_clocking} {
+  set_max_delay $bound -ignore_clock_latency -from [get_ports rst_n] -to [all_registers]
   set_false_path -hold -from [get_ports rst_n]
 }

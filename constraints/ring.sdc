@@ -1,4 +1,4 @@
-if {$mode ne "shift"} {
+if {!$test_clocking} {
   set ring [if {$against eq "pin"} {list -clock ring_clk} else {at_mean_arrival ring_clk}]
 
   set_input_delay {*}$ring -max $budget(ring_in_max) [get_ports {ring_in ring_frame}]

@@ -1,4 +1,4 @@
-if {$mode ne "shift"} {
+if {!$test_clocking} {
   set sample [if {$against eq "pin"} {list -clock s_clk} else {at_mean_arrival s_clk}]
 
   # I half after the rising edge, Q half after the falling edge

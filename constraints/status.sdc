@@ -1,6 +1,6 @@
 set status_ports [get_ports {alert[*] irq lock[*]}]
 
-if {$mode ne "shift"} {
+if {!$test_clocking} {
   set core [if {$against eq "pin"} {list -clock clk} else {at_mean_arrival clk}]
   set_output_delay {*}$core -max $budget(status_max) $status_ports
   set_output_delay {*}$core -min $budget(status_min) $status_ports

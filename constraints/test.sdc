@@ -3,7 +3,7 @@ set core [if {$against eq "pin"} {list -clock clk} else {at_mean_arrival clk}]
 # scan ports; the layout mode shifts at the functional clock, so their share of
 # the 40 ns shift period is kept
 set scale 1.0
-if {$mode ne "shift"} {
+if {!$test_clocking} {
   set scale [expr {$clk_period / 40.0}]
 }
 set_input_delay {*}$core -max [expr {$scale * $budget(scan_in_max)}] [get_ports {scan_in[*]}]
@@ -11,9 +11,20 @@ set_input_delay {*}$core -min [expr {$scale * $budget(scan_in_min)}] [get_ports 
 set_output_delay {*}$core -max [expr {$scale * $budget(scan_out_max)}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min [expr {$scale * $budget(scan_out_min)}] [get_ports {scan_out[*]}]
 
-# in shift every port is timed on clk within the scan ports' budget; rst_n
-# then reaches every flop straight from the pin, driven by the tester on clk
-if {$mode eq "shift"} {
+# outside the test modes scan_in reaches only the scan data pins of the first
+# flops, which scan_en = 0 deselects; the path carries no data there, and
+# the delay cells that its -2.2 ns minimum in shift needs (about 5.6 ns at
+# the slow corner) do not fit 40% of the functional period, so it gets two
+# cycles with the hold check kept on the same edge
+if {!$test_clocking} {
+  set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
+  set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
+}
+
+# in shift and capture every port is timed on clk within the scan ports'
+# budget; rst_n then reaches every flop straight from the pin, driven by the
+# tester on clk
+if {$test_clocking} {
   set functional_in [get_ports {s_data[*] s_strobe ring_in ring_frame rst_n}]
   set functional_out [get_ports {ring_out alert[*] irq lock[*]}]
   set_input_delay {*}$core -max $budget(scan_in_max) $functional_in

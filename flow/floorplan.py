@@ -40,6 +40,7 @@ def main():
     channel = float(env.get('FP_CHANNEL', 80))
     back_to_back = float(env.get('FP_BACK_TO_BACK', 20))
     butterfly = float(env.get('FP_BUTTERFLY_CHANNEL', 160))
+    pilot_frame = float(env.get('FP_TP_CHANNEL', channel))
     spine_min = float(env.get('FP_SPINE_MIN', 300))
     utilization = float(env.get('FP_UTILIZATION', 0.56))
     growth = float(env.get('FP_GROWTH', 1.175))
@@ -69,7 +70,7 @@ def main():
             ('T', 'pilot', None, 'MX'), ('P', 'frame', None, 'R0')]
     east = [('C4', 'cap', 4, 'MX'), ('C5', 'cap', 5, 'R0'), ('C6', 'cap', 6, 'MX'), ('C7', 'cap', 7, 'R0'),
             ('F0', 'bank', 0, 'MX'), ('F1', 'bank', 1, 'R0')]
-    gaps = [channel, back_to_back, channel, back_to_back, channel]
+    gaps = [channel, back_to_back, channel, back_to_back, pilot_frame]
     east_gaps = [channel, back_to_back, channel, back_to_back, butterfly]
 
     # each strip starts on a row boundary, so that rows are cut cleanly
@@ -148,7 +149,8 @@ def main():
     }
     plan = {
         'side': side, 'halo': halo, 'channel': channel, 'back_to_back': back_to_back,
-        'butterfly_channel': butterfly, 'spine_width': round(spine[2] - spine[0], 3),
+        'butterfly_channel': butterfly, 'pilot_frame_channel': pilot_frame,
+        'spine_width': round(spine[2] - spine[0], 3),
         'west_height': round(west_top, 3), 'east_height': round(east_top, 3),
         'macro_area': round(macro_area, 1), 'halo_area': round(halo_area, 1),
         'free_area': round(free_area, 1), 'synth_cell_area': round(cell_area, 1),

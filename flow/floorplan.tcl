@@ -8,7 +8,13 @@ source $::env(PLAN_TCL)
 
 # square core with no margin; the chip's ring lies outside the partition
 initialize_floorplan -die_area "0 0 $core_side $core_side" -core_area "0 0 $core_side $core_side" -site CoreSite
-source $platform/make_tracks.tcl
+# tracks on the cells' grid: sites 0.48 um wide, pins on 0.42 um in y; the
+# platform's pitches miss it and slow detailed routing
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # SRAM strips, found by master and by the index in their generate scope

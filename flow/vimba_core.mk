@@ -8,7 +8,12 @@ export SDC_MODE = layout
 export FP_UTILIZATION = 0.56
 export FP_GROWTH = 1.175
 export FP_HALO = 10
-export FP_CHANNEL = 80
+# the channels carry both facing strips' functional and BIST pins; at 80 um
+# their mouths overflowed horizontally at global route
+export FP_CHANNEL = 100
+# T and P both face this channel, with 64-bit words and their BIST ports, and
+# the west column has room to spare below the east column's height
+export FP_TP_CHANNEL = 140
 export FP_BACK_TO_BACK = 20
 export FP_BUTTERFLY_CHANNEL = 160
 export FP_SPINE_MIN = 300
@@ -40,3 +45,58 @@ export SCAN_CHAINS = 4
 export SCAN_BAND = 50
 export SCAN_OUT_GATE = sg13g2_and2_2
 export SETUP_MARGIN = 0.0
+
+# clock tree
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# the Liberty fanout limit of 8 binds clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW = 0.15
+export CTS_HOLD_CHAIN_PORTS = ring_in ring_frame
+export CTS_HOLD_CHAIN_CELL = $(HOLD_CHAIN_CELL)
+
+# repair after the tree, mode by mode; the functional setup is repaired again
+# after the hold cells of the test modes
+export REPAIR_MODES = layout mbist shift capture layout
+export HOLD_MARGIN = 0.1
+export HOLD_CHAIN_CELL = sg13g2_dlygate4sd3_1
+# the sample interface's bypass also resets its falling-edge flops, whose
+# recovery in shift leaves no room for a chain
+export RESET_BYPASS_PINS = u_rst_clk.u_bypass/A1 u_rst_ring.u_bypass/A1 u_rst_dp.u_bypass/A1
+export SAMPLE_RESET_BYPASS = u_sample_if/u_s_rst.u_bypass
+export CHECK_MODES = func shift capture mbist
+
+# scan output buffers and spare-cell groups
+export PORT_BUFFER = sg13g2_buf_4
+export SPARE_CELLS = sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_1 sg13g2_mux2_1 \
+  sg13g2_xor2_1 sg13g2_o21ai_1
+# the middle of a back-to-back pair lies about 240 um from the nearest row,
+# so the lines beside the pairs need less than the plan's 140 um
+export SPARE_PITCH_PAIRED = 90
+export SPARE_PITCH = 300
+export SPARE_REACH = 250
+
+# global route and antennas
+# the channel mouths overflow horizontally on Metal3 and Metal5: 2,886 at
+# 0.65, 0.3 and 0.05, 81 at these
+export GRT_ADJUST_METAL2 = 0.3
+export GRT_ADJUST_METAL3 = 0.1
+export GRT_ADJUST_UPPER = 0.0
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export NARROW_FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+
+# detailed route and fill; decap cells break M1.b as fill
+export ROUTE_THREADS = 8
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS; the SRAM views hold empty placeholder cells
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# hold ECO on the routed database; the margin covers the step from the
+# flow's extraction to sign-off's
+export ECO_MODES = shift layout
+export ECO_HOLD_MARGIN = 0.05
+export ECO_WINDOW = 15

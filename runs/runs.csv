@@ -6,3 +6,11 @@ run,netlist,stage reached,WNS slow (ns),TNS slow (ns),hold WNS fast (ns),overflo
 05-rtl-repaired,RTL,detailed placement,1.000,0.00,-1.989,,,789451,04-legalization-repair.rst
 06-rtl-provable,RTL synthesized with -provable,detailed placement,0.984,0.00,-2.010,,,785797,06-provable-synthesis.rst
 07-rtl,RTL,detailed placement,0.979,0.00,-1.781,,,802992,
+chip-01-top-grid,pads and the placed partition's abstract,detailed route and GDS,,,,0,0,245,chip-01-top-grid.rst
+chip-02-interim-signoff,pads and the placed partition's abstract,sign-off slack and layout checks,-20.803,-337.2,-9.184,0,0,245,chip-02-interim-signoff.rst
+core-08-tree-first-repair,RTL,clock tree and repair (worst of four modes),-3.687,-38.28,-1.851,,,,core-08-mode-repair.rst
+core-09-mode-repair,RTL,clock tree and repair (worst of four modes),0.516,0.00,0.100,,,,core-08-mode-repair.rst
+core-10-channels-80um,RTL,global route (layout mode),0.484,0.00,-0.152,10430,,,core-09-channel-congestion.rst
+core-11-channels-100-140um,RTL,detailed route (worst of four modes),0.108,0.00,-0.145,81,0,,core-09-channel-congestion.rst
+core-12-routed-eco,RTL,routed with hold and load ECO (worst of four modes),0.097,0.00,0.055,81,0,879053,core-12-routed-signoff.rst
+chip-03-partition-views,pads and the routed partition's signed views,detailed route and GDS with the partition,0.919,0.00,1.139,0,16,245,chip-03-partition-views.rst

@@ -23,22 +23,22 @@ the row grid.
 Slot  Instance                    Orient   Origin (um)  Pins    Faces
 ===== =========================== ======== ============ ======= ===============
 C0    ``g_cap[0]`` 2P 512x32      MX       0, 0         north   C1
-C1    ``g_cap[1]``                R0       0, 302.40    south   C0
-C2    ``g_cap[2]``                MX       0, 544.32    north   C3
-C3    ``g_cap[3]``                R0       0, 846.72    south   C2
-T     pilot store 1P 64x64        MX       0, 1088.64   north   P
-P     frame store 1P 256x64       R0       0, 1236.06   south   T
-C4    ``g_cap[4]``                MX       1128.48, 0   north   C5
-C5    ``g_cap[5]``                R0       1128.48,     south   C4
-                                           302.40
-C6    ``g_cap[6]``                MX       1128.48,     north   C7
-                                           544.32
-C7    ``g_cap[7]``                R0       1128.48,     south   C6
-                                           846.72
-F0    ``g_bank[0]`` 2P 256x32     MX       1111.20,     north   F1
-                                           1088.64
-F1    ``g_bank[1]``               R0       1111.20,     south   F0
-                                           1387.26
+C1    ``g_cap[1]``                R0       0, 321.30    south   C0
+C2    ``g_cap[2]``                MX       0, 563.22    north   C3
+C3    ``g_cap[3]``                R0       0, 884.52    south   C2
+T     pilot store 1P 64x64        MX       0, 1126.44   north   P
+P     frame store 1P 256x64       R0       0, 1334.34   south   T
+C4    ``g_cap[4]``                MX       1159.15, 0   north   C5
+C5    ``g_cap[5]``                R0       1159.15,     south   C4
+                                           321.30
+C6    ``g_cap[6]``                MX       1159.15,     north   C7
+                                           563.22
+C7    ``g_cap[7]``                R0       1159.15,     south   C6
+                                           884.52
+F0    ``g_bank[0]`` 2P 256x32     MX       1141.81,     north   F1
+                                           1126.44
+F1    ``g_bank[1]``               R0       1141.81,     south   F0
+                                           1425.06
 ===== =========================== ======== ============ ======= ===============
 
 The strips lie flush with the west and east core edges. Sizes are those of
@@ -48,22 +48,27 @@ the SRAM views: 2P 512x32 685.49 x 219.77 um, 2P 256x32 702.83 x 136.97,
 =============================== ========== ======================================
 Gap                             Width (um) Holds
 =============================== ========== ======================================
-channel C0/C1, C2/C3, C4/C5,    82.6       write and read registers of the
+channel C0/C1, C2/C3, C4/C5,    101.5      write and read registers of the
 C6/C7                                      strips, MBIST comparators, hold
                                            delay cells of the SRAM inputs
-T/P channel                     83.1       SRAM side of tracking and tmcc_demod
+T/P channel                     143.5      SRAM side of tracking and tmcc_demod
 butterfly channel F0/F1         161.7      FFT butterfly and its bank registers
 back to back C1/C2, C3/T,       22.2       nothing: two halos of 10 um
 C5/C6, C7/F0
-spine                           307.1      front_end, capture read selector,
+spine                           337.3      front_end, capture read selector,
                                            mbist_ctrl, clock trunk
 =============================== ========== ======================================
 
-Channels are at least 80 um wide and back-to-back strips 20 um apart. The
-butterfly channel is twice a plain channel because the butterfly's
+Channels are at least 100 um wide, the T/P channel 140 um, and back-to-back
+strips 20 um apart. Each channel carries the functional and BIST pins of
+both strips that face it, and every signal into it crosses its mouth on
+Metal3 or Metal5. At 80 um the mouths overflowed at global route. The T/P
+channel is wider again because both 1P strips face it with 64-bit words, and
+the west column has room below the height of the east column. The
+butterfly channel is wider than a plain channel because the butterfly's
 read-modify-write loop between the two banks, with its two-stage complex
 multiply, is the largest block that must sit between strips. Its size sets
-the east column at 1,524.2 um, against 1,354.8 um for the west column.
+the east column at 1,562.0 um, against 1,453.1 um for the west column.
 
 Every strip has a placement halo of 10 um on the sides that face the core.
 The rows are cut by the same halo, so no cell stands under or beside a strip
@@ -80,7 +85,7 @@ and the site width (0.48 um):
 * width: the widest west strip, a 300 um spine and the widest east strip,
   784.48 + 300 + 702.83 = 1,787.3 um;
 * height: the east column, its top halo and a north band of at least 200 um,
-  1,524.2 + 10 + 200 = 1,734.2 um;
+  1,562.0 + 10 + 200 = 1,772.0 um;
 * area: the strips, their halos and the cells at the utilization target.
 
 The area bound is computed from the synthesized netlist. Every flip-flop is
@@ -114,8 +119,8 @@ Regions
 
 The north band holds sample_if, ring_if, tmcc_decode and status_out, and
 tracking and tmcc_demod beside the T/P channel. It consists of three boxes:
-the full width above the east column (from y = 1,534.2 um), the part above
-the west column up to the east column's halo (from y = 1,364.8 um), and the
+the full width above the east column (from y = 1,572.0 um), the part above
+the west column up to the east column's halo (from y = 1,463.1 um), and the
 T/P channel. Its cell budget is 70% of its free area, and the floorplan check
 holds it to that. The spine units (front_end, capture, fft and mbist_ctrl)
 use the spine, the channels and the butterfly channel.
@@ -134,13 +139,13 @@ Metal2 (north and south), at least 4 um apart.
 ====== ============================================ ===========================
 Edge   Ports                                        Span (um)
 ====== ============================================ ===========================
-west   s_clk, s_strobe, s_data[9:0]                 y 1,364.8 to 1,814.4, above
+west   s_clk, s_strobe, s_data[9:0]                 y 1,463.1 to 1,844.6, above
                                                     the west column
-east   alert[7:0], irq                              y 1,534.2 to 1,814.4, above
+east   alert[7:0], irq                              y 1,572.0 to 1,844.6, above
                                                     the east column
 north  lock[7:0], ring_clk, ring_frame, ring_in,    whole edge
        ring_out
-south  clk, rst_n, test_mode, scan_en,              x 794.5 to 1,101.6, the
+south  clk, rst_n, test_mode, scan_en,              x 794.5 to 1,131.8, the
        scan_in[3:0], scan_out[3:0]                  spine
 ====== ============================================ ===========================
 
@@ -220,6 +225,21 @@ All crossings between the three clocks pass a synchronizer or a held word
 behind a synchronized toggle. Their data paths are bounded to 8.695 ns,
 without clock latency, and have no hold check.
 
+The tree is built from the floorplan. Its root buffer stands at the clk pin
+under the spine, the first levels run north in the spine, and the third
+level branches into the channels, the T/P channel, the butterfly channel and
+the north band, which are the only places with rows. Every leaf drives at
+most eight sinks (the Liberty fanout limit), and the tree's own skew is held
+to 0.15 ns by the builder, which reports how much of it it keeps back for
+routing. The SRAM clock pins are leaves of the same tree.
+
+A fourth mode, capture, is timed and repaired in the layout flow and at
+sign-off. It is the capture cycle of a scan test: test_mode = 1 and
+scan_en = 0, with the 40 ns clk on every flop through the clock muxes and no
+asynchronous clock groups. Paths between the three domains then have a hold
+check on one clock, which neither func (where they are crossings) nor shift
+(where the scan muxes select the chain) provides.
+
 Scan
 ~~~~
 
@@ -232,3 +252,54 @@ lock-up latch is needed, and a chain whose last flop would be the first
 stage of a synchronizer ends on the flop before it instead. Each scan_out
 is driven by a buffer beside its pin. The scan enable gets its buffer tree
 from repair.
+
+Timing repair
+~~~~~~~~~~~~~
+
+After the tree, setup and hold are repaired one mode at a time, each in a
+session of its own: layout, mbist, shift, capture and layout again. Setup is
+repaired at the slow corner and hold at both corners, with a hold margin of
+0.1 ns for the SRAM inputs at the -55 C views. Hold cells that shift and
+capture need, and the rst_n buffers up to the synchronizer bypasses, are kept
+from the later functional round, which would otherwise size them down.
+
+Two kinds of hold padding are placed by the flow rather than by repair. The
+ring inputs (ring_in, ring_frame) and rst_n in test mode have a minimum
+budget of -2.2 ns, which takes about 2.3 ns of delay at the fast corner.
+Each ring input gets one chain of delay cells behind its pin, and rst_n gets
+one in front of the test bypass of each reset synchronizer, where the
+functional recovery paths do not pass. The sample interface's bypass has no
+chain, because its falling-edge flops have half a shift period for recovery.
+
+Outside the test modes scan_in has a multicycle of two, because its shift
+hold cells (about 5.6 ns at the slow corner) cannot fit 40% of the
+functional period, and the path carries no data there.
+
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+Spare groups stand in two lines along each channel of the strip columns,
+one on the rows nearest each facing strip, 90 um apart from edge to edge,
+and on a 300 um grid in the spine and the north band. The middle of a
+back-to-back pair (C1/C2, C5/C6) lies about 240 um from the nearest row, so
+the lines there must be closer than the 140 um that a wider estimate gave.
+Every point of the partition is within 250 um of a group, as placed. A
+group holds an inverter, a buffer, NAND2, NOR2, A21OI, O21AI, MUX2 and
+XOR2, with their inputs on tie-low cells of at most eight loads, all under
+dont_touch. No spare flop is placed, because its tied clock would be an
+unclocked register in every mode.
+
+Decap cells fill the free row space after global routing and before
+detailed routing, and fill cells the gaps too narrow for a decap cell. A
+hold ECO after routing removes decap and fill within 15 um of each pin it
+mends and refills with fill cells only.
+
+Routing
+~~~~~~~
+
+Signals route on Metal2 to Metal5 on tracks of 0.48 um in x and 0.42 um in y,
+the pitches of the sites and of the cells' pins. Global routing holds back
+30% of Metal2 and 10% of Metal3 and nothing above. Every signal into a strip
+channel crosses its mouth on Metal3 or Metal5, and at the first estimates
+these mouths were the only congested places.
+
