@@ -9,6 +9,8 @@ export IO_LEF = $(PLATFORM_DIR)/lef/sg13g2_io.lef
 export BONDPAD_LEF = $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 
@@ -39,10 +41,19 @@ export DIODE_CELL = sg13g2_antennanp
 export CORE_RING_WIDTH = 12.0
 export CORE_RING_SPACING = 5.0
 export CORE_RING_OFFSET = 2.0
-export TOP_STRAP_WIDTH = 10.0
-export TOP_STRAP_PITCH = 150.0
+export TOP_STRAP_WIDTH = 30.0
+export TOP_STRAP_PITCH = 90.0
 export TOP_STRAP_OFFSET = 60.0
+
+# static drop of the top, at the partition's power with margin
+export CORE_POWER_W = 0.15
+export CORE_SUPPLY_V = 1.2
 
 # placement
 export PLACE_DENSITY = 0.6
 export DIODE_MAX_DISPLACEMENT = 40
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export ROW_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

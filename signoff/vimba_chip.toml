@@ -7,7 +7,7 @@ patience = 3
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
-# the partition's signed views; a run on an earlier abstract names another folder
+# the partition's signed timing views; a run on earlier ones names another folder
 [vars]
 core_views = "build/vimba_core/views"
 
@@ -41,9 +41,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The chip is laid out on its own copy of the partition's abstract, with
+# every rectangle clamped to the outline, since the partition's TopMetal1
+# straps overshoot it and would shut in its north and south pins.
 [[macro]]
 name = "vimba_core"
-lef = "$core_views/vimba_core.lef"
+lef = "build/vimba_chip/core/vimba_core.lef"
 gds = "build/vimba_core/final.gds"
 lib = { slow = "$core_views/vimba_core_slow.lib", typical = "$core_views/vimba_core_typ.lib", fast = "$core_views/vimba_core_fast.lib" }
 
@@ -70,6 +73,17 @@ sdc = ["constraints/vimba_chip.sdc"]
 name = "clk"
 modes = ["capture"]
 period_ns = 40.0
+
+# scan ports in capture: the shift budgets, as the tester drives them
+[[timing.port]]
+name = "scan_in"
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["capture"]
+output_ns = [0.0, 16.0]
 
 # scan ports outside shift: the layout flow keeps their 40% share of the clk
 # period, so that the chains are timed at the functional clock too
@@ -141,14 +155,18 @@ name = ["u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_scan_out_2/pad", 
         "u_pad_lock_4/pad", "u_pad_lock_5/pad", "u_pad_lock_6/pad", "u_pad_lock_7/pad"]
 reason = "the board load of 10 pF exceeds the output pad's Liberty limit and stays within its tables"
 
-# The supplies enter at the pad end of each core supply pad's strap, as
-# written to supply_sources.csv by the floorplan.
+# The supplies enter where each piece of a core supply pad's strap meets
+# the pad, as the floorplan lists them in supply_sources.csv.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 2323.5, 1373.0], ["TopMetal2", 1997.0, 2323.5], ["TopMetal2", 493.0, 2323.5],
-               ["TopMetal2", 609.0, 282.5], ["TopMetal2", 2113.0, 282.5], ["TopMetal2", 282.5, 1187.0]]
-sources.VSS = [["TopMetal2", 2305.0, 525.05], ["TopMetal2", 2305.0, 2218.21], ["TopMetal1", 1187.0, 2305.0],
-               ["TopMetal1", 1419.0, 301.0], ["TopMetal2", 301.0, 2008.05], ["TopMetal2", 301.0, 506.05]]
+sources.VDD = [["TopMetal2", 2323.5, 1356.75], ["TopMetal2", 2323.5, 1389.25], ["TopMetal2", 1980.75, 2323.5],
+               ["TopMetal2", 2013.25, 2323.5], ["TopMetal2", 476.75, 2323.5], ["TopMetal2", 509.25, 2323.5],
+               ["TopMetal2", 592.75, 282.5], ["TopMetal2", 625.25, 282.5], ["TopMetal2", 2096.75, 282.5],
+               ["TopMetal2", 2129.25, 282.5], ["TopMetal2", 282.5, 1170.75], ["TopMetal2", 282.5, 1203.25]]
+sources.VSS = [["TopMetal2", 2305, 508.025], ["TopMetal2", 2305, 527.075], ["TopMetal2", 2305, 2205.825],
+               ["TopMetal2", 2305, 2234.275], ["TopMetal1", 1170.75, 2305], ["TopMetal1", 1203.25, 2305],
+               ["TopMetal1", 1402.75, 301], ["TopMetal1", 1435.25, 301], ["TopMetal2", 301, 2020.55],
+               ["TopMetal2", 301, 492.575], ["TopMetal2", 301, 514.525]]
 
 # The flat chip holds far more than 10,000 cells, so the decks run their
 # release set.

@@ -59,13 +59,19 @@ From the pad edge  Contents
 ================== =========================================================
 
 The ring runs on TopMetal2 along the north and south sides and on
-TopMetal1 along the east and west sides. Signal wires from the pads to the
-partition cross the gap on Metal2 to Metal5.
+TopMetal1 along the east and west sides. Each side is doubled on the other
+top layer wherever the other net leaves 5 um of room, because the north
+and south pads reach the straps only along the ring. Signal wires from the
+pads to the partition cross the gap on Metal2 to Metal5.
 
 Every input of the partition gets an sg13g2_antennanp diode in the row
 next to its pin, because the partition's abstract carries no antenna
-figures. The placement step fails if a diode lands more than 40 um from
-its pin. In the present layout every diode lies within 3 um of it.
+figures. The c2p input of each output pad is a gate that the partition
+drives across the top's wires, so it gets a diode too, in the outer row in
+front of the pad. The placement step fails if a partition diode lands more
+than 40 um from its pin, or a pad diode farther than the ring gap. In the
+present layout every partition diode lies within 3 um of its pin. The
+rest of the rows is closed with plain filler cells.
 
 Power
 ~~~~~
@@ -75,17 +81,65 @@ own. The pad's vss rail lies on TopMetal1 between the core and its vdd
 rail, so a VDD strap runs on TopMetal2 onto the pad's TopMetal2 vdd plate.
 A VSS strap runs on TopMetal1 straight onto the vss rail where the ring is
 TopMetal2 (north and south), and on TopMetal2 with TopVia2 arrays at both
-ends where the ring is TopMetal1 (east and west). A strap narrows where a
-top strap of the other net ends in the ring, to keep 5 um of clearance.
+ends where the ring is TopMetal1 (east and west). A strap keeps 5 um from
+the other net's top straps, and it is split into pieces of at most 30 um
+with 5 um slots, so that no plate needs metal slits. Each piece is a
+supply source for the drop analysis, where it meets the pad.
 
-Across the partition, TopMetal2 straps 10 um wide run east to west every
-150 um for each net, offset by 75 um from one another, and end on the
+Across the partition, TopMetal2 straps 30 um wide run east to west every
+90 um for each net, offset by 45 um from one another, and end on the
 ring's TopMetal1 sides. They join the partition's TopMetal1 supply pins
 with TopVia2 arrays at every crossing. The diode rows have Metal1 rails
 tied to the ring.
 
-The partition is hardened on its own. Until its floorplan exists, the
-chip is built on an abstract drawn from the planned outline, with each
-signal pin opposite its pad and TopMetal1 supply straps over the full
-height. Once the partition's floorplan exists, its abstract is written
-from that database.
+The top's share of the drop limit is 0.4% (4.8 mV). With the partition
+drawing 150 mW from the placed database's estimate plus margin, the
+analysis gives the following drops at the partition.
+
+=================================================== =========== ===========
+Grid                                                VDD (mV)    VSS (mV)
+=================================================== =========== ===========
+straps 10 um every 150 um, single ring              9.8         7.4
+straps 30 um every 100 um, single ring              5.9         4.0
+straps 30 um every 100 um, doubled ring             4.8         3.9
+straps 30 um every 90 um, doubled ring, pieces      3.5         3.8
+=================================================== =========== ===========
+
+The drop scales with the partition's power, so the sign-off figure at the
+workload's power replaces these estimates.
+
+The partition is hardened on its own, and the chip is laid out on a copy
+of its signed abstract, or of one written from its latest database before
+the views exist. Every rectangle of the copy is clamped to the outline,
+because the partition's TopMetal1 straps end up to 0.63 um beyond it and
+the bloated obstructions that follow them would shut in its north and
+south pins. Before the partition's floorplan existed, an abstract drawn
+from the planned outline served, with each signal pin opposite its pad and
+TopMetal1 supply straps over the full height.
+
+Ports and routing
+~~~~~~~~~~~~~~~~~
+
+Each port of the chip is one pin on the Metal5 shape of its bond pad,
+because signals, ports included, stay on Metal5 and below. The wires from
+the pads to the partition are routed on Metal2 to Metal5.
+
+Seal ring and fill
+~~~~~~~~~~~~~~~~~~
+
+The GDS is the routed DEF over the layouts of the kit's cells, pads and
+bond pad and the partition's own GDS. The kit's seal ring follows the die
+edge, 25 to 36 um inside it. The kit's filler adds Metal1 to TopMetal2
+fill. Activ and GatPoly fill is added outside every cell, 45 um inside the
+die edge, in the kit's shapes: 3.4 um Activ squares at a 5 um pitch and
+5.0 x 1.4 um GatPoly bars at 6.0 x 2.2 um, which may cross the squares as
+in the kit's filler, which is too slow for those two layers on a die of
+this size.
+
+The density rules hold for the whole die, so they depend on the
+partition. The top alone holds 20.2% Activ and 7.0% GatPoly of the die.
+With the partition's GDS, decap and fill included, the die holds 39.5%
+Activ and 17.8% GatPoly against minimums of 35% and 15%, and its worst
+800 um window 36.5% Activ. The metal fill does not yet reach the local
+minimum of 25% over the partition: 16 windows of Metal2, Metal3 and
+Metal5 lie between 19.7% and 24.9%.

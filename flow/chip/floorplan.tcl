@@ -73,7 +73,27 @@ connect_by_abutment
 set pads [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 set bond_y [expr {-[ord::dbu_to_microns [[[ord::get_db] findMaster $::env(IO_BONDPAD_NAME)] getHeight]]}]
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list $::env(IO_BONDPAD_OFFSET_X) $bond_y] $pads
-place_io_terminals [get_pins -of_objects $pads -filter "name == pad"]
+
+# One port a pad, on the bond pad's Metal5: signals stay on Metal5 and
+# below, ports included, and the router takes only one pin a port.
+set port_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+foreach bterm [$block getBTerms] {
+  set bond {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {$bond == {} || [$box getDX] * [$box getDY] > [lindex $bond 4]} {
+        set bond [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {[$box getDX] * [$box getDY]}]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  if {$bond == {}} {
+    utl::error FLW 4 "port [$bterm getName] has no bond pad"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $port_layer {*}[lrange $bond 0 3]
+  $bpin setPlacementStatus FIRM
+}
 remove_io_rows
 
 # partition
@@ -103,6 +123,7 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 pdngen
 source [file join [file dirname [info script]] pad_straps.tcl]
+source [file join [file dirname [info script]] ring_copies.tcl]
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

@@ -18,6 +18,9 @@ set vdd_plate_depth 141.5
 set vss_rail_depth {160.0 178.0}
 set strap_span {10.0 70.0}
 set strap_min_span 10.0
+# wider plates than 35 um need slits, so a strap is split into pieces
+set strap_max_width 30.0
+set strap_slot 5.0
 set strap_clearance 5.0
 
 proc to_dbu {value} {
@@ -72,7 +75,7 @@ proc ring_segment {net side} {
   return [lindex $best 1]
 }
 
-# span of the strap that clears other nets' shapes on its layer
+# spans of the strap that clear other nets' shapes on its layer, widest first
 proc free_span {net layer side along depth} {
   lassign $along a0 a1
   set keep [to_dbu $::strap_clearance]
@@ -93,20 +96,58 @@ proc free_span {net layer side along depth} {
       }
     }
   }
-  set best {}
+  set spans {}
   set start $a0
   foreach interval [concat [lsort -integer -index 0 $blocked] [list [list $a1 $a1]]] {
     lassign $interval b0 b1
     set end [expr {min($b0, $a1)}]
-    if {$best == {} || $end - $start > [lindex $best 1] - [lindex $best 0]} {
-      set best [list $start $end]
+    if {$end - $start >= [to_dbu $::strap_min_span]} {
+      lappend spans [list $start $end [expr {$end - $start}]]
     }
     set start [expr {max($start, $b1)}]
   }
-  if {[lindex $best 1] - [lindex $best 0] < [to_dbu $::strap_min_span]} {
+  if {$spans == {}} {
     utl::error FLW 2 "no room for a $net strap on [$layer getName] at $side span $along"
   }
-  return $best
+  set pieces {}
+  foreach span [lsort -integer -decreasing -index 2 $spans] {
+    lassign $span start end
+    set count [expr {int(ceil(double($end - $start + [to_dbu $::strap_slot]) / ([to_dbu $::strap_max_width] + [to_dbu $::strap_slot])))}]
+    set width [expr {($end - $start - ($count - 1) * [to_dbu $::strap_slot]) / $count}]
+    for {set index 0} {$index < $count} {incr index} {
+      set piece_start [expr {$start + $index * ($width + [to_dbu $::strap_slot])}]
+      lappend pieces [list $piece_start [expr {$piece_start + $width}]]
+    }
+  }
+  return $pieces
+}
+
+# A strap end that stops just short of a wire of its own net leaves a notch
+# below the spacing rule: stretch the end onto that wire.
+proc join_span {net layer side along depth} {
+  lassign $along a0 a1
+  set keep [to_dbu $::strap_clearance]
+  lassign $depth d0 d1
+  set d0 [expr {$side in {south west} ? $::inset + $d0 : $::die - $::inset - $d1}]
+  set d1 [expr {$d0 + [lindex $depth 1] - [lindex $depth 0]}]
+  foreach swire [[$::block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] != $layer} continue
+      if {$side in {south north}} {
+        set w0 [$wire xMin]; set w1 [$wire xMax]; set c0 [$wire yMin]; set c1 [$wire yMax]
+      } else {
+        set w0 [$wire yMin]; set w1 [$wire yMax]; set c0 [$wire xMin]; set c1 [$wire xMax]
+      }
+      if {$c1 <= $d0 || $c0 >= $d1} continue
+      if {$w0 >= $a1 && $w0 - $a1 < $keep} {
+        set a1 $w0
+      }
+      if {$w1 <= $a0 && $a0 - $w1 < $keep} {
+        set a0 $w1
+      }
+    }
+  }
+  return [list $a0 $a1]
 }
 
 # TopVia2 cuts filling a rectangle, at the pitch of the kit's via rule
@@ -144,12 +185,53 @@ proc add_vias {swire rect} {
   odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
 }
 
+# A grid strap may already join the ring inside the overlap: its via array
+# stays, and the new cuts fill the rest of the overlap along the pad side.
+proc add_vias_around {swire side rect} {
+  lassign $rect x0 y0 x1 y1
+  set horizontal [expr {$side in {south north}}]
+  set a0 [expr {$horizontal ? $x0 : $y0}]
+  set a1 [expr {$horizontal ? $x1 : $y1}]
+  set keep [to_dbu 1.5]
+  set blocked {}
+  foreach wire [$swire getWires] {
+    if {![$wire isVia]} continue
+    set via [$wire getTechVia]
+    if {$via == "NULL"} {
+      set via [$wire getBlockVia]
+    }
+    if {[$via getBottomLayer] != $::tm1 || [$via getTopLayer] != $::tm2} continue
+    if {[$wire xMax] <= $x0 || [$wire xMin] >= $x1 || [$wire yMax] <= $y0 || [$wire yMin] >= $y1} continue
+    if {$horizontal} {
+      lappend blocked [list [expr {[$wire xMin] - $keep}] [expr {[$wire xMax] + $keep}]]
+    } else {
+      lappend blocked [list [expr {[$wire yMin] - $keep}] [expr {[$wire yMax] + $keep}]]
+    }
+  }
+  set start $a0
+  foreach interval [concat [lsort -integer -index 0 $blocked] [list [list $a1 $a1]]] {
+    lassign $interval b0 b1
+    set end [expr {min($b0, $a1)}]
+    if {$end - $start >= [to_dbu 3.0]} {
+      if {$horizontal} {
+        add_vias $swire [list $start $y0 $end $y1]
+      } else {
+        add_vias $swire [list $x0 $start $x1 $end]
+      }
+    }
+    set start [expr {max($start, $b1)}]
+  }
+}
+
 proc overlap {rect wire} {
   lassign $rect x0 y0 x1 y1
   return [list [expr {max($x0, [$wire xMin])}] [expr {max($y0, [$wire yMin])}] \
     [expr {min($x1, [$wire xMax])}] [expr {min($y1, [$wire yMax])}]]
 }
 
+# each strap's end on its pad is where the supply enters
+set sources [open $::env(CHIP_SOURCES) w]
+puts $sources "net,layer,x_um,y_um,width_um"
 set strap_count 0
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
@@ -176,18 +258,29 @@ foreach inst [$block getInsts] {
     set layer [expr {$side in {south north} ? $tm1 : $tm2}]
     set depth [list [to_dbu [lindex $vss_rail_depth 0]] $ring_far]
   }
-  set along [free_span $net $layer $side $along $depth]
-  set rect [side_rect $side $along $depth]
-
   set swire [lindex [[$block findNet $net] getSWires] 0]
-  odb::dbSBox_create $swire $layer {*}$rect STRIPE
-  if {[$ring getTechLayer] != $layer} {
-    add_vias $swire [overlap $rect $ring]
+  set spans [free_span $net $layer $side $along $depth]
+  foreach along $spans {
+    set along [join_span $net $layer $side $along $depth]
+    set rect [side_rect $side $along $depth]
+    odb::dbSBox_create $swire $layer {*}$rect STRIPE
+    if {[$ring getTechLayer] != $layer} {
+      add_vias_around $swire $side [overlap $rect $ring]
+    }
+    if {$layer == $tm2 && $net == "VSS"} {
+      set rail [side_rect $side $along [list [to_dbu [lindex $vss_rail_depth 0]] [to_dbu [lindex $vss_rail_depth 1]]]]
+      add_vias $swire $rail
+    }
   }
-  if {$layer == $tm2 && $net == "VSS"} {
-    set rail [side_rect $side $along [list [to_dbu [lindex $vss_rail_depth 0]] [to_dbu [lindex $vss_rail_depth 1]]]]
-    add_vias $swire $rail
+
+  # a source on each piece, where it meets the pad
+  foreach along $spans {
+    lassign [side_rect $side $along [list [lindex $depth 0] [expr {[lindex $depth 0] + [to_dbu 2.0]}]]] x0 y0 x1 y1
+    puts $sources [format "%s,%s,%.3f,%.3f,%.3f" $net [$layer getName] \
+      [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]] \
+      [ord::dbu_to_microns [expr {[lindex $along 1] - [lindex $along 0]}]]]
   }
   incr strap_count
 }
+close $sources
 puts "pad straps: $strap_count supply pads joined to the core ring"

@@ -35,9 +35,36 @@ foreach iterm [$core getITerms] {
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  lappend diodes [list $diode $iterm]
+  lappend diodes [list $diode $iterm $::env(DIODE_MAX_DISPLACEMENT)]
 }
-puts "place: [llength $diodes] antenna diodes at the partition's inputs"
+set core_inputs [llength $diodes]
+
+# Each output pad's c2p is a gate that the partition drives over the top's
+# wires, so it gets a diode too, in the outer diode row in front of the pad.
+set rows [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "PAD_OUTPUT"} continue
+  set iterm [$inst findITerm c2p]
+  if {$iterm == "NULL" || [set net [$iterm getNet]] == "NULL"} continue
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $diode_width / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $diode_height / 2}]
+  if {[$pin yMax] <= [$rows yMin]} {
+    set y [$rows yMin]
+  } elseif {[$pin yMin] >= [$rows yMax]} {
+    set y [expr {[$rows yMax] - $diode_height}]
+  } elseif {[$pin xMax] <= [$rows xMin]} {
+    set x [$rows xMin]
+  } else {
+    set x [expr {[$rows xMax] - $diode_width}]
+  }
+  set diode [odb::dbInst_create $block $diode_master "u_diode_[$inst getName]"]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  lappend diodes [list $diode $iterm $::env(RING_GAP)]
+}
+puts "place: $core_inputs antenna diodes at the partition's inputs, [expr {[llength $diodes] - $core_inputs}] at output pads"
 global_connect
 
 # global placement of the top's own cells; the diodes stay where they were put
@@ -63,21 +90,23 @@ foreach entry $diodes {
 detailed_placement -max_displacement $::env(DIODE_MAX_DISPLACEMENT)
 check_placement -verbose
 
-# every diode must stay beside its pin
-set limit [expr {round($::env(DIODE_MAX_DISPLACEMENT) * [$block getDefUnits])}]
+# every diode must stay beside its pin, and a pad's diode within the ring gap
+set dbu [$block getDefUnits]
 set worst 0
 foreach entry $diodes {
-  lassign $entry diode iterm
+  lassign $entry diode iterm limit
   set cell [$diode getBBox]
   set pin [$iterm getBBox]
   set dx [expr {max(0, max([$cell xMin] - [$pin xMax], [$pin xMin] - [$cell xMax]))}]
   set dy [expr {max(0, max([$cell yMin] - [$pin yMax], [$pin yMin] - [$cell yMax]))}]
-  set worst [expr {max($worst, $dx + $dy)}]
-  if {$dx + $dy > $limit} {
+  if {$limit == $::env(DIODE_MAX_DISPLACEMENT)} {
+    set worst [expr {max($worst, $dx + $dy)}]
+  }
+  if {$dx + $dy > round($limit * $dbu)} {
     utl::error FLW 10 "[$diode getName] lies [ord::dbu_to_microns [expr {$dx + $dy}]] um from its pin"
   }
 }
-puts "place: farthest diode [ord::dbu_to_microns $worst] um from its pin"
+puts "place: farthest diode [ord::dbu_to_microns $worst] um from its partition pin"
 
 foreach net {VDD VSS} {
   check_power_grid -net $net
