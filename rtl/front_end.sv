@@ -557,9 +557,10 @@ module front_end (
     end
   end
 
-  // the schedule needs 13 cycles between samples
+  // the schedule needs 13 cycles between samples; in test mode the sample
+  // flops run on clk and deliver faster, with no functional result expected
   property sample_spacing;
-    @(posedge clk) smp_valid |-> (step[12:1] == '0);
+    @(posedge clk) disable iff (test_mode) smp_valid |-> (step[12:1] == '0);
   endproperty
 
   assert property (sample_spacing);
