@@ -40,7 +40,7 @@ PDN_OUT = $(BUILD)/pdn
 GLOBAL_OUT = $(BUILD)/place_global
 DETAIL_OUT = $(BUILD)/place_detail
 
-.PHONY: all synth floorplan pdn place place-global cts repair spares global-route route eco gds views ci-flow equiv floorplan-check pad-delays \
+.PHONY: all synth floorplan pdn place place-global cts repair spares global-route route eco eco2 final gds views ci-flow equiv floorplan-check pad-delays \
         floorplan-check-fails flow-checks flow-checks-fails clean FORCE
 .DELETE_ON_ERROR:
 
@@ -201,7 +201,7 @@ $(ROUTE_OUT)/route.odb: $(BUILD)/route.key $(GROUTE_OUT)/global_route.odb
 
 route: $(ROUTE_OUT)/route.odb
 
-# hold ECO on the routed database, mode by mode, then the final database
+# hold ECO on the routed database, mode by mode
 ECO_OUT = $(BUILD)/eco
 ECO_SETTINGS = ECO_MODES=$(ECO_MODES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_WINDOW=$(ECO_WINDOW)
 
@@ -217,32 +217,64 @@ $(ECO_OUT)/eco.odb: $(BUILD)/eco.key $(ROUTE_OUT)/route.odb
 	    || { tail -20 $(ECO_OUT)/eco_$$step.log; exit 1; }; \
 	  grep -E '^(eco|wiring) |Number of violations' $(ECO_OUT)/eco_$$step.log | tail -6; input=$$output; \
 	done; cp $$input $@
-	STAGE_IN=$@ STAGE_OUT=$(BUILD)/final.odb $(PNR) flow/final.tcl > $(ECO_OUT)/final.log 2>&1 || { tail -20 $(ECO_OUT)/final.log; exit 1; }
-	@grep -E '^final:' $(ECO_OUT)/final.log
 	$(call mode_timing,$@,$(ECO_OUT),extracted)
 
 eco: $(ECO_OUT)/eco.odb
 
+# electrical ECO on the routed database, then the hold ECO again on its result
+ECO2_OUT = $(BUILD)/eco2
+ECO2_SETTINGS = $(foreach name,$(sort $(filter ECO_% FP_HALO ANTENNA_DIODE,$(.VARIABLES))),$(name)=$($(name))) \
+  ROUTE_THREADS=$(ROUTE_THREADS) FILL_CELLS=$(FILL_CELLS) DONT_USE_CELLS=$(DONT_USE_CELLS)
+
+$(BUILD)/eco2.key: $(BUILD)/eco.key FORCE
+	$(call content_key,$(BUILD)/eco.key flow/eco_electrical.tcl flow/eco.tcl flow/final.tcl flow/design.tcl,$(ECO2_SETTINGS))
+
+$(ECO2_OUT)/eco2.odb: $(BUILD)/eco2.key $(ECO_OUT)/eco.odb
+	@mkdir -p $(ECO2_OUT)
+	STAGE_IN=$(ECO_OUT)/eco.odb STAGE_OUT=$(ECO2_OUT)/electrical.odb $(PNR) flow/eco_electrical.tcl > $(ECO2_OUT)/electrical.log 2>&1 \
+	  || { tail -20 $(ECO2_OUT)/electrical.log; exit 1; }
+	@grep -E '^(eco2|wiring)' $(ECO2_OUT)/electrical.log | grep -v '^eco2:   '; grep 'Number of violations' $(ECO2_OUT)/electrical.log | tail -1
+	@input=$(ECO2_OUT)/electrical.odb; step=0; \
+	for mode in $(ECO_MODES); do \
+	  step=$$((step + 1)); output=$(ECO2_OUT)/hold_$$step.odb; \
+	  SDC_MODE=$$mode STAGE_IN=$$input STAGE_OUT=$$output $(PNR) flow/eco.tcl > $(ECO2_OUT)/hold_$$step.log 2>&1 \
+	    || { tail -20 $(ECO2_OUT)/hold_$$step.log; exit 1; }; \
+	  grep -E '^(eco|wiring) |Number of violations' $(ECO2_OUT)/hold_$$step.log | tail -6; input=$$output; \
+	done; cp $$input $@
+	$(call mode_timing,$@,$(ECO2_OUT),extracted)
+
+eco2: $(ECO2_OUT)/eco2.odb
+
+# the final database, netlist and layout; FINAL_DIR puts them elsewhere while
+# a sign-off reads the ones in $(BUILD)
+FINAL_DIR ?= $(BUILD)
+$(FINAL_DIR)/final.odb: $(ECO2_OUT)/eco2.odb flow/final.tcl
+	STAGE_IN=$< STAGE_OUT=$@ $(PNR) flow/final.tcl > $(ECO2_OUT)/final.log 2>&1 || { tail -20 $(ECO2_OUT)/final.log; exit 1; }
+	@grep -E '^final:' $(ECO2_OUT)/final.log
+
+final: $(FINAL_DIR)/final.odb
+
 # GDS with the cells' and SRAMs' layouts
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-$(BUILD)/final.gds: $(ECO_OUT)/eco.odb scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final.def --top $(DESIGN) \
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DIR)/final.def --top $(DESIGN) \
 	  --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) \
 	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds) \
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
 
-gds: $(BUILD)/final.gds
+gds: $(FINAL_DIR)/final.gds
 
 # LEF and Liberty of the routed partition, a session for each corner, from
-# the constraints without their input drivers
-VIEWS_OUT = $(BUILD)/views
+# the constraints without their input drivers, in the layout mode
+VIEWS_OUT ?= $(BUILD)/views
 VIEW_CORNERS = slow typ fast
-$(VIEWS_OUT)/vimba_core.lef: $(ECO_OUT)/eco.odb flow/views.tcl $(SDC_FILES)
+VIEW_MODE = layout
+$(VIEWS_OUT)/vimba_core.lef: $(ECO2_OUT)/eco2.odb flow/views.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS_OUT)/constraints
 	for file in $(SDC_FILES); do grep -v set_driving_cell $$file > $(VIEWS_OUT)/constraints/$$(basename $$file); done
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS_OUT) VIEW_SDC=$(VIEWS_OUT)/constraints/$(DESIGN).sdc STAGE_IN=$< \
+	  VIEW_CORNER=$$corner VIEW_MODE=$(VIEW_MODE) VIEW_DIR=$(VIEWS_OUT) VIEW_SDC=$(VIEWS_OUT)/constraints/$(DESIGN).sdc STAGE_IN=$< \
 	    $(PNR) flow/views.tcl > $(VIEWS_OUT)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_OUT)/views_$$corner.log; exit 1; }; \
 	done
 
@@ -291,7 +323,7 @@ floorplan-check-fails:
 	else echo "floorplan-check rejected the bad floorplan, as it must"; fi
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place_global place_detail cts repair spares global_route route eco \
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place_global place_detail cts repair spares global_route route eco eco2 \
 	  views equiv pads synth.v final.odb final.def final.v final_pg.v final.gds) $(BUILD)/*.key
 
 # chip level, in a make of its own
@@ -367,3 +399,32 @@ gate: gate-scan gate-mbist gate-x gate-x-rtl
 gate-fails: gate-scan-fails gate-mbist-fails gate-x-fails
 
 .PHONY: gate gate-fails gate-scan gate-mbist gate-x gate-x-rtl gate-scan-fails gate-mbist-fails gate-x-fails
+
+# targets that the sign-off command does not measure, on the final layouts of both levels
+targets-check:
+	$(PYTHON) scripts/targets_check.py
+
+# the check must reject every target of the bad fixture
+targets-check-fails:
+	@mkdir -p build/targets
+	@$(PYTHON) scripts/targets_check.py --core-def tests/cases/targets_bad/core.def --chip-def tests/cases/targets_bad/chip.def \
+	  --core-report tests/cases/targets_bad/core_report.json --chip-report tests/cases/targets_bad/chip_report.json \
+	  --sdc tests/cases/targets_bad/chip.sdc > build/targets/targets_bad.log; status=$$?; cat build/targets/targets_bad.log; \
+	if [ $$status -eq 0 ] || [ $$(grep -c '^FAIL' build/targets/targets_bad.log) -ne 6 ] || grep -q 'cannot be measured' build/targets/targets_bad.log; then \
+	  echo "targets-check passed a target of the bad fixture"; exit 1; \
+	else echo "targets-check rejected every target of the bad fixture, as it must"; fi
+
+# flat setup and hold of the chip with u_core, on the sign-off runs' parasitics
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --out build/targets/flat
+
+# every level from the sources to GDS, the sign-off command on both, then the
+# project's own checks on the final netlists and layouts
+signoff: gds views chip
+	@status=0; \
+	$(SIGNOFF) run signoff/vimba_core.toml || status=1; \
+	$(SIGNOFF) run signoff/vimba_chip.toml || status=1; \
+	$(MAKE) -k gate gate-fails GATE_NETLIST=build/vimba_core/final.v targets-check targets-check-fails flat-timing || status=1; \
+	exit $$status
+
+.PHONY: targets-check targets-check-fails flat-timing signoff
