@@ -6,7 +6,9 @@ export SDC_MODE = layout
 
 # floorplan
 export FP_UTILIZATION = 0.56
-export FP_GROWTH = 1.175
+# frozen with the RTL: run core-12 routed 0.879 mm2 of cells from about 0.76 mm2
+# synthesized with scan, a growth of 1.155, which sets the side to 1,814.40 um
+export FP_GROWTH = 1.155
 export FP_HALO = 10
 # the channels carry both facing strips' functional and BIST pins; at 80 um
 # their mouths overflowed horizontally at global route
