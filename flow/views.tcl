@@ -21,10 +21,13 @@ foreach sram $srams {
 read_db $::env(STAGE_IN)
 
 # the constraints without their input drivers, which the model would count
-# into every arc
+# into every arc; the layout mode leaves scan_en free, and the scan output
+# gates' test input is released so that scan_out keeps its arcs, which
+# test_mode = 0 would cut
 set ::clock_tree_built 1
-set ::env(SDC_MODE) func
+set ::env(SDC_MODE) $::env(VIEW_MODE)
 read_sdc $::env(VIEW_SDC)
+set_case_analysis 1 [get_pins scan_out_gate_*/B]
 source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 

@@ -102,3 +102,13 @@ export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 export ECO_MODES = shift layout
 export ECO_HOLD_MARGIN = 0.05
 export ECO_WINDOW = 15
+
+# electrical ECO on the routed database; sign-off's extraction reads loads
+# about 12% above the flow's, so nets are taken within these percentages of
+# their limits
+export ECO_CAP_MARGIN = 15
+export ECO_SLEW_MARGIN = 20
+export ECO_BUFFER = sg13g2_buf_4
+# s_data[9] missed hold by 0.118 ns at the slow corner in the chip's flat timing
+export ECO_DELAY_PORTS = s_data[9]
+export ECO_DELAY_CELL = sg13g2_dlygate4sd2_1

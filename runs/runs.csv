@@ -14,4 +14,5 @@ core-10-channels-80um,RTL,global route (layout mode),0.484,0.00,-0.152,10430,,,c
 core-11-channels-100-140um,RTL,detailed route (worst of four modes),0.108,0.00,-0.145,81,0,,core-09-channel-congestion.rst
 core-12-routed-eco,RTL,routed with hold and load ECO (worst of four modes),0.097,0.00,0.055,81,0,879053,core-12-routed-signoff.rst
 chip-03-partition-views,pads and the routed partition's signed views,detailed route and GDS with the partition,0.919,0.00,1.139,0,16,245,chip-03-partition-views.rst
+core-13-electrical-eco,RTL,routed with electrical ECO (worst of four modes),0.088,0.00,0.052,81,0,878973,core-13-electrical-eco.rst
 core-14-frozen-outline,RTL,routed with hold ECO and views (worst of four modes),0.178,0.00,0.059,84,1,887000,core-14-frozen-outline.rst

@@ -1,10 +1,15 @@
 include = "signoff/vimba_core.limits.toml"
 design = "designs/vimba_core.json"
 
+# the layout's folder; -D layout=FOLDER judges an ECO's result before it
+# becomes the final layout
+[vars]
+layout = "build/vimba_core"
+
 [files]
 synth = "build/vimba_core/synth.v"
-def = "build/vimba_core/final.def"
-gds = "build/vimba_core/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # the bench runs at the chip's pins, so the pad views come along; the kit's
 # pads are characterised at 3.0 to 3.6 V on the I/O rail
