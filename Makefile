@@ -60,7 +60,7 @@ $(SYNTH_OUT)/$(DESIGN).v: $(BUILD)/synth.key
 synth: $(SYNTH_OUT)/$(DESIGN).v
 
 # floorplan, pins, region fence and scan flops
-FLOORPLAN_SETTINGS = $(foreach name,$(sort $(filter FP_% MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_%,$(.VARIABLES))),$(name)=$($(name)))
+FLOORPLAN_SETTINGS = $(foreach name,$(sort $(filter FP_% MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_% PDN_TOP_%,$(.VARIABLES))),$(name)=$($(name)))
 
 $(BUILD)/floorplan.key: $(SYNTH_OUT)/$(DESIGN).v FORCE
 	$(call content_key,$(SYNTH_OUT)/$(DESIGN).v $(SYNTH_OUT)/area.rpt $(SYNTH_OUT)/cells.rpt $(SDC_FILES) \

@@ -44,7 +44,18 @@ foreach side $pin_sides {
   lassign $side edge low high patterns
   set_io_pin_constraint -pin_names [get_ports $patterns] -region "$edge:$low-$high"
 }
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 4
+
+# pins on the north and south edges keep clear of the TopMetal1 straps, whose
+# via stacks land on Metal2 at the rails along the edge
+set strap_step [expr {$::env(PDN_TOP_PITCH) / 2.0}]
+set strap_clear 3.0
+set excluded {}
+for {set x $::env(PDN_TOP_OFFSET)} {$x < $core_side} {set x [expr {$x + $strap_step}]} {
+  set low [expr {max(0.0, $x - $::env(PDN_TOP_WIDTH) - $strap_clear)}]
+  set high [expr {min($core_side, $x + $::env(PDN_TOP_WIDTH) + $strap_clear)}]
+  lappend excluded -exclude top:$low-$high -exclude bottom:$low-$high
+}
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 4 {*}$excluded
 
 # fence of the north band for its own units; without it the band's cell
 # budget is held by the floorplan check alone
