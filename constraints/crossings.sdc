@@ -13,6 +13,11 @@ if {!$test_clocking} {
 # the bound ends at the registers, since the test bypasses of the
 # synchronizers, closed by test_mode, would otherwise end paths of their own
 if {!$test_clocking} {
-  set_max_delay $bound -ignore_clock_latency -from [get_ports rst_n] -to [all_registers]
+  if {$hier eq ""} {
+    set_max_delay $bound -ignore_clock_latency -from [get_ports rst_n] -to [all_registers]
+  } else {
+    # at the chip level the registers sit inside the partition's block
+    set_max_delay $bound -ignore_clock_latency -from [get_ports rst_n] -to [get_pins ${hier}rst_n]
+  }
   set_false_path -hold -from [get_ports rst_n]
 }

@@ -233,7 +233,7 @@ def main():
         for comp, pin in conns:
             if comp in flops and pin == 'SCD':
                 scan_loads.setdefault(net, []).append(comp)
-            if comp in components and re.match(r'sg13g2_(buf|dlygate|inv)_', components[comp]['master']):
+            if comp in components and re.match(r'sg13g2_(buf|dlygate\w*|inv)_', components[comp]['master']):
                 buffer_out.setdefault(comp, {})[pin] = net
     buffers_on = {}
     for comp, pins_of in buffer_out.items():
