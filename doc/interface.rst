@@ -54,18 +54,18 @@ every other clk edge, so each value stands for at least two clk cycles.
 The host polls them, and the timing of the outputs uses a multicycle path
 of two cycles on that basis.
 
-==== ===================================================================
-Pin  Meaning
-==== ===================================================================
-lock channel n has acquired and its carrier loop is locked (see the
-     specification, Tracking)
+===== ===================================================================
+Pin   Meaning
+===== ===================================================================
+lock  channel n has acquired and its carrier loop is locked (see the
+      specification, Tracking)
 alert channel n decoded a valid TMCC frame with the emergency-start flag
-     set. The alert is latched until the host clears it through ALERT, or
-     the channel is disabled, or the datapath is reset. It stays set when
-     the channel loses lock.
-irq  high while any alert bit is set whose IRQ_EN bit is set, or while the
-     sticky bit SAMPLE_LOSS is set
-==== ===================================================================
+      set. The alert is latched until the host clears it through ALERT, or
+      the channel is disabled, or the datapath is reset. It stays set when
+      the channel loses lock.
+irq   high while any alert bit is set whose IRQ_EN bit is set, or while the
+      sticky bit SAMPLE_LOSS is set
+===== ===================================================================
 
 When a decoder result sets an alert in the same cycle as the host clears
 it, the set wins.

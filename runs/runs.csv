@@ -16,3 +16,4 @@ core-12-routed-eco,RTL,routed with hold and load ECO (worst of four modes),0.097
 chip-03-partition-views,pads and the routed partition's signed views,detailed route and GDS with the partition,0.919,0.00,1.139,0,16,245,chip-03-partition-views.rst
 core-13-electrical-eco,RTL,routed with electrical ECO (worst of four modes),0.088,0.00,0.052,81,0,878973,core-13-electrical-eco.rst
 core-14-frozen-outline,RTL,routed with hold ECO and views (worst of four modes),0.178,0.00,0.059,84,1,887000,core-14-frozen-outline.rst
+core-15-frozen-ecos,RTL,routed with hold and electrical ECOs (sign-off slack),-0.403,-0.40,0.060,59,0,884000,core-15-frozen-ecos.rst

@@ -29,7 +29,7 @@ capa_din, capa_bm     out   shared port A data and bit mask, registered
 ===================== ===== ===============================================
 
 Symbol counter
-''''''''''''''
+^^^^^^^^^^^^^^
 
 Every channel has a counter cnt modulo N = 512 + G. Each sample of the
 channel takes the value c = cnt and then advances it by a step s: s = 1
@@ -40,7 +40,7 @@ cnt = (cnt - align_pos) mod N, so that a symbol's guard starts at c = 0
 and its useful part holds c = G to N - 1, at sample index c - G.
 
 Acquisition capture
-'''''''''''''''''''
+^^^^^^^^^^^^^^^^^^^
 
 A request with restart = 1 sets cnt to 0, so that the next sample has
 c = 0, and stores that sample and the following 1,023 at indices 0 to
@@ -58,7 +58,7 @@ with restart = 1 also clears the alignment. One with restart = 0 keeps
 it, so symbol capture resumes after the release.
 
 Symbol capture
-''''''''''''''
+^^^^^^^^^^^^^^
 
 Symbol capture runs when the channel is aligned and no acquisition is in
 progress. A sample with c < G arms the channel. The first sample with
@@ -80,7 +80,7 @@ rel_acq = 0 frees the half that sym_half shows, and sym_half then moves to
 the other half if it is complete.
 
 Write port
-''''''''''
+^^^^^^^^^^
 
 A sample written to index k of its area drives, in the cycle after its
 processing: capa_men and capa_wen high for the channel, capa_addr = the
@@ -90,7 +90,7 @@ the shared registers hold their values. All port A registers are cleared
 by rst_n.
 
 Timing and order
-''''''''''''''''
+^^^^^^^^^^^^^^^^
 
 A sample with fe_valid in cycle t is registered and processed in cycle
 t + 1. Its port A write is registered at the end of t + 1 and reaches the

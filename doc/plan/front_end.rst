@@ -23,7 +23,7 @@ fe_valid            out   output sample, with fe_channel, fe_i, fe_q
 =================== ===== =============================================
 
 Arithmetic
-''''''''''
+^^^^^^^^^^
 
 All values are two's complement integers. Shifts right are arithmetic, so
 they round toward minus infinity. x = smp_i and y = smp_q.
@@ -50,7 +50,7 @@ absorbs.
 
     m_i = (x cos + y sin + 256) >> 9,  m_q = (y cos - x sin + 256) >> 9
 
-Both fit 11 bits, since |(x, y)| < 725 and the table amplitude is 511.
+Both fit 11 bits, since abs((x, y)) < 725 and the table amplitude is 511.
 
 **Interpolator.** Let m[n] be the mixed sample n of the channel, D =
 timing_mu[8] and f = timing_mu[7:0]. The output z[n] is twice the cubic
@@ -90,7 +90,7 @@ per part at the input gives 28.5 RMS per part at GAIN 0 with no
 clipping, and 56 RMS with 2.7% of the values clipped at GAIN 1.
 
 Schedule
-''''''''
+^^^^^^^^
 
 A sample is taken in the cycle of smp_valid (step 0) and processed in a
 fixed sequence. fe_valid follows smp_valid by 16 cycles. A sample must
@@ -119,7 +119,7 @@ timing_mu is read in step 0, nco_freq in step 1 and GAIN in step 15,
 each for the sample's channel.
 
 Per-channel state
-'''''''''''''''''
+^^^^^^^^^^^^^^^^^
 
 ============== ====== ================================================
 State          Bits   Contents

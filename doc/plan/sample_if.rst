@@ -22,7 +22,7 @@ sample_restart               out   clk      pulse, sample reset asserted or samp
 ============================ ===== ======== =========================================
 
 s_clk side
-''''''''''
+^^^^^^^^^^
 
 I and s_strobe are captured on the falling edge of s_clk. On the
 following rising edge Q is captured straight into the held word, together
@@ -43,7 +43,7 @@ The falling-edge flops (I and strobe) come first in their scan chain,
 ahead of every rising-edge flop.
 
 clk side
-''''''''
+^^^^^^^^
 
 The toggle passes a two-flop synchronizer. A receiver keeps a copy of the
 synchronized toggle, which it loads in every cycle. When the two differ and
@@ -71,7 +71,7 @@ stops until the next word, so each gap gives one pulse. Entering hold
 also stops the gap count.
 
 Sample reset
-''''''''''''
+^^^^^^^^^^^^
 
 sample_soft_reset is synchronized into clk first. The sequence is:
 
@@ -92,7 +92,7 @@ edge that the reset itself causes is taken, and the toggle copy matches
 the toggle when the receiver opens. No word from logic in reset is taken.
 
 Resets
-''''''
+^^^^^^
 
 ================== ===================================== ===================================================
 Reset              Alone                                 In mid-traffic

@@ -50,7 +50,7 @@ otherwise the opposite. The step angles a_i are 8192, 4836, 2555, 1297, 651,
 bits wide, so no step overflows.
 
 The magnitude estimate used by the search is
-mag(v) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1), with |v| = ~v for negative
+mag(v) = max(abs(I), abs(Q)) + (min(abs(I), abs(Q)) >> 1), with abs(v) = ~v for negative
 components.
 
 Acquisition
@@ -68,7 +68,7 @@ the sequence below.
    its first 1024 - N samples (384 at G = 128). Two captures half a symbol
    apart always give one such capture, for any symbol timing.
 #. On the second acq_done, the capture w with the stronger normalized peak
-   (|Re C| + |Im C|) / power is taken. Capture 2 is taken only when
+   (abs(Re C) + abs(Im C)) / power is taken. Capture 2 is taken only when
    m2 power1 > m1 power2, with m the sum of the magnitudes of C. The sign of
    D = m2 power1 - m1 power2 is found in 48 cycles, most significant power
    bit first: D = 2D + m2 for a one in power1, then D = D - m1 for a one in
@@ -178,7 +178,7 @@ restart comes after tp_valid, about 130 cycles into the symbol.
 Lock and restarts
 ^^^^^^^^^^^^^^^^^
 
-A symbol with a valid previous copy is good when |theta| < 4096 (pi/8) and
+A symbol with a valid previous copy is good when abs(theta) < 4096 (pi/8) and
 the signal is present:
 
   4 mag(q >>> 9) > 3 M, with M the sum of mag(p_i >>> 9) over i = 1 to 12
