@@ -23,12 +23,18 @@ if {!$test_clocking} {
 
 # in shift and capture every port is timed on clk within the scan ports'
 # budget; rst_n then reaches every flop straight from the pin, driven by the
-# tester on clk
+# tester on clk. The sample bus is the exception: it is double data rate, and
+# its falling-edge flops capture at mid-cycle, so the tester drives it by 20%
+# of the period, which leaves the falling-edge half 12 ns as the rising-edge
+# half has with the 40% of the other inputs
 if {$test_clocking} {
-  set functional_in [get_ports {s_data[*] s_strobe ring_in ring_frame rst_n}]
+  set functional_in [get_ports {ring_in ring_frame rst_n}]
+  set sample_in [get_ports {s_data[*] s_strobe}]
   set functional_out [get_ports {ring_out alert[*] irq lock[*]}]
   set_input_delay {*}$core -max $budget(scan_in_max) $functional_in
   set_input_delay {*}$core -min $budget(scan_in_min) $functional_in
+  set_input_delay {*}$core -max $budget(sample_test_max) $sample_in
+  set_input_delay {*}$core -min $budget(scan_in_min) $sample_in
   set_output_delay {*}$core -max $budget(scan_out_max) $functional_out
   set_output_delay {*}$core -min $budget(scan_out_min) $functional_out
 }

@@ -13,6 +13,7 @@ set budget(scan_in_max) 16.0
 set budget(scan_in_min) 0.0
 set budget(scan_out_max) 16.0
 set budget(scan_out_min) 0.0
+set budget(sample_test_max) 8.0
 
 set port_load 10.0
 set hier "u_core/"

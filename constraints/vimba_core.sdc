@@ -20,6 +20,7 @@ set budget(scan_in_max) [expr {16.0 + $pad_in_skew}]
 set budget(scan_in_min) [expr {0.0 - $pad_in_skew - $insertion}]
 set budget(scan_out_max) [expr {16.0 + $pad_clock_max + $pad_out_max + $insertion}]
 set budget(scan_out_min) $pad_out_min
+set budget(sample_test_max) [expr {8.0 + $pad_in_skew}]
 
 # the output pad's c2p pin and the wire across the ring gap
 set port_load 0.15

@@ -98,16 +98,17 @@ modes = ["func", "mbist"]
 output_ns = [0.0, 3.47]
 
 # functional ports in shift and capture: timed on clk within the scan ports'
-# budget
+# budget, except the sample bus, whose falling-edge flops capture at mid-cycle:
+# the tester drives it by 20% of the period
 [[timing.port]]
 name = "s_data"
 modes = ["shift", "capture"]
-input_ns = [0.0, 16.0]
+input_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = "s_strobe"
 modes = ["shift", "capture"]
-input_ns = [0.0, 16.0]
+input_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = "ring_in"

@@ -140,16 +140,17 @@ modes = ["func", "mbist"]
 output_ns = [0.31, 4.95]
 
 # functional ports in shift and capture: timed on clk within the scan ports'
-# budget
+# budget, except the sample bus, whose falling-edge flops capture at mid-cycle:
+# the tester drives it by 20% of the period
 [[timing.port]]
 name = "s_data"
 modes = ["shift", "capture"]
-input_ns = [-2.2, 16.7]
+input_ns = [-2.2, 8.7]
 
 [[timing.port]]
 name = "s_strobe"
 modes = ["shift", "capture"]
-input_ns = [-2.2, 16.7]
+input_ns = [-2.2, 8.7]
 
 [[timing.port]]
 name = "ring_in"

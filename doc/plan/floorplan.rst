@@ -203,6 +203,13 @@ scan_out[3:0]               clk       output 0.0 to 16.0      output 1.4 to 22.8
                             (shift)
 =========================== ========= ======================= ======================
 
+In the test modes (shift and capture) every functional port is timed on clk
+at the 40 ns shift period with the scan ports' budget, except the sample bus:
+it is double data rate, and its falling-edge flops capture at mid-cycle, so
+the tester drives s_data and s_strobe by 8.0 ns after the clk edge at the pin
+(20% of the period, 8.7 ns at the core's ports), which leaves the
+falling-edge half the same 12 ns that the rising-edge half has at 40%.
+
 Every core input is driven by sg13g2_buf_4 and every output sees 0.15 pF,
 the output pad's c2p pin and the wire across the ring gap. The layout flow
 times scan shift at the functional clock, with the scan ports at the same
