@@ -356,6 +356,7 @@ unit:
 	$(PYTHON) tests/unit/tracking_check.py
 	$(PYTHON) tests/unit/tmcc_check.py
 	$(PYTHON) tests/unit/control_check.py
+	$(PYTHON) tests/unit/status_out_check.py --seed 1
 
 # samples to alert over whole TMCC frames, about three minutes; outside the bench and CI
 full-frame:
