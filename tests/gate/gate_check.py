@@ -125,13 +125,13 @@ def digest(path):
 
 
 def find_source_flop(graph, net):
-    """The flop that drives a net, through buffers."""
+    """The flop that drives a net, through buffers and inverters."""
     for _ in range(16):
         name, _ = graph.driver[net]
         cell, pins = graph.design.instances[name]
         if scan_chains.SCAN_FLOP.match(cell):
             return name
-        if not scan_chains.BUFFER.match(cell):
+        if not (scan_chains.BUFFER.match(cell) or scan_chains.INVERTER.match(cell)):
             raise Broken(f"{net} is driven by {cell} {name}, not by a flop")
         net = pins["A"]
     raise Broken(f"no flop found behind {net}")
