@@ -11,6 +11,12 @@ set_input_delay {*}$core -min [expr {$scale * $budget(scan_in_min)}] [get_ports 
 set_output_delay {*}$core -max [expr {$scale * $budget(scan_out_max)}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min [expr {$scale * $budget(scan_out_min)}] [get_ports {scan_out[*]}]
 
+# the partition gates scan_out with test_mode, so outside the test modes the
+# chip's scan outputs are constant, which the partition's views cannot show
+if {!$test_clocking && $hier ne ""} {
+  set_case_analysis 0 [get_pins "${hier}scan_out[*]"]
+}
+
 # outside the test modes scan_in reaches only the scan data pins of the first
 # flops, which scan_en = 0 deselects; the path carries no data there, and
 # the delay cells that its -2.2 ns minimum in shift needs (about 5.6 ns at
@@ -37,6 +43,12 @@ if {$test_clocking} {
   set_input_delay {*}$core -min $budget(scan_in_min) $sample_in
   set_output_delay {*}$core -max $budget(scan_out_max) $functional_out
   set_output_delay {*}$core -min $budget(scan_out_min) $functional_out
+
+  # s_clk and ring_clk are no clocks here: the muxes pass clk, and the tester
+  # holds both pins within the scan inputs' budget
+  set held_clocks [get_ports {s_clk ring_clk}]
+  set_input_delay {*}$core -max $budget(scan_in_max) $held_clocks
+  set_input_delay {*}$core -min $budget(scan_in_min) $held_clocks
 }
 
 # scan_en settles long before the first shift edge; in the layout mode it is

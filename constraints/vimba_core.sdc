@@ -3,13 +3,14 @@
 # "Port budgets"; they count from the mean clock arrival at the registers
 set against mean
 set insertion 1.5
+set sample_insertion 2.0
 set pad_in_skew 0.7
 set pad_out_max 4.5
 set pad_out_min 1.4
 set pad_clock_max 0.8
 
 set budget(sample_max) [expr {28.0 + $pad_in_skew}]
-set budget(sample_min) [expr {2.0 - $pad_in_skew - $insertion}]
+set budget(sample_min) [expr {2.0 - $pad_in_skew - $sample_insertion}]
 set budget(ring_in_max) [expr {50.0 + $pad_in_skew}]
 set budget(ring_in_min) [expr {0.0 - $pad_in_skew - $insertion}]
 set budget(ring_out_max) [expr {50.0 + $pad_clock_max + $pad_out_max + $insertion}]

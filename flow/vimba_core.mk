@@ -109,6 +109,7 @@ export ECO_WINDOW = 15
 export ECO_CAP_MARGIN = 15
 export ECO_SLEW_MARGIN = 20
 export ECO_BUFFER = sg13g2_buf_4
-# s_data[9] missed hold by 0.118 ns at the slow corner in the chip's flat timing
-export ECO_DELAY_PORTS = s_data[9]
+# ports that get a delay cell for hold at the chip level; none since the
+# sample bus's budget allows for its clock's insertion delay
+export ECO_DELAY_PORTS =
 export ECO_DELAY_CELL = sg13g2_dlygate4sd2_1

@@ -79,13 +79,13 @@ against = "mean"
 [[timing.port]]
 name = "s_data"
 modes = ["func", "mbist"]
-input_ns = [-0.2, 28.7]
+input_ns = [-0.7, 28.7]
 both_edges = true
 
 [[timing.port]]
 name = "s_strobe"
 modes = ["func", "mbist"]
-input_ns = [-0.2, 28.7]
+input_ns = [-0.7, 28.7]
 
 [[timing.port]]
 name = "ring_in"
@@ -186,6 +186,18 @@ output_ns = [1.4, 22.8]
 name = "lock"
 modes = ["shift", "capture"]
 output_ns = [1.4, 22.8]
+
+# s_clk and ring_clk in shift and capture, where the muxes pass clk and the
+# tester holds them
+[[timing.port]]
+name = "s_clk"
+modes = ["shift", "capture"]
+input_ns = [-2.2, 16.7]
+
+[[timing.port]]
+name = "ring_clk"
+modes = ["shift", "capture"]
+input_ns = [-2.2, 16.7]
 
 # crossings between clk, s_clk and ring_clk, and the resets
 [[crossing]]

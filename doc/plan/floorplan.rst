@@ -186,12 +186,16 @@ can part by 0.7 ns at most. An output's path adds the clock's input pad
 core's port delays count from the mean clock arrival at its registers, so the
 clock's insertion delay in the core, which the pin budgets include, is
 allowed for by 1.5 ns. Inputs lose it from their minimum and outputs from
-their maximum.
+their maximum. The sample bus is allowed 2.0 ns, because s_clk passes its
+input pad's slow falling edge (up to 1.0 ns) and its tree in the core, and
+at the chip's pins the 1.5 ns allowance left s_data[8] 0.085 ns short of
+hold at the slow corner (sign-off slack check of the chip on the routed
+partition of run core-16).
 
 =========================== ========= ======================= ======================
 Ports                       Clock     Chip (ns)               Core (ns)
 =========================== ========= ======================= ======================
-s_data[9:0] (both edges),   s_clk     input 2.0 to 28.0       input -0.2 to 28.7
+s_data[9:0] (both edges),   s_clk     input 2.0 to 28.0       input -0.7 to 28.7
 s_strobe
 ring_in, ring_frame         ring_clk  input 0.0 to 50.0       input -2.2 to 50.7
 ring_out                    ring_clk  output 0.0 to 50.0      output 1.4 to 56.8
@@ -208,7 +212,11 @@ at the 40 ns shift period with the scan ports' budget, except the sample bus:
 it is double data rate, and its falling-edge flops capture at mid-cycle, so
 the tester drives s_data and s_strobe by 8.0 ns after the clk edge at the pin
 (20% of the period, 8.7 ns at the core's ports), which leaves the
-falling-edge half the same 12 ns that the rising-edge half has at 40%.
+falling-edge half the same 12 ns that the rising-edge half has at 40%. In
+those modes s_clk and ring_clk are no clocks, since the muxes pass clk, and
+the tester holds both pins within the scan inputs' budget. Outside the test
+modes the partition gates scan_out[3:0] with test_mode, so the chip's scan
+outputs are constant there.
 
 Every core input is driven by sg13g2_buf_4 and every output sees 0.15 pF,
 the output pad's c2p pin and the wire across the ring gap. The layout flow
