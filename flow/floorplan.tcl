@@ -33,6 +33,7 @@ foreach slot $macro_slots {
   set inst [lindex $found 0]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
+  set strip($name) $inst
   puts "slot $name: [$inst getName] at $x $y $orient"
 }
 
@@ -57,9 +58,21 @@ for {set x $::env(PDN_TOP_OFFSET)} {$x < $core_side} {set x [expr {$x + $strap_s
 }
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 4 {*}$excluded
 
+# no cell under a port's pin: a cell pin beneath it has no via access, which
+# stopped the router on a cell in the north row under ring_clk
+set dbu [$block getDbUnitsPerMicron]
+set pin_clear [expr {round(1.0 * $dbu)}]
+set pin_depth [expr {round(4.0 * $dbu)}]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    odb::dbBlockage_create $block [expr {max(0, [$box xMin] - $pin_clear)}] [expr {max(0, [$box yMin] - $pin_depth)}] \
+      [expr {[$box xMax] + $pin_clear}] [expr {[$box yMax] + $pin_depth}]
+  }
+}
+
 # fence of the north band for its own units; without it the band's cell
 # budget is held by the floorplan check alone
-set dbu [$block getDbUnitsPerMicron]
 foreach entry $region_boxes {
   lassign $entry name boxes units
   if {!$::env(FP_NORTH_FENCE)} continue
@@ -80,6 +93,29 @@ foreach entry $region_boxes {
   }
   puts "region $name: $members cells"
 }
+
+# the read selector's registers and the gates that drive them stay in the
+# spine beside the C6/C7 mouth; left to the placer they went into that
+# channel, so the other channels' read data ran in through its mouth and the
+# selected word ran back out, which overflowed the mouth at global route
+set lower [$strip(C6) getBBox]
+set upper [$strip(C7) getBBox]
+set x1 [expr {[$lower xMin] - round($halo * $dbu)}]
+set x0 [expr {$x1 - round($::env(FP_READ_SELECT_WIDTH) * $dbu)}]
+set region [odb::dbRegion_create $block read_select]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $x0 [$lower yMax] $x1 [$upper yMin]
+set group [odb::dbGroup_create $region read_select]
+foreach inst [$block getInsts] {
+  if {![string match {u_fft/u_read_select.word*} [$inst getName]]} continue
+  $group addInst $inst
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getGroup] eq "NULL"} {
+      $group addInst [$iterm getInst]
+    }
+  }
+}
+puts "region read_select: [llength [$group getInsts]] cells"
 
 source [file join [file dirname [info script]] scan_swap.tcl]
 

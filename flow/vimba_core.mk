@@ -14,8 +14,10 @@ export FP_HALO = 10
 # their mouths overflowed horizontally at global route
 export FP_CHANNEL = 100
 # T and P both face this channel, with 64-bit words and their BIST ports, and
-# the west column has room to spare below the east column's height
-export FP_TP_CHANNEL = 140
+# the west column has room to spare below the east column's height; at 140 um
+# its mouth overflowed horizontally at global route once the read selector
+# had left the C6/C7 channel
+export FP_TP_CHANNEL = 160
 export FP_BACK_TO_BACK = 20
 export FP_BUTTERFLY_CHANNEL = 160
 export FP_SPINE_MIN = 300
@@ -26,6 +28,8 @@ export FP_GRID = 30.24
 export FP_REGION_BUDGET = 0.70
 # a fence costs the reset trees their buffers inside it (repair buffers join no group)
 export FP_NORTH_FENCE = 0
+# width of the read selector's region, in the spine beside the C6/C7 mouth
+export FP_READ_SELECT_WIDTH = 210
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PIN_LAYER_HORIZONTAL = Metal3
@@ -81,8 +85,10 @@ export SPARE_REACH = 250
 
 # global route and antennas
 # the channel mouths overflow horizontally on Metal3 and Metal5: 2,886 at
-# 0.65, 0.3 and 0.05, 81 at these
-export GRT_ADJUST_METAL2 = 0.3
+# 0.65, 0.3 and 0.05, 81 at 0.3, 0.1 and 0; with the read selector in the
+# spine one Metal2 edge beside the pilot store's corner stayed over at 0.3,
+# and none at 0.25, which the router's pin access still clears
+export GRT_ADJUST_METAL2 = 0.25
 export GRT_ADJUST_METAL3 = 0.1
 export GRT_ADJUST_UPPER = 0.0
 export ANTENNA_DIODE = sg13g2_antennanp

@@ -27,17 +27,17 @@ C1    ``g_cap[1]``                R0       0, 321.30    south   C0
 C2    ``g_cap[2]``                MX       0, 563.22    north   C3
 C3    ``g_cap[3]``                R0       0, 884.52    south   C2
 T     pilot store 1P 64x64        MX       0, 1126.44   north   P
-P     frame store 1P 256x64       R0       0, 1334.34   south   T
-C4    ``g_cap[4]``                MX       1159.15, 0   north   C5
-C5    ``g_cap[5]``                R0       1159.15,     south   C4
+P     frame store 1P 256x64       R0       0, 1353.24   south   T
+C4    ``g_cap[4]``                MX       1128.48, 0   north   C5
+C5    ``g_cap[5]``                R0       1128.48,     south   C4
                                            321.30
-C6    ``g_cap[6]``                MX       1159.15,     north   C7
+C6    ``g_cap[6]``                MX       1128.48,     north   C7
                                            563.22
-C7    ``g_cap[7]``                R0       1159.15,     south   C6
+C7    ``g_cap[7]``                R0       1128.48,     south   C6
                                            884.52
-F0    ``g_bank[0]`` 2P 256x32     MX       1141.81,     north   F1
+F0    ``g_bank[0]`` 2P 256x32     MX       1111.20,     north   F1
                                            1126.44
-F1    ``g_bank[1]``               R0       1141.81,     south   F0
+F1    ``g_bank[1]``               R0       1111.20,     south   F0
                                            1425.06
 ===== =========================== ======== ============ ======= ===============
 
@@ -51,15 +51,15 @@ Gap                             Width (um) Holds
 channel C0/C1, C2/C3, C4/C5,    101.5      write and read registers of the
 C6/C7                                      strips, MBIST comparators, hold
                                            delay cells of the SRAM inputs
-T/P channel                     143.5      SRAM side of tracking and tmcc_demod
+T/P channel                     162.4      SRAM side of tracking and tmcc_demod
 butterfly channel F0/F1         161.7      FFT butterfly and its bank registers
 back to back C1/C2, C3/T,       22.2       nothing: two halos of 10 um
 C5/C6, C7/F0
-spine                           337.3      front_end, capture read selector,
+spine                           307.1      front_end, capture read selector,
                                            mbist_ctrl, clock trunk
 =============================== ========== ======================================
 
-Channels are at least 100 um wide, the T/P channel 140 um, and back-to-back
+Channels are at least 100 um wide, the T/P channel 160 um, and back-to-back
 strips 20 um apart. Each channel carries the functional and BIST pins of
 both strips that face it, and every signal into it crosses its mouth on
 Metal3 or Metal5. At 80 um the mouths overflowed at global route. The T/P
@@ -68,7 +68,7 @@ the west column has room below the height of the east column. The
 butterfly channel is wider than a plain channel because the butterfly's
 read-modify-write loop between the two banks, with its two-stage complex
 multiply, is the largest block that must sit between strips. Its size sets
-the east column at 1,562.0 um, against 1,453.1 um for the west column.
+the east column at 1,562.0 um, against 1,472.0 um for the west column.
 
 Every strip has a placement halo of 10 um on the sides that face the core.
 The rows are cut by the same halo, so no cell stands under or beside a strip
@@ -89,7 +89,7 @@ and the site width (0.48 um):
 * area: the strips, their halos and the cells at the utilization target.
 
 The area bound is computed from the synthesized netlist. Every flip-flop is
-counted as its scan twin, and the sum grows by 17.5% for the clock tree and
+counted as its scan twin, and the sum grows by 15.5% for the clock tree and
 repair. The utilization target is 56% of the area that the strips and halos
 leave free.
 
@@ -98,17 +98,17 @@ Figure                                   Value
 ======================================== ==================================
 strips                                   1.541 mm2
 halos (inside the core)                  0.180 mm2
-cells after synthesis                    0.645 mm2
-flip-flops, and the scan increase        7,127, 0.103 mm2
-cells placed, estimate                   0.879 mm2
-side by area, width, height              1,814.1, 1,787.3, 1,734.2 um
+cells after synthesis                    0.656 mm2
+flip-flops, and the scan increase        7,178, 0.104 mm2
+cells placed, estimate                   0.878 mm2
+side by area, width, height              1,813.7, 1,787.3, 1,772.0 um
 core side                                1,814.40 um
 core area, free area                     3.292 mm2, 1.571 mm2
-utilization of the free area, estimate   56.0%
+utilization of the free area, estimate   55.9%
 ======================================== ==================================
 
-These figures come from a trial synthesis of the RTL before its freeze, and
-they are estimates. The outline is fixed at RTL freeze from the synthesized
+These figures come from the synthesis of the frozen RTL (make floorplan),
+and they are estimates. The outline is fixed at RTL freeze from the synthesized
 area, so that the routed partition stands at 56%.
 ``flow/floorplan.py`` computes the outline and every place in this chapter
 from the netlist and the SRAM views, and the floorplan stage reads its
@@ -120,10 +120,22 @@ Regions
 The north band holds sample_if, ring_if, tmcc_decode and status_out, and
 tracking and tmcc_demod beside the T/P channel. It consists of three boxes:
 the full width above the east column (from y = 1,572.0 um), the part above
-the west column up to the east column's halo (from y = 1,463.1 um), and the
+the west column up to the east column's halo (from y = 1,482.0 um), and the
 T/P channel. Its cell budget is 70% of its free area, and the floorplan check
 holds it to that. The spine units (front_end, capture, fft and mbist_ctrl)
 use the spine, the channels and the butterfly channel.
+
+The last level of the FFT's read selector (the 32 gates that pick the word
+and the 32 registers of ``u_fft/u_read_select``) is steered into the spine
+beside the C6/C7 mouth by a region that global placement alone uses and
+then drops. Left free, the placer put it inside the C6/C7 channel, so the
+other channels' read data entered through that mouth and the selected word
+left through it again, and the mouth overflowed at global route. Inside
+the region's 210 um the word can go north to the butterfly channel without
+crossing a channel mouth.
+
+No cell stands within 1 um beside or 4 um below a port's pin, because a
+cell pin under it has no via access.
 
 The band can be made a placement fence for its units (``FP_NORTH_FENCE``).
 It is off, because the buffers that repair adds join no group: with the
@@ -139,13 +151,13 @@ Metal2 (north and south), at least 4 um apart.
 ====== ============================================ ===========================
 Edge   Ports                                        Span (um)
 ====== ============================================ ===========================
-west   s_clk, s_strobe, s_data[9:0]                 y 1,463.1 to 1,844.6, above
+west   s_clk, s_strobe, s_data[9:0]                 y 1,482.0 to 1,814.4, above
                                                     the west column
-east   alert[7:0], irq                              y 1,572.0 to 1,844.6, above
+east   alert[7:0], irq                              y 1,572.0 to 1,814.4, above
                                                     the east column
 north  lock[7:0], ring_clk, ring_frame, ring_in,    whole edge
        ring_out
-south  clk, rst_n, test_mode, scan_en,              x 794.5 to 1,131.8, the
+south  clk, rst_n, test_mode, scan_en,              x 794.5 to 1,101.6, the
        scan_in[3:0], scan_out[3:0]                  spine
 ====== ============================================ ===========================
 
