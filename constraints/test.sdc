@@ -17,12 +17,14 @@ if {!$test_clocking && $hier ne ""} {
   set_case_analysis 0 [get_pins "${hier}scan_out[*]"]
 }
 
-# outside the test modes scan_in reaches only the scan data pins of the first
-# flops, which scan_en = 0 deselects; the path carries no data there, and
-# the delay cells that its -2.2 ns minimum in shift needs (about 5.6 ns at
-# the slow corner) do not fit 40% of the functional period, so it gets two
-# cycles with the hold check kept on the same edge
-if {!$test_clocking} {
+# in the layout mode, with scan_en free, scan_in reaches the scan data pins
+# of the first flops at the functional clock; in operation scan_en = 0
+# deselects them, so the path carries no data, and the delay cells that its
+# -2.2 ns minimum in shift needs (about 5.6 ns at the slow corner) do not fit
+# 40% of the functional period, so it gets two cycles with the hold check
+# kept on the same edge; func and mbist hold scan_en at 0 and time no such
+# path
+if {$mode eq "layout"} {
   set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
   set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
 }
