@@ -22,9 +22,11 @@ if {!$test_clocking && $hier ne ""} {
 # deselects them, so the path carries no data, and the delay cells that its
 # -2.2 ns minimum in shift needs (about 5.6 ns at the slow corner) do not fit
 # 40% of the functional period, so it gets two cycles with the hold check
-# kept on the same edge; func and mbist hold scan_en at 0 and time no such
-# path
-if {$mode eq "layout"} {
+# kept on the same edge. With scan_en held at 0 in func and mbist the
+# sign-off timer drops the scan data pins' setup checks, but the layout
+# flow's timer keeps them, so the flow's own analyses take the exception in
+# every functional mode and sign-off in none
+if {!$test_clocking && ![info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
   set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
 }
