@@ -278,48 +278,48 @@ sources.VDD = [["TopMetal1", 51.40, 83.58], ["TopMetal1", 127.00, 83.58], ["TopM
     ["TopMetal1", 958.60, 713.58], ["TopMetal1", 1034.20, 713.58], ["TopMetal1", 1109.80, 713.58], ["TopMetal1", 1185.40, 713.58],
     ["TopMetal1", 1261.00, 713.58], ["TopMetal1", 1336.60, 713.58], ["TopMetal1", 1412.20, 713.58], ["TopMetal1", 1487.80, 713.58],
     ["TopMetal1", 1563.40, 713.58], ["TopMetal1", 1639.00, 713.58], ["TopMetal1", 1714.60, 713.58], ["TopMetal1", 1790.20, 713.58],
-    ["TopMetal1", 51.40, 790.23], ["TopMetal1", 127.00, 790.23], ["TopMetal1", 202.60, 790.23], ["TopMetal1", 278.20, 790.23],
-    ["TopMetal1", 353.80, 790.23], ["TopMetal1", 429.40, 790.23], ["TopMetal1", 505.00, 790.23], ["TopMetal1", 580.60, 790.23],
-    ["TopMetal1", 656.20, 790.23], ["TopMetal1", 731.80, 790.23], ["TopMetal1", 807.40, 790.23], ["TopMetal1", 883.00, 790.23],
-    ["TopMetal1", 958.60, 790.23], ["TopMetal1", 1034.20, 790.23], ["TopMetal1", 1109.80, 790.23], ["TopMetal1", 1185.40, 790.23],
-    ["TopMetal1", 1261.00, 790.23], ["TopMetal1", 1336.60, 790.23], ["TopMetal1", 1412.20, 790.23], ["TopMetal1", 1487.80, 790.23],
-    ["TopMetal1", 1563.40, 790.23], ["TopMetal1", 1639.00, 790.23], ["TopMetal1", 1714.60, 790.23], ["TopMetal1", 1790.20, 790.23],
+    ["TopMetal1", 51.40, 777.23], ["TopMetal1", 127.00, 777.23], ["TopMetal1", 202.60, 777.23], ["TopMetal1", 278.20, 777.23],
+    ["TopMetal1", 353.80, 777.23], ["TopMetal1", 429.40, 777.23], ["TopMetal1", 505.00, 777.23], ["TopMetal1", 580.60, 777.23],
+    ["TopMetal1", 656.20, 777.23], ["TopMetal1", 731.80, 777.23], ["TopMetal1", 807.40, 777.23], ["TopMetal1", 883.00, 777.23],
+    ["TopMetal1", 958.60, 777.23], ["TopMetal1", 1034.20, 777.23], ["TopMetal1", 1109.80, 777.23], ["TopMetal1", 1185.40, 777.23],
+    ["TopMetal1", 1261.00, 777.23], ["TopMetal1", 1336.60, 777.23], ["TopMetal1", 1412.20, 777.23], ["TopMetal1", 1487.80, 777.23],
+    ["TopMetal1", 1563.40, 777.23], ["TopMetal1", 1639.00, 777.23], ["TopMetal1", 1714.60, 777.23], ["TopMetal1", 1790.20, 777.23],
     ["TopMetal1", 51.40, 803.58], ["TopMetal1", 127.00, 803.58], ["TopMetal1", 202.60, 803.58], ["TopMetal1", 278.20, 803.58],
     ["TopMetal1", 353.80, 803.58], ["TopMetal1", 429.40, 803.58], ["TopMetal1", 505.00, 803.58], ["TopMetal1", 580.60, 803.58],
     ["TopMetal1", 656.20, 803.58], ["TopMetal1", 731.80, 803.58], ["TopMetal1", 807.40, 803.58], ["TopMetal1", 883.00, 803.58],
     ["TopMetal1", 958.60, 803.58], ["TopMetal1", 1034.20, 803.58], ["TopMetal1", 1109.80, 803.58], ["TopMetal1", 1185.40, 803.58],
     ["TopMetal1", 1261.00, 803.58], ["TopMetal1", 1336.60, 803.58], ["TopMetal1", 1412.20, 803.58], ["TopMetal1", 1487.80, 803.58],
     ["TopMetal1", 1563.40, 803.58], ["TopMetal1", 1639.00, 803.58], ["TopMetal1", 1714.60, 803.58], ["TopMetal1", 1790.20, 803.58],
-    ["TopMetal1", 51.40, 822.73], ["TopMetal1", 127.00, 822.73], ["TopMetal1", 202.60, 822.73], ["TopMetal1", 278.20, 822.73],
-    ["TopMetal1", 353.80, 822.73], ["TopMetal1", 429.40, 822.73], ["TopMetal1", 505.00, 822.73], ["TopMetal1", 580.60, 822.73],
-    ["TopMetal1", 656.20, 822.73], ["TopMetal1", 731.80, 822.73], ["TopMetal1", 807.40, 822.73], ["TopMetal1", 883.00, 822.73],
-    ["TopMetal1", 958.60, 822.73], ["TopMetal1", 1034.20, 822.73], ["TopMetal1", 1109.80, 822.73], ["TopMetal1", 1185.40, 822.73],
-    ["TopMetal1", 1261.00, 822.73], ["TopMetal1", 1336.60, 822.73], ["TopMetal1", 1412.20, 822.73], ["TopMetal1", 1487.80, 822.73],
-    ["TopMetal1", 1563.40, 822.73], ["TopMetal1", 1639.00, 822.73], ["TopMetal1", 1714.60, 822.73], ["TopMetal1", 1790.20, 822.73],
+    ["TopMetal1", 51.40, 809.73], ["TopMetal1", 127.00, 809.73], ["TopMetal1", 202.60, 809.73], ["TopMetal1", 278.20, 809.73],
+    ["TopMetal1", 353.80, 809.73], ["TopMetal1", 429.40, 809.73], ["TopMetal1", 505.00, 809.73], ["TopMetal1", 580.60, 809.73],
+    ["TopMetal1", 656.20, 809.73], ["TopMetal1", 731.80, 809.73], ["TopMetal1", 807.40, 809.73], ["TopMetal1", 883.00, 809.73],
+    ["TopMetal1", 958.60, 809.73], ["TopMetal1", 1034.20, 809.73], ["TopMetal1", 1109.80, 809.73], ["TopMetal1", 1185.40, 809.73],
+    ["TopMetal1", 1261.00, 809.73], ["TopMetal1", 1336.60, 809.73], ["TopMetal1", 1412.20, 809.73], ["TopMetal1", 1487.80, 809.73],
+    ["TopMetal1", 1563.40, 809.73], ["TopMetal1", 1639.00, 809.73], ["TopMetal1", 1714.60, 809.73], ["TopMetal1", 1790.20, 809.73],
     ["TopMetal1", 51.40, 893.58], ["TopMetal1", 127.00, 893.58], ["TopMetal1", 202.60, 893.58], ["TopMetal1", 278.20, 893.58],
     ["TopMetal1", 353.80, 893.58], ["TopMetal1", 429.40, 893.58], ["TopMetal1", 505.00, 893.58], ["TopMetal1", 580.60, 893.58],
     ["TopMetal1", 656.20, 893.58], ["TopMetal1", 731.80, 893.58], ["TopMetal1", 807.40, 893.58], ["TopMetal1", 883.00, 893.58],
     ["TopMetal1", 958.60, 893.58], ["TopMetal1", 1034.20, 893.58], ["TopMetal1", 1109.80, 893.58], ["TopMetal1", 1185.40, 893.58],
     ["TopMetal1", 1261.00, 893.58], ["TopMetal1", 1336.60, 893.58], ["TopMetal1", 1412.20, 893.58], ["TopMetal1", 1487.80, 893.58],
     ["TopMetal1", 1563.40, 893.58], ["TopMetal1", 1639.00, 893.58], ["TopMetal1", 1714.60, 893.58], ["TopMetal1", 1790.20, 893.58],
-    ["TopMetal1", 51.40, 976.23], ["TopMetal1", 127.00, 976.23], ["TopMetal1", 202.60, 976.23], ["TopMetal1", 278.20, 976.23],
-    ["TopMetal1", 353.80, 976.23], ["TopMetal1", 429.40, 976.23], ["TopMetal1", 505.00, 976.23], ["TopMetal1", 580.60, 976.23],
-    ["TopMetal1", 656.20, 976.23], ["TopMetal1", 731.80, 976.23], ["TopMetal1", 807.40, 976.23], ["TopMetal1", 883.00, 976.23],
-    ["TopMetal1", 958.60, 976.23], ["TopMetal1", 1034.20, 976.23], ["TopMetal1", 1109.80, 976.23], ["TopMetal1", 1185.40, 976.23],
-    ["TopMetal1", 1261.00, 976.23], ["TopMetal1", 1336.60, 976.23], ["TopMetal1", 1412.20, 976.23], ["TopMetal1", 1487.80, 976.23],
-    ["TopMetal1", 1563.40, 976.23], ["TopMetal1", 1639.00, 976.23], ["TopMetal1", 1714.60, 976.23], ["TopMetal1", 1790.20, 976.23],
+    ["TopMetal1", 51.40, 960.23], ["TopMetal1", 127.00, 960.23], ["TopMetal1", 202.60, 960.23], ["TopMetal1", 278.20, 960.23],
+    ["TopMetal1", 353.80, 960.23], ["TopMetal1", 429.40, 960.23], ["TopMetal1", 505.00, 960.23], ["TopMetal1", 580.60, 960.23],
+    ["TopMetal1", 656.20, 960.23], ["TopMetal1", 731.80, 960.23], ["TopMetal1", 807.40, 960.23], ["TopMetal1", 883.00, 960.23],
+    ["TopMetal1", 958.60, 960.23], ["TopMetal1", 1034.20, 960.23], ["TopMetal1", 1109.80, 960.23], ["TopMetal1", 1185.40, 960.23],
+    ["TopMetal1", 1261.00, 960.23], ["TopMetal1", 1336.60, 960.23], ["TopMetal1", 1412.20, 960.23], ["TopMetal1", 1487.80, 960.23],
+    ["TopMetal1", 1563.40, 960.23], ["TopMetal1", 1639.00, 960.23], ["TopMetal1", 1714.60, 960.23], ["TopMetal1", 1790.20, 960.23],
     ["TopMetal1", 51.40, 983.58], ["TopMetal1", 127.00, 983.58], ["TopMetal1", 202.60, 983.58], ["TopMetal1", 278.20, 983.58],
     ["TopMetal1", 353.80, 983.58], ["TopMetal1", 429.40, 983.58], ["TopMetal1", 505.00, 983.58], ["TopMetal1", 580.60, 983.58],
     ["TopMetal1", 656.20, 983.58], ["TopMetal1", 731.80, 983.58], ["TopMetal1", 807.40, 983.58], ["TopMetal1", 883.00, 983.58],
     ["TopMetal1", 958.60, 983.58], ["TopMetal1", 1034.20, 983.58], ["TopMetal1", 1109.80, 983.58], ["TopMetal1", 1185.40, 983.58],
     ["TopMetal1", 1261.00, 983.58], ["TopMetal1", 1336.60, 983.58], ["TopMetal1", 1412.20, 983.58], ["TopMetal1", 1487.80, 983.58],
     ["TopMetal1", 1563.40, 983.58], ["TopMetal1", 1639.00, 983.58], ["TopMetal1", 1714.60, 983.58], ["TopMetal1", 1790.20, 983.58],
-    ["TopMetal1", 51.40, 1008.73], ["TopMetal1", 127.00, 1008.73], ["TopMetal1", 202.60, 1008.73], ["TopMetal1", 278.20, 1008.73],
-    ["TopMetal1", 353.80, 1008.73], ["TopMetal1", 429.40, 1008.73], ["TopMetal1", 505.00, 1008.73], ["TopMetal1", 580.60, 1008.73],
-    ["TopMetal1", 656.20, 1008.73], ["TopMetal1", 731.80, 1008.73], ["TopMetal1", 807.40, 1008.73], ["TopMetal1", 883.00, 1008.73],
-    ["TopMetal1", 958.60, 1008.73], ["TopMetal1", 1034.20, 1008.73], ["TopMetal1", 1109.80, 1008.73], ["TopMetal1", 1185.40, 1008.73],
-    ["TopMetal1", 1261.00, 1008.73], ["TopMetal1", 1336.60, 1008.73], ["TopMetal1", 1412.20, 1008.73], ["TopMetal1", 1487.80, 1008.73],
-    ["TopMetal1", 1563.40, 1008.73], ["TopMetal1", 1639.00, 1008.73], ["TopMetal1", 1714.60, 1008.73], ["TopMetal1", 1790.20, 1008.73],
+    ["TopMetal1", 51.40, 992.73], ["TopMetal1", 127.00, 992.73], ["TopMetal1", 202.60, 992.73], ["TopMetal1", 278.20, 992.73],
+    ["TopMetal1", 353.80, 992.73], ["TopMetal1", 429.40, 992.73], ["TopMetal1", 505.00, 992.73], ["TopMetal1", 580.60, 992.73],
+    ["TopMetal1", 656.20, 992.73], ["TopMetal1", 731.80, 992.73], ["TopMetal1", 807.40, 992.73], ["TopMetal1", 883.00, 992.73],
+    ["TopMetal1", 958.60, 992.73], ["TopMetal1", 1034.20, 992.73], ["TopMetal1", 1109.80, 992.73], ["TopMetal1", 1185.40, 992.73],
+    ["TopMetal1", 1261.00, 992.73], ["TopMetal1", 1336.60, 992.73], ["TopMetal1", 1412.20, 992.73], ["TopMetal1", 1487.80, 992.73],
+    ["TopMetal1", 1563.40, 992.73], ["TopMetal1", 1639.00, 992.73], ["TopMetal1", 1714.60, 992.73], ["TopMetal1", 1790.20, 992.73],
     ["TopMetal1", 51.40, 1073.58], ["TopMetal1", 127.00, 1073.58], ["TopMetal1", 202.60, 1073.58], ["TopMetal1", 278.20, 1073.58],
     ["TopMetal1", 353.80, 1073.58], ["TopMetal1", 429.40, 1073.58], ["TopMetal1", 505.00, 1073.58], ["TopMetal1", 580.60, 1073.58],
     ["TopMetal1", 656.20, 1073.58], ["TopMetal1", 731.80, 1073.58], ["TopMetal1", 807.40, 1073.58], ["TopMetal1", 883.00, 1073.58],
@@ -380,166 +380,153 @@ sources.VSS = [["TopMetal1", 13.60, 38.58], ["TopMetal1", 89.20, 38.58], ["TopMe
     ["TopMetal1", 920.80, 38.58], ["TopMetal1", 996.40, 38.58], ["TopMetal1", 1072.00, 38.58], ["TopMetal1", 1147.60, 38.58],
     ["TopMetal1", 1223.20, 38.58], ["TopMetal1", 1298.80, 38.58], ["TopMetal1", 1374.40, 38.58], ["TopMetal1", 1450.00, 38.58],
     ["TopMetal1", 1525.60, 38.58], ["TopMetal1", 1601.20, 38.58], ["TopMetal1", 1676.80, 38.58], ["TopMetal1", 1752.40, 38.58],
-    ["TopMetal1", 1828.00, 38.58], ["TopMetal1", 13.60, 112.06], ["TopMetal1", 89.20, 112.06], ["TopMetal1", 164.80, 112.06],
-    ["TopMetal1", 240.40, 112.06], ["TopMetal1", 316.00, 112.06], ["TopMetal1", 391.60, 112.06], ["TopMetal1", 467.20, 112.06],
-    ["TopMetal1", 542.80, 112.06], ["TopMetal1", 618.40, 112.06], ["TopMetal1", 694.00, 112.06], ["TopMetal1", 769.60, 112.06],
-    ["TopMetal1", 845.20, 112.06], ["TopMetal1", 920.80, 112.06], ["TopMetal1", 996.40, 112.06], ["TopMetal1", 1072.00, 112.06],
-    ["TopMetal1", 1147.60, 112.06], ["TopMetal1", 1223.20, 112.06], ["TopMetal1", 1298.80, 112.06], ["TopMetal1", 1374.40, 112.06],
-    ["TopMetal1", 1450.00, 112.06], ["TopMetal1", 1525.60, 112.06], ["TopMetal1", 1601.20, 112.06], ["TopMetal1", 1676.80, 112.06],
-    ["TopMetal1", 1752.40, 112.06], ["TopMetal1", 1828.00, 112.06], ["TopMetal1", 13.60, 127.50], ["TopMetal1", 89.20, 127.50],
-    ["TopMetal1", 164.80, 127.50], ["TopMetal1", 240.40, 127.50], ["TopMetal1", 316.00, 127.50], ["TopMetal1", 391.60, 127.50],
-    ["TopMetal1", 467.20, 127.50], ["TopMetal1", 542.80, 127.50], ["TopMetal1", 618.40, 127.50], ["TopMetal1", 694.00, 127.50],
-    ["TopMetal1", 769.60, 127.50], ["TopMetal1", 845.20, 127.50], ["TopMetal1", 920.80, 127.50], ["TopMetal1", 996.40, 127.50],
-    ["TopMetal1", 1072.00, 127.50], ["TopMetal1", 1147.60, 127.50], ["TopMetal1", 1223.20, 127.50], ["TopMetal1", 1298.80, 127.50],
-    ["TopMetal1", 1374.40, 127.50], ["TopMetal1", 1450.00, 127.50], ["TopMetal1", 1525.60, 127.50], ["TopMetal1", 1601.20, 127.50],
-    ["TopMetal1", 1676.80, 127.50], ["TopMetal1", 1752.40, 127.50], ["TopMetal1", 1828.00, 127.50], ["TopMetal1", 13.60, 128.58],
-    ["TopMetal1", 89.20, 128.58], ["TopMetal1", 164.80, 128.58], ["TopMetal1", 240.40, 128.58], ["TopMetal1", 316.00, 128.58],
-    ["TopMetal1", 391.60, 128.58], ["TopMetal1", 467.20, 128.58], ["TopMetal1", 542.80, 128.58], ["TopMetal1", 618.40, 128.58],
-    ["TopMetal1", 694.00, 128.58], ["TopMetal1", 769.60, 128.58], ["TopMetal1", 845.20, 128.58], ["TopMetal1", 920.80, 128.58],
-    ["TopMetal1", 996.40, 128.58], ["TopMetal1", 1072.00, 128.58], ["TopMetal1", 1147.60, 128.58], ["TopMetal1", 1223.20, 128.58],
-    ["TopMetal1", 1298.80, 128.58], ["TopMetal1", 1374.40, 128.58], ["TopMetal1", 1450.00, 128.58], ["TopMetal1", 1525.60, 128.58],
-    ["TopMetal1", 1601.20, 128.58], ["TopMetal1", 1676.80, 128.58], ["TopMetal1", 1752.40, 128.58], ["TopMetal1", 1828.00, 128.58],
-    ["TopMetal1", 13.60, 134.00], ["TopMetal1", 89.20, 134.00], ["TopMetal1", 164.80, 134.00], ["TopMetal1", 240.40, 134.00],
-    ["TopMetal1", 316.00, 134.00], ["TopMetal1", 391.60, 134.00], ["TopMetal1", 467.20, 134.00], ["TopMetal1", 542.80, 134.00],
-    ["TopMetal1", 618.40, 134.00], ["TopMetal1", 694.00, 134.00], ["TopMetal1", 769.60, 134.00], ["TopMetal1", 845.20, 134.00],
-    ["TopMetal1", 920.80, 134.00], ["TopMetal1", 996.40, 134.00], ["TopMetal1", 1072.00, 134.00], ["TopMetal1", 1147.60, 134.00],
-    ["TopMetal1", 1223.20, 134.00], ["TopMetal1", 1298.80, 134.00], ["TopMetal1", 1374.40, 134.00], ["TopMetal1", 1450.00, 134.00],
-    ["TopMetal1", 1525.60, 134.00], ["TopMetal1", 1601.20, 134.00], ["TopMetal1", 1676.80, 134.00], ["TopMetal1", 1752.40, 134.00],
-    ["TopMetal1", 1828.00, 134.00], ["TopMetal1", 13.60, 146.56], ["TopMetal1", 89.20, 146.56], ["TopMetal1", 164.80, 146.56],
-    ["TopMetal1", 240.40, 146.56], ["TopMetal1", 316.00, 146.56], ["TopMetal1", 391.60, 146.56], ["TopMetal1", 467.20, 146.56],
-    ["TopMetal1", 542.80, 146.56], ["TopMetal1", 618.40, 146.56], ["TopMetal1", 694.00, 146.56], ["TopMetal1", 769.60, 146.56],
-    ["TopMetal1", 845.20, 146.56], ["TopMetal1", 920.80, 146.56], ["TopMetal1", 996.40, 146.56], ["TopMetal1", 1072.00, 146.56],
-    ["TopMetal1", 1147.60, 146.56], ["TopMetal1", 1223.20, 146.56], ["TopMetal1", 1298.80, 146.56], ["TopMetal1", 1374.40, 146.56],
-    ["TopMetal1", 1450.00, 146.56], ["TopMetal1", 1525.60, 146.56], ["TopMetal1", 1601.20, 146.56], ["TopMetal1", 1676.80, 146.56],
-    ["TopMetal1", 1752.40, 146.56], ["TopMetal1", 1828.00, 146.56], ["TopMetal1", 13.60, 218.58], ["TopMetal1", 89.20, 218.58],
-    ["TopMetal1", 164.80, 218.58], ["TopMetal1", 240.40, 218.58], ["TopMetal1", 316.00, 218.58], ["TopMetal1", 391.60, 218.58],
-    ["TopMetal1", 467.20, 218.58], ["TopMetal1", 542.80, 218.58], ["TopMetal1", 618.40, 218.58], ["TopMetal1", 694.00, 218.58],
-    ["TopMetal1", 769.60, 218.58], ["TopMetal1", 845.20, 218.58], ["TopMetal1", 920.80, 218.58], ["TopMetal1", 996.40, 218.58],
-    ["TopMetal1", 1072.00, 218.58], ["TopMetal1", 1147.60, 218.58], ["TopMetal1", 1223.20, 218.58], ["TopMetal1", 1298.80, 218.58],
-    ["TopMetal1", 1374.40, 218.58], ["TopMetal1", 1450.00, 218.58], ["TopMetal1", 1525.60, 218.58], ["TopMetal1", 1601.20, 218.58],
-    ["TopMetal1", 1676.80, 218.58], ["TopMetal1", 1752.40, 218.58], ["TopMetal1", 1828.00, 218.58], ["TopMetal1", 13.60, 308.58],
-    ["TopMetal1", 89.20, 308.58], ["TopMetal1", 164.80, 308.58], ["TopMetal1", 240.40, 308.58], ["TopMetal1", 316.00, 308.58],
-    ["TopMetal1", 391.60, 308.58], ["TopMetal1", 467.20, 308.58], ["TopMetal1", 542.80, 308.58], ["TopMetal1", 618.40, 308.58],
-    ["TopMetal1", 694.00, 308.58], ["TopMetal1", 769.60, 308.58], ["TopMetal1", 845.20, 308.58], ["TopMetal1", 920.80, 308.58],
-    ["TopMetal1", 996.40, 308.58], ["TopMetal1", 1072.00, 308.58], ["TopMetal1", 1147.60, 308.58], ["TopMetal1", 1223.20, 308.58],
-    ["TopMetal1", 1298.80, 308.58], ["TopMetal1", 1374.40, 308.58], ["TopMetal1", 1450.00, 308.58], ["TopMetal1", 1525.60, 308.58],
-    ["TopMetal1", 1601.20, 308.58], ["TopMetal1", 1676.80, 308.58], ["TopMetal1", 1752.40, 308.58], ["TopMetal1", 1828.00, 308.58],
+    ["TopMetal1", 13.60, 111.56], ["TopMetal1", 89.20, 111.56], ["TopMetal1", 164.80, 111.56], ["TopMetal1", 240.40, 111.56],
+    ["TopMetal1", 316.00, 111.56], ["TopMetal1", 391.60, 111.56], ["TopMetal1", 467.20, 111.56], ["TopMetal1", 542.80, 111.56],
+    ["TopMetal1", 618.40, 111.56], ["TopMetal1", 694.00, 111.56], ["TopMetal1", 769.60, 111.56], ["TopMetal1", 845.20, 111.56],
+    ["TopMetal1", 920.80, 111.56], ["TopMetal1", 996.40, 111.56], ["TopMetal1", 1072.00, 111.56], ["TopMetal1", 1147.60, 111.56],
+    ["TopMetal1", 1223.20, 111.56], ["TopMetal1", 1298.80, 111.56], ["TopMetal1", 1374.40, 111.56], ["TopMetal1", 1450.00, 111.56],
+    ["TopMetal1", 1525.60, 111.56], ["TopMetal1", 1601.20, 111.56], ["TopMetal1", 1676.80, 111.56], ["TopMetal1", 1752.40, 111.56],
+    ["TopMetal1", 13.60, 124.50], ["TopMetal1", 89.20, 124.50], ["TopMetal1", 164.80, 124.50], ["TopMetal1", 240.40, 124.50],
+    ["TopMetal1", 316.00, 124.50], ["TopMetal1", 391.60, 124.50], ["TopMetal1", 467.20, 124.50], ["TopMetal1", 542.80, 124.50],
+    ["TopMetal1", 618.40, 124.50], ["TopMetal1", 694.00, 124.50], ["TopMetal1", 769.60, 124.50], ["TopMetal1", 845.20, 124.50],
+    ["TopMetal1", 920.80, 124.50], ["TopMetal1", 996.40, 124.50], ["TopMetal1", 1072.00, 124.50], ["TopMetal1", 1147.60, 124.50],
+    ["TopMetal1", 1223.20, 124.50], ["TopMetal1", 1298.80, 124.50], ["TopMetal1", 1374.40, 124.50], ["TopMetal1", 1450.00, 124.50],
+    ["TopMetal1", 1525.60, 124.50], ["TopMetal1", 1601.20, 124.50], ["TopMetal1", 1676.80, 124.50], ["TopMetal1", 1752.40, 124.50],
+    ["TopMetal1", 13.60, 128.58], ["TopMetal1", 89.20, 128.58], ["TopMetal1", 164.80, 128.58], ["TopMetal1", 240.40, 128.58],
+    ["TopMetal1", 316.00, 128.58], ["TopMetal1", 391.60, 128.58], ["TopMetal1", 467.20, 128.58], ["TopMetal1", 542.80, 128.58],
+    ["TopMetal1", 618.40, 128.58], ["TopMetal1", 694.00, 128.58], ["TopMetal1", 769.60, 128.58], ["TopMetal1", 845.20, 128.58],
+    ["TopMetal1", 920.80, 128.58], ["TopMetal1", 996.40, 128.58], ["TopMetal1", 1072.00, 128.58], ["TopMetal1", 1147.60, 128.58],
+    ["TopMetal1", 1223.20, 128.58], ["TopMetal1", 1298.80, 128.58], ["TopMetal1", 1374.40, 128.58], ["TopMetal1", 1450.00, 128.58],
+    ["TopMetal1", 1525.60, 128.58], ["TopMetal1", 1601.20, 128.58], ["TopMetal1", 1676.80, 128.58], ["TopMetal1", 1752.40, 128.58],
+    ["TopMetal1", 13.60, 132.50], ["TopMetal1", 89.20, 132.50], ["TopMetal1", 164.80, 132.50], ["TopMetal1", 240.40, 132.50],
+    ["TopMetal1", 316.00, 132.50], ["TopMetal1", 391.60, 132.50], ["TopMetal1", 467.20, 132.50], ["TopMetal1", 542.80, 132.50],
+    ["TopMetal1", 618.40, 132.50], ["TopMetal1", 694.00, 132.50], ["TopMetal1", 769.60, 132.50], ["TopMetal1", 845.20, 132.50],
+    ["TopMetal1", 920.80, 132.50], ["TopMetal1", 996.40, 132.50], ["TopMetal1", 1072.00, 132.50], ["TopMetal1", 1147.60, 132.50],
+    ["TopMetal1", 1223.20, 132.50], ["TopMetal1", 1298.80, 132.50], ["TopMetal1", 1374.40, 132.50], ["TopMetal1", 1450.00, 132.50],
+    ["TopMetal1", 1525.60, 132.50], ["TopMetal1", 1601.20, 132.50], ["TopMetal1", 1676.80, 132.50], ["TopMetal1", 1752.40, 132.50],
+    ["TopMetal1", 13.60, 145.56], ["TopMetal1", 89.20, 145.56], ["TopMetal1", 164.80, 145.56], ["TopMetal1", 240.40, 145.56],
+    ["TopMetal1", 316.00, 145.56], ["TopMetal1", 391.60, 145.56], ["TopMetal1", 467.20, 145.56], ["TopMetal1", 542.80, 145.56],
+    ["TopMetal1", 618.40, 145.56], ["TopMetal1", 694.00, 145.56], ["TopMetal1", 769.60, 145.56], ["TopMetal1", 845.20, 145.56],
+    ["TopMetal1", 920.80, 145.56], ["TopMetal1", 996.40, 145.56], ["TopMetal1", 1072.00, 145.56], ["TopMetal1", 1147.60, 145.56],
+    ["TopMetal1", 1223.20, 145.56], ["TopMetal1", 1298.80, 145.56], ["TopMetal1", 1374.40, 145.56], ["TopMetal1", 1450.00, 145.56],
+    ["TopMetal1", 1525.60, 145.56], ["TopMetal1", 1601.20, 145.56], ["TopMetal1", 1676.80, 145.56], ["TopMetal1", 1752.40, 145.56],
+    ["TopMetal1", 13.60, 218.58], ["TopMetal1", 89.20, 218.58], ["TopMetal1", 164.80, 218.58], ["TopMetal1", 240.40, 218.58],
+    ["TopMetal1", 316.00, 218.58], ["TopMetal1", 391.60, 218.58], ["TopMetal1", 467.20, 218.58], ["TopMetal1", 542.80, 218.58],
+    ["TopMetal1", 618.40, 218.58], ["TopMetal1", 694.00, 218.58], ["TopMetal1", 769.60, 218.58], ["TopMetal1", 845.20, 218.58],
+    ["TopMetal1", 920.80, 218.58], ["TopMetal1", 996.40, 218.58], ["TopMetal1", 1072.00, 218.58], ["TopMetal1", 1147.60, 218.58],
+    ["TopMetal1", 1223.20, 218.58], ["TopMetal1", 1298.80, 218.58], ["TopMetal1", 1374.40, 218.58], ["TopMetal1", 1450.00, 218.58],
+    ["TopMetal1", 1525.60, 218.58], ["TopMetal1", 1601.20, 218.58], ["TopMetal1", 1676.80, 218.58], ["TopMetal1", 1752.40, 218.58],
+    ["TopMetal1", 13.60, 308.58], ["TopMetal1", 89.20, 308.58], ["TopMetal1", 164.80, 308.58], ["TopMetal1", 240.40, 308.58],
+    ["TopMetal1", 316.00, 308.58], ["TopMetal1", 391.60, 308.58], ["TopMetal1", 467.20, 308.58], ["TopMetal1", 542.80, 308.58],
+    ["TopMetal1", 618.40, 308.58], ["TopMetal1", 694.00, 308.58], ["TopMetal1", 769.60, 308.58], ["TopMetal1", 845.20, 308.58],
+    ["TopMetal1", 920.80, 308.58], ["TopMetal1", 996.40, 308.58], ["TopMetal1", 1072.00, 308.58], ["TopMetal1", 1147.60, 308.58],
+    ["TopMetal1", 1223.20, 308.58], ["TopMetal1", 1298.80, 308.58], ["TopMetal1", 1374.40, 308.58], ["TopMetal1", 1450.00, 308.58],
+    ["TopMetal1", 1525.60, 308.58], ["TopMetal1", 1601.20, 308.58], ["TopMetal1", 1676.80, 308.58], ["TopMetal1", 1752.40, 308.58],
     ["TopMetal1", 13.60, 398.58], ["TopMetal1", 89.20, 398.58], ["TopMetal1", 164.80, 398.58], ["TopMetal1", 240.40, 398.58],
     ["TopMetal1", 316.00, 398.58], ["TopMetal1", 391.60, 398.58], ["TopMetal1", 467.20, 398.58], ["TopMetal1", 542.80, 398.58],
     ["TopMetal1", 618.40, 398.58], ["TopMetal1", 694.00, 398.58], ["TopMetal1", 769.60, 398.58], ["TopMetal1", 845.20, 398.58],
     ["TopMetal1", 920.80, 398.58], ["TopMetal1", 996.40, 398.58], ["TopMetal1", 1072.00, 398.58], ["TopMetal1", 1147.60, 398.58],
     ["TopMetal1", 1223.20, 398.58], ["TopMetal1", 1298.80, 398.58], ["TopMetal1", 1374.40, 398.58], ["TopMetal1", 1450.00, 398.58],
     ["TopMetal1", 1525.60, 398.58], ["TopMetal1", 1601.20, 398.58], ["TopMetal1", 1676.80, 398.58], ["TopMetal1", 1752.40, 398.58],
-    ["TopMetal1", 1828.00, 398.58], ["TopMetal1", 13.60, 488.58], ["TopMetal1", 89.20, 488.58], ["TopMetal1", 164.80, 488.58],
-    ["TopMetal1", 240.40, 488.58], ["TopMetal1", 316.00, 488.58], ["TopMetal1", 391.60, 488.58], ["TopMetal1", 467.20, 488.58],
-    ["TopMetal1", 542.80, 488.58], ["TopMetal1", 618.40, 488.58], ["TopMetal1", 694.00, 488.58], ["TopMetal1", 769.60, 488.58],
-    ["TopMetal1", 845.20, 488.58], ["TopMetal1", 920.80, 488.58], ["TopMetal1", 996.40, 488.58], ["TopMetal1", 1072.00, 488.58],
-    ["TopMetal1", 1147.60, 488.58], ["TopMetal1", 1223.20, 488.58], ["TopMetal1", 1298.80, 488.58], ["TopMetal1", 1374.40, 488.58],
-    ["TopMetal1", 1450.00, 488.58], ["TopMetal1", 1525.60, 488.58], ["TopMetal1", 1601.20, 488.58], ["TopMetal1", 1676.80, 488.58],
-    ["TopMetal1", 1752.40, 488.58], ["TopMetal1", 1828.00, 488.58], ["TopMetal1", 13.60, 578.58], ["TopMetal1", 89.20, 578.58],
-    ["TopMetal1", 164.80, 578.58], ["TopMetal1", 240.40, 578.58], ["TopMetal1", 316.00, 578.58], ["TopMetal1", 391.60, 578.58],
-    ["TopMetal1", 467.20, 578.58], ["TopMetal1", 542.80, 578.58], ["TopMetal1", 618.40, 578.58], ["TopMetal1", 694.00, 578.58],
-    ["TopMetal1", 769.60, 578.58], ["TopMetal1", 845.20, 578.58], ["TopMetal1", 920.80, 578.58], ["TopMetal1", 996.40, 578.58],
-    ["TopMetal1", 1072.00, 578.58], ["TopMetal1", 1147.60, 578.58], ["TopMetal1", 1223.20, 578.58], ["TopMetal1", 1298.80, 578.58],
-    ["TopMetal1", 1374.40, 578.58], ["TopMetal1", 1450.00, 578.58], ["TopMetal1", 1525.60, 578.58], ["TopMetal1", 1601.20, 578.58],
-    ["TopMetal1", 1676.80, 578.58], ["TopMetal1", 1752.40, 578.58], ["TopMetal1", 1828.00, 578.58], ["TopMetal1", 13.60, 668.58],
-    ["TopMetal1", 89.20, 668.58], ["TopMetal1", 164.80, 668.58], ["TopMetal1", 240.40, 668.58], ["TopMetal1", 316.00, 668.58],
-    ["TopMetal1", 391.60, 668.58], ["TopMetal1", 467.20, 668.58], ["TopMetal1", 542.80, 668.58], ["TopMetal1", 618.40, 668.58],
-    ["TopMetal1", 694.00, 668.58], ["TopMetal1", 769.60, 668.58], ["TopMetal1", 845.20, 668.58], ["TopMetal1", 920.80, 668.58],
-    ["TopMetal1", 996.40, 668.58], ["TopMetal1", 1072.00, 668.58], ["TopMetal1", 1147.60, 668.58], ["TopMetal1", 1223.20, 668.58],
-    ["TopMetal1", 1298.80, 668.58], ["TopMetal1", 1374.40, 668.58], ["TopMetal1", 1450.00, 668.58], ["TopMetal1", 1525.60, 668.58],
-    ["TopMetal1", 1601.20, 668.58], ["TopMetal1", 1676.80, 668.58], ["TopMetal1", 1752.40, 668.58], ["TopMetal1", 1828.00, 668.58],
+    ["TopMetal1", 13.60, 488.58], ["TopMetal1", 89.20, 488.58], ["TopMetal1", 164.80, 488.58], ["TopMetal1", 240.40, 488.58],
+    ["TopMetal1", 316.00, 488.58], ["TopMetal1", 391.60, 488.58], ["TopMetal1", 467.20, 488.58], ["TopMetal1", 542.80, 488.58],
+    ["TopMetal1", 618.40, 488.58], ["TopMetal1", 694.00, 488.58], ["TopMetal1", 769.60, 488.58], ["TopMetal1", 845.20, 488.58],
+    ["TopMetal1", 920.80, 488.58], ["TopMetal1", 996.40, 488.58], ["TopMetal1", 1072.00, 488.58], ["TopMetal1", 1147.60, 488.58],
+    ["TopMetal1", 1223.20, 488.58], ["TopMetal1", 1298.80, 488.58], ["TopMetal1", 1374.40, 488.58], ["TopMetal1", 1450.00, 488.58],
+    ["TopMetal1", 1525.60, 488.58], ["TopMetal1", 1601.20, 488.58], ["TopMetal1", 1676.80, 488.58], ["TopMetal1", 1752.40, 488.58],
+    ["TopMetal1", 13.60, 578.58], ["TopMetal1", 89.20, 578.58], ["TopMetal1", 164.80, 578.58], ["TopMetal1", 240.40, 578.58],
+    ["TopMetal1", 316.00, 578.58], ["TopMetal1", 391.60, 578.58], ["TopMetal1", 467.20, 578.58], ["TopMetal1", 542.80, 578.58],
+    ["TopMetal1", 618.40, 578.58], ["TopMetal1", 694.00, 578.58], ["TopMetal1", 769.60, 578.58], ["TopMetal1", 845.20, 578.58],
+    ["TopMetal1", 920.80, 578.58], ["TopMetal1", 996.40, 578.58], ["TopMetal1", 1072.00, 578.58], ["TopMetal1", 1147.60, 578.58],
+    ["TopMetal1", 1223.20, 578.58], ["TopMetal1", 1298.80, 578.58], ["TopMetal1", 1374.40, 578.58], ["TopMetal1", 1450.00, 578.58],
+    ["TopMetal1", 1525.60, 578.58], ["TopMetal1", 1601.20, 578.58], ["TopMetal1", 1676.80, 578.58], ["TopMetal1", 1752.40, 578.58],
+    ["TopMetal1", 13.60, 668.58], ["TopMetal1", 89.20, 668.58], ["TopMetal1", 164.80, 668.58], ["TopMetal1", 240.40, 668.58],
+    ["TopMetal1", 316.00, 668.58], ["TopMetal1", 391.60, 668.58], ["TopMetal1", 467.20, 668.58], ["TopMetal1", 542.80, 668.58],
+    ["TopMetal1", 618.40, 668.58], ["TopMetal1", 694.00, 668.58], ["TopMetal1", 769.60, 668.58], ["TopMetal1", 845.20, 668.58],
+    ["TopMetal1", 920.80, 668.58], ["TopMetal1", 996.40, 668.58], ["TopMetal1", 1072.00, 668.58], ["TopMetal1", 1147.60, 668.58],
+    ["TopMetal1", 1223.20, 668.58], ["TopMetal1", 1298.80, 668.58], ["TopMetal1", 1374.40, 668.58], ["TopMetal1", 1450.00, 668.58],
+    ["TopMetal1", 1525.60, 668.58], ["TopMetal1", 1601.20, 668.58], ["TopMetal1", 1676.80, 668.58], ["TopMetal1", 1752.40, 668.58],
     ["TopMetal1", 13.60, 758.58], ["TopMetal1", 89.20, 758.58], ["TopMetal1", 164.80, 758.58], ["TopMetal1", 240.40, 758.58],
     ["TopMetal1", 316.00, 758.58], ["TopMetal1", 391.60, 758.58], ["TopMetal1", 467.20, 758.58], ["TopMetal1", 542.80, 758.58],
     ["TopMetal1", 618.40, 758.58], ["TopMetal1", 694.00, 758.58], ["TopMetal1", 769.60, 758.58], ["TopMetal1", 845.20, 758.58],
     ["TopMetal1", 920.80, 758.58], ["TopMetal1", 996.40, 758.58], ["TopMetal1", 1072.00, 758.58], ["TopMetal1", 1147.60, 758.58],
     ["TopMetal1", 1223.20, 758.58], ["TopMetal1", 1298.80, 758.58], ["TopMetal1", 1374.40, 758.58], ["TopMetal1", 1450.00, 758.58],
     ["TopMetal1", 1525.60, 758.58], ["TopMetal1", 1601.20, 758.58], ["TopMetal1", 1676.80, 758.58], ["TopMetal1", 1752.40, 758.58],
-    ["TopMetal1", 1828.00, 758.58], ["TopMetal1", 13.60, 848.58], ["TopMetal1", 89.20, 848.58], ["TopMetal1", 164.80, 848.58],
-    ["TopMetal1", 240.40, 848.58], ["TopMetal1", 316.00, 848.58], ["TopMetal1", 391.60, 848.58], ["TopMetal1", 467.20, 848.58],
-    ["TopMetal1", 542.80, 848.58], ["TopMetal1", 618.40, 848.58], ["TopMetal1", 694.00, 848.58], ["TopMetal1", 769.60, 848.58],
-    ["TopMetal1", 845.20, 848.58], ["TopMetal1", 920.80, 848.58], ["TopMetal1", 996.40, 848.58], ["TopMetal1", 1072.00, 848.58],
-    ["TopMetal1", 1147.60, 848.58], ["TopMetal1", 1223.20, 848.58], ["TopMetal1", 1298.80, 848.58], ["TopMetal1", 1374.40, 848.58],
-    ["TopMetal1", 1450.00, 848.58], ["TopMetal1", 1525.60, 848.58], ["TopMetal1", 1601.20, 848.58], ["TopMetal1", 1676.80, 848.58],
-    ["TopMetal1", 1752.40, 848.58], ["TopMetal1", 1828.00, 848.58], ["TopMetal1", 13.60, 938.58], ["TopMetal1", 89.20, 938.58],
-    ["TopMetal1", 164.80, 938.58], ["TopMetal1", 240.40, 938.58], ["TopMetal1", 316.00, 938.58], ["TopMetal1", 391.60, 938.58],
-    ["TopMetal1", 467.20, 938.58], ["TopMetal1", 542.80, 938.58], ["TopMetal1", 618.40, 938.58], ["TopMetal1", 694.00, 938.58],
-    ["TopMetal1", 769.60, 938.58], ["TopMetal1", 845.20, 938.58], ["TopMetal1", 920.80, 938.58], ["TopMetal1", 996.40, 938.58],
-    ["TopMetal1", 1072.00, 938.58], ["TopMetal1", 1147.60, 938.58], ["TopMetal1", 1223.20, 938.58], ["TopMetal1", 1298.80, 938.58],
-    ["TopMetal1", 1374.40, 938.58], ["TopMetal1", 1450.00, 938.58], ["TopMetal1", 1525.60, 938.58], ["TopMetal1", 1601.20, 938.58],
-    ["TopMetal1", 1676.80, 938.58], ["TopMetal1", 1752.40, 938.58], ["TopMetal1", 1828.00, 938.58], ["TopMetal1", 13.60, 1028.58],
-    ["TopMetal1", 89.20, 1028.58], ["TopMetal1", 164.80, 1028.58], ["TopMetal1", 240.40, 1028.58], ["TopMetal1", 316.00, 1028.58],
-    ["TopMetal1", 391.60, 1028.58], ["TopMetal1", 467.20, 1028.58], ["TopMetal1", 542.80, 1028.58], ["TopMetal1", 618.40, 1028.58],
-    ["TopMetal1", 694.00, 1028.58], ["TopMetal1", 769.60, 1028.58], ["TopMetal1", 845.20, 1028.58], ["TopMetal1", 920.80, 1028.58],
-    ["TopMetal1", 996.40, 1028.58], ["TopMetal1", 1072.00, 1028.58], ["TopMetal1", 1147.60, 1028.58], ["TopMetal1", 1223.20, 1028.58],
-    ["TopMetal1", 1298.80, 1028.58], ["TopMetal1", 1374.40, 1028.58], ["TopMetal1", 1450.00, 1028.58], ["TopMetal1", 1525.60, 1028.58],
-    ["TopMetal1", 1601.20, 1028.58], ["TopMetal1", 1676.80, 1028.58], ["TopMetal1", 1752.40, 1028.58], ["TopMetal1", 1828.00, 1028.58],
+    ["TopMetal1", 13.60, 848.58], ["TopMetal1", 89.20, 848.58], ["TopMetal1", 164.80, 848.58], ["TopMetal1", 240.40, 848.58],
+    ["TopMetal1", 316.00, 848.58], ["TopMetal1", 391.60, 848.58], ["TopMetal1", 467.20, 848.58], ["TopMetal1", 542.80, 848.58],
+    ["TopMetal1", 618.40, 848.58], ["TopMetal1", 694.00, 848.58], ["TopMetal1", 769.60, 848.58], ["TopMetal1", 845.20, 848.58],
+    ["TopMetal1", 920.80, 848.58], ["TopMetal1", 996.40, 848.58], ["TopMetal1", 1072.00, 848.58], ["TopMetal1", 1147.60, 848.58],
+    ["TopMetal1", 1223.20, 848.58], ["TopMetal1", 1298.80, 848.58], ["TopMetal1", 1374.40, 848.58], ["TopMetal1", 1450.00, 848.58],
+    ["TopMetal1", 1525.60, 848.58], ["TopMetal1", 1601.20, 848.58], ["TopMetal1", 1676.80, 848.58], ["TopMetal1", 1752.40, 848.58],
+    ["TopMetal1", 13.60, 938.58], ["TopMetal1", 89.20, 938.58], ["TopMetal1", 164.80, 938.58], ["TopMetal1", 240.40, 938.58],
+    ["TopMetal1", 316.00, 938.58], ["TopMetal1", 391.60, 938.58], ["TopMetal1", 467.20, 938.58], ["TopMetal1", 542.80, 938.58],
+    ["TopMetal1", 618.40, 938.58], ["TopMetal1", 694.00, 938.58], ["TopMetal1", 769.60, 938.58], ["TopMetal1", 845.20, 938.58],
+    ["TopMetal1", 920.80, 938.58], ["TopMetal1", 996.40, 938.58], ["TopMetal1", 1072.00, 938.58], ["TopMetal1", 1147.60, 938.58],
+    ["TopMetal1", 1223.20, 938.58], ["TopMetal1", 1298.80, 938.58], ["TopMetal1", 1374.40, 938.58], ["TopMetal1", 1450.00, 938.58],
+    ["TopMetal1", 1525.60, 938.58], ["TopMetal1", 1601.20, 938.58], ["TopMetal1", 1676.80, 938.58], ["TopMetal1", 1752.40, 938.58],
+    ["TopMetal1", 13.60, 1028.58], ["TopMetal1", 89.20, 1028.58], ["TopMetal1", 164.80, 1028.58], ["TopMetal1", 240.40, 1028.58],
+    ["TopMetal1", 316.00, 1028.58], ["TopMetal1", 391.60, 1028.58], ["TopMetal1", 467.20, 1028.58], ["TopMetal1", 542.80, 1028.58],
+    ["TopMetal1", 618.40, 1028.58], ["TopMetal1", 694.00, 1028.58], ["TopMetal1", 769.60, 1028.58], ["TopMetal1", 845.20, 1028.58],
+    ["TopMetal1", 920.80, 1028.58], ["TopMetal1", 996.40, 1028.58], ["TopMetal1", 1072.00, 1028.58], ["TopMetal1", 1147.60, 1028.58],
+    ["TopMetal1", 1223.20, 1028.58], ["TopMetal1", 1298.80, 1028.58], ["TopMetal1", 1374.40, 1028.58], ["TopMetal1", 1450.00, 1028.58],
+    ["TopMetal1", 1525.60, 1028.58], ["TopMetal1", 1601.20, 1028.58], ["TopMetal1", 1676.80, 1028.58], ["TopMetal1", 1752.40, 1028.58],
     ["TopMetal1", 13.60, 1118.58], ["TopMetal1", 89.20, 1118.58], ["TopMetal1", 164.80, 1118.58], ["TopMetal1", 240.40, 1118.58],
     ["TopMetal1", 316.00, 1118.58], ["TopMetal1", 391.60, 1118.58], ["TopMetal1", 467.20, 1118.58], ["TopMetal1", 542.80, 1118.58],
     ["TopMetal1", 618.40, 1118.58], ["TopMetal1", 694.00, 1118.58], ["TopMetal1", 769.60, 1118.58], ["TopMetal1", 845.20, 1118.58],
     ["TopMetal1", 920.80, 1118.58], ["TopMetal1", 996.40, 1118.58], ["TopMetal1", 1072.00, 1118.58], ["TopMetal1", 1147.60, 1118.58],
     ["TopMetal1", 1223.20, 1118.58], ["TopMetal1", 1298.80, 1118.58], ["TopMetal1", 1374.40, 1118.58], ["TopMetal1", 1450.00, 1118.58],
     ["TopMetal1", 1525.60, 1118.58], ["TopMetal1", 1601.20, 1118.58], ["TopMetal1", 1676.80, 1118.58], ["TopMetal1", 1752.40, 1118.58],
-    ["TopMetal1", 1828.00, 1118.58], ["TopMetal1", 13.60, 1208.58], ["TopMetal1", 89.20, 1208.58], ["TopMetal1", 164.80, 1208.58],
-    ["TopMetal1", 240.40, 1208.58], ["TopMetal1", 316.00, 1208.58], ["TopMetal1", 391.60, 1208.58], ["TopMetal1", 467.20, 1208.58],
-    ["TopMetal1", 542.80, 1208.58], ["TopMetal1", 618.40, 1208.58], ["TopMetal1", 694.00, 1208.58], ["TopMetal1", 769.60, 1208.58],
-    ["TopMetal1", 845.20, 1208.58], ["TopMetal1", 920.80, 1208.58], ["TopMetal1", 996.40, 1208.58], ["TopMetal1", 1072.00, 1208.58],
-    ["TopMetal1", 1147.60, 1208.58], ["TopMetal1", 1223.20, 1208.58], ["TopMetal1", 1298.80, 1208.58], ["TopMetal1", 1374.40, 1208.58],
-    ["TopMetal1", 1450.00, 1208.58], ["TopMetal1", 1525.60, 1208.58], ["TopMetal1", 1601.20, 1208.58], ["TopMetal1", 1676.80, 1208.58],
-    ["TopMetal1", 1752.40, 1208.58], ["TopMetal1", 1828.00, 1208.58], ["TopMetal1", 13.60, 1298.58], ["TopMetal1", 89.20, 1298.58],
-    ["TopMetal1", 164.80, 1298.58], ["TopMetal1", 240.40, 1298.58], ["TopMetal1", 316.00, 1298.58], ["TopMetal1", 391.60, 1298.58],
-    ["TopMetal1", 467.20, 1298.58], ["TopMetal1", 542.80, 1298.58], ["TopMetal1", 618.40, 1298.58], ["TopMetal1", 694.00, 1298.58],
-    ["TopMetal1", 769.60, 1298.58], ["TopMetal1", 845.20, 1298.58], ["TopMetal1", 920.80, 1298.58], ["TopMetal1", 996.40, 1298.58],
-    ["TopMetal1", 1072.00, 1298.58], ["TopMetal1", 1147.60, 1298.58], ["TopMetal1", 1223.20, 1298.58], ["TopMetal1", 1298.80, 1298.58],
-    ["TopMetal1", 1374.40, 1298.58], ["TopMetal1", 1450.00, 1298.58], ["TopMetal1", 1525.60, 1298.58], ["TopMetal1", 1601.20, 1298.58],
-    ["TopMetal1", 1676.80, 1298.58], ["TopMetal1", 1752.40, 1298.58], ["TopMetal1", 1828.00, 1298.58], ["TopMetal1", 13.60, 1388.58],
-    ["TopMetal1", 89.20, 1388.58], ["TopMetal1", 164.80, 1388.58], ["TopMetal1", 240.40, 1388.58], ["TopMetal1", 316.00, 1388.58],
-    ["TopMetal1", 391.60, 1388.58], ["TopMetal1", 467.20, 1388.58], ["TopMetal1", 542.80, 1388.58], ["TopMetal1", 618.40, 1388.58],
-    ["TopMetal1", 694.00, 1388.58], ["TopMetal1", 769.60, 1388.58], ["TopMetal1", 845.20, 1388.58], ["TopMetal1", 920.80, 1388.58],
-    ["TopMetal1", 996.40, 1388.58], ["TopMetal1", 1072.00, 1388.58], ["TopMetal1", 1147.60, 1388.58], ["TopMetal1", 1223.20, 1388.58],
-    ["TopMetal1", 1298.80, 1388.58], ["TopMetal1", 1374.40, 1388.58], ["TopMetal1", 1450.00, 1388.58], ["TopMetal1", 1525.60, 1388.58],
-    ["TopMetal1", 1601.20, 1388.58], ["TopMetal1", 1676.80, 1388.58], ["TopMetal1", 1752.40, 1388.58], ["TopMetal1", 1828.00, 1388.58],
+    ["TopMetal1", 13.60, 1208.58], ["TopMetal1", 89.20, 1208.58], ["TopMetal1", 164.80, 1208.58], ["TopMetal1", 240.40, 1208.58],
+    ["TopMetal1", 316.00, 1208.58], ["TopMetal1", 391.60, 1208.58], ["TopMetal1", 467.20, 1208.58], ["TopMetal1", 542.80, 1208.58],
+    ["TopMetal1", 618.40, 1208.58], ["TopMetal1", 694.00, 1208.58], ["TopMetal1", 769.60, 1208.58], ["TopMetal1", 845.20, 1208.58],
+    ["TopMetal1", 920.80, 1208.58], ["TopMetal1", 996.40, 1208.58], ["TopMetal1", 1072.00, 1208.58], ["TopMetal1", 1147.60, 1208.58],
+    ["TopMetal1", 1223.20, 1208.58], ["TopMetal1", 1298.80, 1208.58], ["TopMetal1", 1374.40, 1208.58], ["TopMetal1", 1450.00, 1208.58],
+    ["TopMetal1", 1525.60, 1208.58], ["TopMetal1", 1601.20, 1208.58], ["TopMetal1", 1676.80, 1208.58], ["TopMetal1", 1752.40, 1208.58],
+    ["TopMetal1", 13.60, 1298.58], ["TopMetal1", 89.20, 1298.58], ["TopMetal1", 164.80, 1298.58], ["TopMetal1", 240.40, 1298.58],
+    ["TopMetal1", 316.00, 1298.58], ["TopMetal1", 391.60, 1298.58], ["TopMetal1", 467.20, 1298.58], ["TopMetal1", 542.80, 1298.58],
+    ["TopMetal1", 618.40, 1298.58], ["TopMetal1", 694.00, 1298.58], ["TopMetal1", 769.60, 1298.58], ["TopMetal1", 845.20, 1298.58],
+    ["TopMetal1", 920.80, 1298.58], ["TopMetal1", 996.40, 1298.58], ["TopMetal1", 1072.00, 1298.58], ["TopMetal1", 1147.60, 1298.58],
+    ["TopMetal1", 1223.20, 1298.58], ["TopMetal1", 1298.80, 1298.58], ["TopMetal1", 1374.40, 1298.58], ["TopMetal1", 1450.00, 1298.58],
+    ["TopMetal1", 1525.60, 1298.58], ["TopMetal1", 1601.20, 1298.58], ["TopMetal1", 1676.80, 1298.58], ["TopMetal1", 1752.40, 1298.58],
+    ["TopMetal1", 13.60, 1388.58], ["TopMetal1", 89.20, 1388.58], ["TopMetal1", 164.80, 1388.58], ["TopMetal1", 240.40, 1388.58],
+    ["TopMetal1", 316.00, 1388.58], ["TopMetal1", 391.60, 1388.58], ["TopMetal1", 467.20, 1388.58], ["TopMetal1", 542.80, 1388.58],
+    ["TopMetal1", 618.40, 1388.58], ["TopMetal1", 694.00, 1388.58], ["TopMetal1", 769.60, 1388.58], ["TopMetal1", 845.20, 1388.58],
+    ["TopMetal1", 920.80, 1388.58], ["TopMetal1", 996.40, 1388.58], ["TopMetal1", 1072.00, 1388.58], ["TopMetal1", 1147.60, 1388.58],
+    ["TopMetal1", 1223.20, 1388.58], ["TopMetal1", 1298.80, 1388.58], ["TopMetal1", 1374.40, 1388.58], ["TopMetal1", 1450.00, 1388.58],
+    ["TopMetal1", 1525.60, 1388.58], ["TopMetal1", 1601.20, 1388.58], ["TopMetal1", 1676.80, 1388.58], ["TopMetal1", 1752.40, 1388.58],
     ["TopMetal1", 13.60, 1478.58], ["TopMetal1", 89.20, 1478.58], ["TopMetal1", 164.80, 1478.58], ["TopMetal1", 240.40, 1478.58],
     ["TopMetal1", 316.00, 1478.58], ["TopMetal1", 391.60, 1478.58], ["TopMetal1", 467.20, 1478.58], ["TopMetal1", 542.80, 1478.58],
     ["TopMetal1", 618.40, 1478.58], ["TopMetal1", 694.00, 1478.58], ["TopMetal1", 769.60, 1478.58], ["TopMetal1", 845.20, 1478.58],
     ["TopMetal1", 920.80, 1478.58], ["TopMetal1", 996.40, 1478.58], ["TopMetal1", 1072.00, 1478.58], ["TopMetal1", 1147.60, 1478.58],
     ["TopMetal1", 1223.20, 1478.58], ["TopMetal1", 1298.80, 1478.58], ["TopMetal1", 1374.40, 1478.58], ["TopMetal1", 1450.00, 1478.58],
     ["TopMetal1", 1525.60, 1478.58], ["TopMetal1", 1601.20, 1478.58], ["TopMetal1", 1676.80, 1478.58], ["TopMetal1", 1752.40, 1478.58],
-    ["TopMetal1", 1828.00, 1478.58], ["TopMetal1", 13.60, 1568.58], ["TopMetal1", 89.20, 1568.58], ["TopMetal1", 164.80, 1568.58],
-    ["TopMetal1", 240.40, 1568.58], ["TopMetal1", 316.00, 1568.58], ["TopMetal1", 391.60, 1568.58], ["TopMetal1", 467.20, 1568.58],
-    ["TopMetal1", 542.80, 1568.58], ["TopMetal1", 618.40, 1568.58], ["TopMetal1", 694.00, 1568.58], ["TopMetal1", 769.60, 1568.58],
-    ["TopMetal1", 845.20, 1568.58], ["TopMetal1", 920.80, 1568.58], ["TopMetal1", 996.40, 1568.58], ["TopMetal1", 1072.00, 1568.58],
-    ["TopMetal1", 1147.60, 1568.58], ["TopMetal1", 1223.20, 1568.58], ["TopMetal1", 1298.80, 1568.58], ["TopMetal1", 1374.40, 1568.58],
-    ["TopMetal1", 1450.00, 1568.58], ["TopMetal1", 1525.60, 1568.58], ["TopMetal1", 1601.20, 1568.58], ["TopMetal1", 1676.80, 1568.58],
-    ["TopMetal1", 1752.40, 1568.58], ["TopMetal1", 1828.00, 1568.58], ["TopMetal1", 13.60, 1640.03], ["TopMetal1", 89.20, 1640.03],
-    ["TopMetal1", 164.80, 1640.03], ["TopMetal1", 240.40, 1640.03], ["TopMetal1", 316.00, 1640.03], ["TopMetal1", 391.60, 1640.03],
-    ["TopMetal1", 467.20, 1640.03], ["TopMetal1", 542.80, 1640.03], ["TopMetal1", 618.40, 1640.03], ["TopMetal1", 694.00, 1640.03],
-    ["TopMetal1", 769.60, 1640.03], ["TopMetal1", 845.20, 1640.03], ["TopMetal1", 920.80, 1640.03], ["TopMetal1", 996.40, 1640.03],
-    ["TopMetal1", 1072.00, 1640.03], ["TopMetal1", 1147.60, 1640.03], ["TopMetal1", 1223.20, 1640.03], ["TopMetal1", 1298.80, 1640.03],
-    ["TopMetal1", 1374.40, 1640.03], ["TopMetal1", 1450.00, 1640.03], ["TopMetal1", 1525.60, 1640.03], ["TopMetal1", 1601.20, 1640.03],
-    ["TopMetal1", 1676.80, 1640.03], ["TopMetal1", 1752.40, 1640.03], ["TopMetal1", 1828.00, 1640.03], ["TopMetal1", 13.60, 1658.58],
-    ["TopMetal1", 89.20, 1658.58], ["TopMetal1", 164.80, 1658.58], ["TopMetal1", 240.40, 1658.58], ["TopMetal1", 316.00, 1658.58],
-    ["TopMetal1", 391.60, 1658.58], ["TopMetal1", 467.20, 1658.58], ["TopMetal1", 542.80, 1658.58], ["TopMetal1", 618.40, 1658.58],
-    ["TopMetal1", 694.00, 1658.58], ["TopMetal1", 769.60, 1658.58], ["TopMetal1", 845.20, 1658.58], ["TopMetal1", 920.80, 1658.58],
-    ["TopMetal1", 996.40, 1658.58], ["TopMetal1", 1072.00, 1658.58], ["TopMetal1", 1147.60, 1658.58], ["TopMetal1", 1223.20, 1658.58],
-    ["TopMetal1", 1298.80, 1658.58], ["TopMetal1", 1374.40, 1658.58], ["TopMetal1", 1450.00, 1658.58], ["TopMetal1", 1525.60, 1658.58],
-    ["TopMetal1", 1601.20, 1658.58], ["TopMetal1", 1676.80, 1658.58], ["TopMetal1", 1752.40, 1658.58], ["TopMetal1", 1828.00, 1658.58],
+    ["TopMetal1", 13.60, 1567.51], ["TopMetal1", 89.20, 1567.51], ["TopMetal1", 164.80, 1567.51], ["TopMetal1", 240.40, 1567.51],
+    ["TopMetal1", 316.00, 1567.51], ["TopMetal1", 391.60, 1567.51], ["TopMetal1", 467.20, 1567.51], ["TopMetal1", 542.80, 1567.51],
+    ["TopMetal1", 618.40, 1567.51], ["TopMetal1", 694.00, 1567.51], ["TopMetal1", 769.60, 1567.51], ["TopMetal1", 845.20, 1567.51],
+    ["TopMetal1", 920.80, 1567.51], ["TopMetal1", 996.40, 1567.51], ["TopMetal1", 1072.00, 1567.51], ["TopMetal1", 1147.60, 1567.51],
+    ["TopMetal1", 1223.20, 1567.51], ["TopMetal1", 1298.80, 1567.51], ["TopMetal1", 1374.40, 1567.51], ["TopMetal1", 1450.00, 1567.51],
+    ["TopMetal1", 1525.60, 1567.51], ["TopMetal1", 1601.20, 1567.51], ["TopMetal1", 1676.80, 1567.51], ["TopMetal1", 1752.40, 1567.51],
+    ["TopMetal1", 13.60, 1568.58], ["TopMetal1", 89.20, 1568.58], ["TopMetal1", 164.80, 1568.58], ["TopMetal1", 240.40, 1568.58],
+    ["TopMetal1", 316.00, 1568.58], ["TopMetal1", 391.60, 1568.58], ["TopMetal1", 467.20, 1568.58], ["TopMetal1", 542.80, 1568.58],
+    ["TopMetal1", 618.40, 1568.58], ["TopMetal1", 694.00, 1568.58], ["TopMetal1", 769.60, 1568.58], ["TopMetal1", 845.20, 1568.58],
+    ["TopMetal1", 920.80, 1568.58], ["TopMetal1", 996.40, 1568.58], ["TopMetal1", 1072.00, 1568.58], ["TopMetal1", 1147.60, 1568.58],
+    ["TopMetal1", 1223.20, 1568.58], ["TopMetal1", 1298.80, 1568.58], ["TopMetal1", 1374.40, 1568.58], ["TopMetal1", 1450.00, 1568.58],
+    ["TopMetal1", 1525.60, 1568.58], ["TopMetal1", 1601.20, 1568.58], ["TopMetal1", 1676.80, 1568.58], ["TopMetal1", 1752.40, 1568.58],
+    ["TopMetal1", 13.60, 1586.56], ["TopMetal1", 89.20, 1586.56], ["TopMetal1", 164.80, 1586.56], ["TopMetal1", 240.40, 1586.56],
+    ["TopMetal1", 316.00, 1586.56], ["TopMetal1", 391.60, 1586.56], ["TopMetal1", 467.20, 1586.56], ["TopMetal1", 542.80, 1586.56],
+    ["TopMetal1", 618.40, 1586.56], ["TopMetal1", 694.00, 1586.56], ["TopMetal1", 769.60, 1586.56], ["TopMetal1", 845.20, 1586.56],
+    ["TopMetal1", 920.80, 1586.56], ["TopMetal1", 996.40, 1586.56], ["TopMetal1", 1072.00, 1586.56], ["TopMetal1", 1147.60, 1586.56],
+    ["TopMetal1", 1223.20, 1586.56], ["TopMetal1", 1298.80, 1586.56], ["TopMetal1", 1374.40, 1586.56], ["TopMetal1", 1450.00, 1586.56],
+    ["TopMetal1", 1525.60, 1586.56], ["TopMetal1", 1601.20, 1586.56], ["TopMetal1", 1676.80, 1586.56], ["TopMetal1", 1752.40, 1586.56],
+    ["TopMetal1", 13.60, 1658.58], ["TopMetal1", 89.20, 1658.58], ["TopMetal1", 164.80, 1658.58], ["TopMetal1", 240.40, 1658.58],
+    ["TopMetal1", 316.00, 1658.58], ["TopMetal1", 391.60, 1658.58], ["TopMetal1", 467.20, 1658.58], ["TopMetal1", 542.80, 1658.58],
+    ["TopMetal1", 618.40, 1658.58], ["TopMetal1", 694.00, 1658.58], ["TopMetal1", 769.60, 1658.58], ["TopMetal1", 845.20, 1658.58],
+    ["TopMetal1", 920.80, 1658.58], ["TopMetal1", 996.40, 1658.58], ["TopMetal1", 1072.00, 1658.58], ["TopMetal1", 1147.60, 1658.58],
+    ["TopMetal1", 1223.20, 1658.58], ["TopMetal1", 1298.80, 1658.58], ["TopMetal1", 1374.40, 1658.58], ["TopMetal1", 1450.00, 1658.58],
+    ["TopMetal1", 1525.60, 1658.58], ["TopMetal1", 1601.20, 1658.58], ["TopMetal1", 1676.80, 1658.58], ["TopMetal1", 1752.40, 1658.58],
     ["TopMetal1", 13.60, 1748.58], ["TopMetal1", 89.20, 1748.58], ["TopMetal1", 164.80, 1748.58], ["TopMetal1", 240.40, 1748.58],
     ["TopMetal1", 316.00, 1748.58], ["TopMetal1", 391.60, 1748.58], ["TopMetal1", 467.20, 1748.58], ["TopMetal1", 542.80, 1748.58],
     ["TopMetal1", 618.40, 1748.58], ["TopMetal1", 694.00, 1748.58], ["TopMetal1", 769.60, 1748.58], ["TopMetal1", 845.20, 1748.58],
     ["TopMetal1", 920.80, 1748.58], ["TopMetal1", 996.40, 1748.58], ["TopMetal1", 1072.00, 1748.58], ["TopMetal1", 1147.60, 1748.58],
     ["TopMetal1", 1223.20, 1748.58], ["TopMetal1", 1298.80, 1748.58], ["TopMetal1", 1374.40, 1748.58], ["TopMetal1", 1450.00, 1748.58],
-    ["TopMetal1", 1525.60, 1748.58], ["TopMetal1", 1601.20, 1748.58], ["TopMetal1", 1676.80, 1748.58], ["TopMetal1", 1752.40, 1748.58],
-    ["TopMetal1", 1828.00, 1748.58], ["TopMetal1", 13.60, 1825.31], ["TopMetal1", 89.20, 1825.31], ["TopMetal1", 164.80, 1825.31],
-    ["TopMetal1", 240.40, 1825.31], ["TopMetal1", 316.00, 1825.31], ["TopMetal1", 391.60, 1825.31], ["TopMetal1", 467.20, 1825.31],
-    ["TopMetal1", 542.80, 1825.31], ["TopMetal1", 618.40, 1825.31], ["TopMetal1", 694.00, 1825.31], ["TopMetal1", 769.60, 1825.31],
-    ["TopMetal1", 845.20, 1825.31], ["TopMetal1", 920.80, 1825.31], ["TopMetal1", 996.40, 1825.31], ["TopMetal1", 1072.00, 1825.31],
-    ["TopMetal1", 1147.60, 1825.31], ["TopMetal1", 1223.20, 1825.31], ["TopMetal1", 1298.80, 1825.31], ["TopMetal1", 1374.40, 1825.31],
-    ["TopMetal1", 1450.00, 1825.31], ["TopMetal1", 1525.60, 1825.31], ["TopMetal1", 1601.20, 1825.31], ["TopMetal1", 1676.80, 1825.31],
-    ["TopMetal1", 1752.40, 1825.31], ["TopMetal1", 1828.00, 1825.31], ["TopMetal1", 13.60, 1838.58], ["TopMetal1", 89.20, 1838.58],
-    ["TopMetal1", 164.80, 1838.58], ["TopMetal1", 240.40, 1838.58], ["TopMetal1", 316.00, 1838.58], ["TopMetal1", 391.60, 1838.58],
-    ["TopMetal1", 467.20, 1838.58], ["TopMetal1", 542.80, 1838.58], ["TopMetal1", 618.40, 1838.58], ["TopMetal1", 694.00, 1838.58],
-    ["TopMetal1", 769.60, 1838.58], ["TopMetal1", 845.20, 1838.58], ["TopMetal1", 920.80, 1838.58], ["TopMetal1", 996.40, 1838.58],
-    ["TopMetal1", 1072.00, 1838.58], ["TopMetal1", 1147.60, 1838.58], ["TopMetal1", 1223.20, 1838.58], ["TopMetal1", 1298.80, 1838.58],
-    ["TopMetal1", 1374.40, 1838.58], ["TopMetal1", 1450.00, 1838.58], ["TopMetal1", 1525.60, 1838.58], ["TopMetal1", 1601.20, 1838.58],
-    ["TopMetal1", 1676.80, 1838.58], ["TopMetal1", 1752.40, 1838.58], ["TopMetal1", 1828.00, 1838.58]]
+    ["TopMetal1", 1525.60, 1748.58], ["TopMetal1", 1601.20, 1748.58], ["TopMetal1", 1676.80, 1748.58], ["TopMetal1", 1752.40, 1748.58]]
