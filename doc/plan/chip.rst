@@ -130,7 +130,13 @@ Seal ring and fill
 The GDS is the routed DEF over the layouts of the kit's cells, pads and
 bond pad and the partition's own GDS. The kit's seal ring follows the die
 edge, 25 to 36 um inside it. The kit's filler adds Metal1 to TopMetal2
-fill. Activ and GatPoly fill is added outside every cell, 45 um inside the
+fill. Its pattern lies on one grid over the whole die, so little of it fits
+between the partition's wires, and 800 um windows over the spine and the
+north band stayed below the 25% minimum on Metal2 and Metal5. Smaller fill
+(1 to 2 um shapes, 0.42 um from drawn metal and 0.6 um apart) is therefore
+added in every window of a layer below 30%, aligned to each gap, and never
+over an SRAM, a pad or the seal ring. Every window then holds at least
+29% on each metal. Activ and GatPoly fill is added outside every cell, 45 um inside the
 die edge, in the kit's shapes: 3.4 um Activ squares at a 5 um pitch and
 5.0 x 1.4 um GatPoly bars at 6.0 x 2.2 um, which may cross the squares as
 in the kit's filler, which is too slow for those two layers on a die of

@@ -116,7 +116,8 @@ $(CHIP_BUILD)/final.def: $(CHIP_RESULTS)/3_route.odb
 	cp $(CHIP_RESULTS)/3_route.def $@
 	cp $(CHIP_RESULTS)/3_route.odb $(CHIP_BUILD)/final.odb
 
-# GDS: the DEF over the cells' layouts, then the kit's seal ring and fill
+# GDS: the DEF over the cells' layouts, then the kit's seal ring and fill, and
+# smaller metal fill in the gaps that the kit's filler leaves
 CORE_GDS ?= build/vimba_core/final.gds
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
@@ -125,7 +126,8 @@ GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_.*
 CHIP_GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
                  $(PLATFORM_DIR)/gds/bondpad_70x70.gds
 
-$(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/final.def flow/chip/merge_gds.py flow/chip/active_fill.py $(wildcard $(CORE_GDS))
+$(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/final.def flow/chip/merge_gds.py flow/chip/metal_fill.py flow/chip/active_fill.py \
+    $(wildcard $(CORE_GDS))
 	$(PYTHON) flow/chip/merge_gds.py --def $(CHIP_BUILD)/final.def \
 	  --lyt $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(IO_LEF) $(BONDPAD_LEF) $(CORE_LEF),--lef $(lef)) \
@@ -138,9 +140,11 @@ $(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/final.def flow/chip/merge_gds.py flow/chi
 	  -rd input=$(CHIP_BUILD)/merged.gds -rd output=$(CHIP_BUILD)/sealed.gds >> $(CHIP_LOGS)/4_gds.log 2>&1
 	$(KLAYOUT_RUN) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$(CHIP_BUILD)/filled.gds -rd no_activ \
 	  $(CHIP_BUILD)/sealed.gds >> $(CHIP_LOGS)/4_gds.log 2>&1 || (tail -20 $(CHIP_LOGS)/4_gds.log; exit 1)
-	$(PYTHON) flow/chip/active_fill.py --gds $(CHIP_BUILD)/filled.gds --out $@ >> $(CHIP_LOGS)/4_gds.log 2>&1 \
+	$(KLAYOUT_PYTHON) flow/chip/metal_fill.py --gds $(CHIP_BUILD)/filled.gds --out $(CHIP_BUILD)/metal_filled.gds \
+	  --jobs $(THREADS) >> $(CHIP_LOGS)/4_gds.log 2>&1 || (tail -20 $(CHIP_LOGS)/4_gds.log; exit 1)
+	$(PYTHON) flow/chip/active_fill.py --gds $(CHIP_BUILD)/metal_filled.gds --out $@ >> $(CHIP_LOGS)/4_gds.log 2>&1 \
 	  || (tail -20 $(CHIP_LOGS)/4_gds.log; exit 1)
-	rm -f $(CHIP_BUILD)/merged.gds $(CHIP_BUILD)/sealed.gds $(CHIP_BUILD)/filled.gds
+	rm -f $(CHIP_BUILD)/merged.gds $(CHIP_BUILD)/sealed.gds $(CHIP_BUILD)/filled.gds $(CHIP_BUILD)/metal_filled.gds
 
 # the committed picture, from the final GDS
 doc/images/vimba_chip.png: $(CHIP_BUILD)/final.gds flow/chip/layout_image.py
