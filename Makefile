@@ -221,7 +221,8 @@ $(ECO_OUT)/eco.odb: $(BUILD)/eco.key $(ROUTE_OUT)/route.odb
 
 eco: $(ECO_OUT)/eco.odb
 
-# electrical ECO on the routed database, then the hold ECO again on its result
+# electrical ECO on the routed database, the hold ECO again on its result,
+# and the electrical ECO once more for the nets that the hold cells load
 ECO2_OUT = $(BUILD)/eco2
 ECO2_SETTINGS = $(foreach name,$(sort $(filter ECO_% FP_HALO ANTENNA_DIODE,$(.VARIABLES))),$(name)=$($(name))) \
   ROUTE_THREADS=$(ROUTE_THREADS) FILL_CELLS=$(FILL_CELLS) DONT_USE_CELLS=$(DONT_USE_CELLS)
@@ -240,7 +241,10 @@ $(ECO2_OUT)/eco2.odb: $(BUILD)/eco2.key $(ECO_OUT)/eco.odb
 	  SDC_MODE=$$mode STAGE_IN=$$input STAGE_OUT=$$output $(PNR) flow/eco.tcl > $(ECO2_OUT)/hold_$$step.log 2>&1 \
 	    || { tail -20 $(ECO2_OUT)/hold_$$step.log; exit 1; }; \
 	  grep -E '^(eco|wiring) |Number of violations' $(ECO2_OUT)/hold_$$step.log | tail -6; input=$$output; \
-	done; cp $$input $@
+	done; \
+	STAGE_IN=$$input STAGE_OUT=$@ $(PNR) flow/eco_electrical.tcl > $(ECO2_OUT)/electrical_last.log 2>&1 \
+	  || { tail -20 $(ECO2_OUT)/electrical_last.log; exit 1; }
+	@grep -E '^(eco2|wiring)' $(ECO2_OUT)/electrical_last.log | grep -v '^eco2:   '; grep 'Number of violations' $(ECO2_OUT)/electrical_last.log | tail -1
 	$(call mode_timing,$@,$(ECO2_OUT),extracted)
 
 eco2: $(ECO2_OUT)/eco2.odb

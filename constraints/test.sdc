@@ -17,17 +17,16 @@ if {!$test_clocking && $hier ne ""} {
   set_case_analysis 0 [get_pins "${hier}scan_out[*]"]
 }
 
-# in the layout mode, with scan_en free, scan_in reaches the scan data pins
-# of the first flops at the functional clock; in operation scan_en = 0
-# deselects them, so the path carries no data, and the delay cells that its
+# outside the test modes scan_in reaches only the scan data pins of the first
+# flops, which scan_en = 0 deselects, and the timers keep those pins' setup
+# checks; the path carries no data there, and the delay cells that its
 # -2.2 ns minimum in shift needs (about 5.6 ns at the slow corner) do not fit
 # 40% of the functional period, so it gets two cycles with the hold check
-# kept on the same edge. With scan_en held at 0 in func and mbist the
-# sign-off timer drops the scan data pins' setup checks, but the layout
-# flow's timer keeps them, so the flow's own analyses take the exception in
-# every functional mode and sign-off in none
-if {!$test_clocking && ![info exists ::env(SIGNOFF_MODE)]} {
+# kept on the same edge
+if {!$test_clocking} {
+  # scan_in carries no data with scan_en at 0
   set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
+  # its hold check stays on the launch edge
   set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
 }
 
