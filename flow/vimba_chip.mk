@@ -52,6 +52,10 @@ export CORE_SUPPLY_V = 1.2
 # placement
 export PLACE_DENSITY = 0.6
 export DIODE_MAX_DISPLACEMENT = 40
+# an input pad farther than this from its partition pin gets a buffer
+export PAD_BUFFER_CELL = sg13g2_buf_8
+export PAD_BUFFER_DISTANCE = 800
+export PAD_BUFFER_SKIP = clk s_clk ring_clk
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

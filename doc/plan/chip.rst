@@ -70,8 +70,16 @@ figures. The c2p input of each output pad is a gate that the partition
 drives across the top's wires, so it gets a diode too, in the outer row in
 front of the pad. The placement step fails if a partition diode lands more
 than 40 um from its pin, or a pad diode farther than the ring gap. In the
-present layout every partition diode lies within 3 um of its pin. The
-rest of the rows is closed with plain filler cells.
+present layout every partition diode lies within 3 um of its pin.
+
+An input pad more than 800 um from its partition pin gets an sg13g2_buf_8
+in the outer row in front of it, which drives the wire round the gap. The
+pad's p2c output may drive 512 fF at the slow corner, which about 1.1 mm of
+that wire reaches: s_data[0] and s_data[2], 1.56 and 1.23 mm from their
+pins, drove 526 and 620 fF. The sample bus pads spread along the whole west
+side, while the partition's sample pins stand above its west column.
+s_data[0] to s_data[4], scan_in[0] and scan_in[2] get a buffer; clock pads
+never do. The rest of the rows is closed with plain filler cells.
 
 Power
 ~~~~~

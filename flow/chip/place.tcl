@@ -64,10 +64,65 @@ foreach inst [$block getInsts] {
   $diode setPlacementStatus PLACED
   lappend diodes [list $diode $iterm $::env(RING_GAP)]
 }
-puts "place: $core_inputs antenna diodes at the partition's inputs, [expr {[llength $diodes] - $core_inputs}] at output pads"
+set pad_diodes [expr {[llength $diodes] - $core_inputs}]
+
+# An input pad far from its partition pin would drive the whole wire round
+# the ring gap from p2c, whose limit of 512 fF at the slow corner a wire of
+# about 1.1 mm reaches. Such a pad gets a buffer in the outer row in front of
+# it, which drives the rest. Clock pads stay unbuffered.
+set dbu [$block getDefUnits]
+set buffer_master [[ord::get_db] findMaster $::env(PAD_BUFFER_CELL)]
+set buffer_width [$buffer_master getWidth]
+set buffer_height [$buffer_master getHeight]
+set reach [expr {round($::env(PAD_BUFFER_DISTANCE) * $dbu)}]
+set buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "PAD_INPUT"} continue
+  set iterm [$inst findITerm p2c]
+  if {$iterm == "NULL" || [set net [$iterm getNet]] == "NULL"} continue
+  if {[$net getName] in $::env(PAD_BUFFER_SKIP)} continue
+  set target ""
+  foreach load [$net getITerms] {
+    if {[$load getInst] == $core} {
+      set target $load
+    }
+  }
+  if {$target eq ""} continue
+  set pin [$iterm getBBox]
+  set far [$target getBBox]
+  set distance [expr {(abs([$pin xMin] + [$pin xMax] - [$far xMin] - [$far xMax]) \
+    + abs([$pin yMin] + [$pin yMax] - [$far yMin] - [$far yMax])) / 2}]
+  if {$distance <= $reach} continue
+
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $buffer_width / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $buffer_height / 2}]
+  if {[$pin yMax] <= [$rows yMin]} {
+    set y [$rows yMin]
+  } elseif {[$pin yMin] >= [$rows yMax]} {
+    set y [expr {[$rows yMax] - $buffer_height}]
+  } elseif {[$pin xMax] <= [$rows xMin]} {
+    set x [$rows xMin]
+  } else {
+    set x [expr {[$rows xMax] - $buffer_width}]
+  }
+  set name [regsub {^u_pad_} [$inst getName] ""]
+  set pad_net [odb::dbNet_create $block "${name}_pad"]
+  $iterm disconnect
+  $iterm connect $pad_net
+  set buffer [odb::dbInst_create $block $buffer_master "u_buffer_$name"]
+  [$buffer findITerm A] connect $pad_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend diodes [list $buffer $iterm $::env(RING_GAP)]
+  incr buffers
+  puts "place: [$inst getName] buffered, [ord::dbu_to_microns $distance] um from the partition's pin"
+}
+puts "place: $core_inputs antenna diodes at the partition's inputs, $pad_diodes at output pads, $buffers pad buffers"
 global_connect
 
-# global placement of the top's own cells; the diodes stay where they were put
+# global placement of the top's own cells; the diodes and pad buffers stay
+# where they were put
 set movable 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -90,8 +145,8 @@ foreach entry $diodes {
 detailed_placement -max_displacement $::env(DIODE_MAX_DISPLACEMENT)
 check_placement -verbose
 
-# every diode must stay beside its pin, and a pad's diode within the ring gap
-set dbu [$block getDefUnits]
+# every diode must stay beside its pin, and a pad's diode or buffer within
+# the ring gap
 set worst 0
 foreach entry $diodes {
   lassign $entry diode iterm limit
