@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] design.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# a buffer behind every input port, so that no port meets logic directly
+buffer_ports -inputs
+
 # drivers, loads and the scan enable tree, then setup at placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
