@@ -108,6 +108,44 @@ def periodic_estimates(samples):
     return estimates
 
 
+def periodic_phase_estimates(samples):
+    """nco_freq after acquisition step 3 with the NCO held at a fixed phase step.
+
+    A channel restarted without a disable keeps its NCO phase with nco_freq 0,
+    so the whole acquisition sees the periodic stream turned by that phase.
+    Returns the words for phase steps 0 to 255, each for both phases of the
+    half-band decimation.
+    """
+    guard_code = PERIODIC_GUARD.bit_length() - 5
+    n = ofdm.USEFUL + PERIODIC_GUARD
+    words = []
+    for step in range(256):
+        for parity in range(2):
+            unit = front_end.FrontEnd(1)
+            unit.channels[0].phase = step << (front_end.PHASE_BITS - 8)
+            out = []
+            index = parity
+            while len(out) < 5 * n:
+                sample = samples[index % len(samples)]
+                value = unit.process(0, int(sample.real), int(sample.imag), 0, PERIODIC_MU)
+                if value is not None:
+                    out.append(value)
+                index += 1
+            out = out[16:]
+            found = set()
+            for start in range(0, n, n // 4):
+                first = fft.guard_correlation(out[start:start + 1024], PERIODIC_GUARD)
+                second_start = start + n // 2 + n
+                second = fft.guard_correlation(out[second_start:second_start + 1024], PERIODIC_GUARD)
+                choice = tracking.choose_capture(first, second, guard_code)
+                found.add(None if choice is None else tracking.wrap(choice[1], 24))
+            if len(found) != 1 or None in found:
+                raise SystemExit("periodic stream at phase step %d: estimate depends on the capture start: %s"
+                                 % (step, sorted(found, key=str)))
+            words.append(found.pop())
+    return words
+
+
 def soft_bytes(bits, rng):
     # random magnitudes, so that only the sign can carry the bit
     values = []
@@ -187,6 +225,10 @@ def main():
         out.write(HEADER)
         out.write("%08x\n" % len(samples))
         for estimate in periodic_estimates(samples):
+            out.write("%08x\n" % (estimate & 0xFFFFFFFF))
+    with open(CASES / "periodic_phase.hex", "w") as out:
+        out.write(HEADER)
+        for estimate in periodic_phase_estimates(samples):
             out.write("%08x\n" % (estimate & 0xFFFFFFFF))
 
     lanes, expected = decoder_lanes(rng)

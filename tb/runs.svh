@@ -217,6 +217,82 @@ task automatic check_frame_sync();
   check(alert == 8'h01, $sformatf("sync: alert %b at the end", alert));
 endtask
 
+// soft values across a carrier step on a locked channel. A soft value is the
+// real part of its product after removal of the common phase, so it keeps
+// its size however far the phase turns between two symbols; the real part
+// of the product alone falls with the cosine of that turn.
+
+// about 0.2 carrier spacings: one symbol after the step the phase turns by
+// about 65 degrees between symbols, within the loop's pull-in
+localparam int CARRIER_STEP = 3310;
+
+function automatic int soft_size(input logic [7:0] value);
+  logic [7:0] size;
+  size = value[7] ? ~value : value;
+  return int'({24'd0, size});
+endfunction
+
+task automatic start_carrier_step(input int channel, output int position);
+  logic [31:0] state;
+  reg_read(REG_FRAME_STATE + channel, state);
+  position = state[7:0];
+  chan_step_from[channel] = bus_sample + 1;
+  chan_step[channel] = CARRIER_STEP;
+endtask
+
+// rows up to position - 1 were written before the step, and the turn is
+// largest in one of the next four
+task automatic check_carrier_step(input int channel, input int position);
+  logic [11:0] addrs[$];
+  logic [31:0] data[$];
+  logic [31:0] state;
+  int size[7];
+  int reference;
+  string text;
+  reg_read(REG_FRAME_STATE + channel, state);
+  check(position >= 3 && position <= 196 && state[7:0] >= position + 4,
+        $sformatf("carrier step: channel %0d position %0d before the step, %0d after", channel, position,
+                  state[7:0]));
+  if (position < 3 || position > 196 || state[7:0] < position + 4) return;
+  for (int row = position - 3; row < position + 4; row++) addrs.push_back(store_addr(row, channel / 4));
+  reg_read_burst(addrs, data);
+  text = "";
+  reference = 255;
+  foreach (data[index]) begin
+    size[index] = soft_size(data[index][8 * (channel % 4) +: 8]);
+    text = {text, $sformatf(" %0d", size[index])};
+    if (index < 3 && size[index] < reference) reference = size[index];
+  end
+  $display("%0t ns: carrier step: channel %0d soft value sizes%s", $time, channel, text);
+  check(reference >= 8, $sformatf("carrier step: channel %0d soft values of size %0d before the step", channel,
+                                  reference));
+  for (int index = 3; index < 7; index++) begin
+    check(2 * size[index] >= reference,
+          $sformatf("carrier step: channel %0d soft value of row %0d has size %0d, against %0d before the step",
+                    channel, position - 3 + index, size[index], reference));
+  end
+endtask
+
+// channel 7 is disabled in the clk cycle of the last bank write of its FFT,
+// which abandons the job, and the banks must stay free for the other
+// channels. The FFT schedule follows the sample stream, so that write comes
+// a fixed time after the end of a channel 7 symbol, and the ring edges are
+// moved once so that the frame's end reaches the clk domain in that cycle.
+// Both times hold only for this run's enables, delays and offsets. With
+// another schedule the disable lands in some other cycle and the run still
+// passes, so they must be found again from a simulation that shows the
+// scheduler.
+localparam real DISABLE_RING_SHIFT_NS = 55.5;
+localparam real DISABLE_AFTER_NS = 18011.4;
+
+task automatic disable_at_last_write();
+  ring_pause_ns = DISABLE_RING_SHIFT_NS;
+  wait_symbol_end(7);
+  #(DISABLE_AFTER_NS);
+  reg_write(REG_CHAN_EN, 32'h7F);
+  reg_expect(REG_CHAN_STATUS + 7, 32'hFFFF_FFFF, STATE_OFF, "channel 7 disabled at its last FFT write");
+endtask
+
 // workload: eight channels at G = 16 from reset to several locked symbols, at
 // the ends of the pull-in range (+-16 and +-16.4 carriers), at +-397 Hz and
 // two other offsets, one channel in each eighth of the symbol; then frame
@@ -227,6 +303,7 @@ int workload_offsets[8] = '{262144, -262144, 6556, 268698, -6556, -268698, 37683
 task automatic run_workload();
   logic [31:0] data;
   bit locked;
+  int step_position;
   for (int channel = 0; channel < 8; channel++) begin
     tune(channel, SOURCE_G16, workload_offsets[channel], 311 + 1189 * channel);
   end
@@ -251,8 +328,14 @@ task automatic run_workload();
   $display("FIGURE symbol_cycles %0d", data[15:0]);
   check(lock == 8'hFF && lock_fell == 8'd0, $sformatf("workload: lock %b, fell %b", lock, lock_fell));
 
+  // channel 4 takes a carrier step and channel 7 is disabled while channels
+  // 0 to 2 find their frames
+  start_carrier_step(4, step_position);
+  disable_at_last_write();
   check_frame_sync();
-  check(lock == 8'hFF && lock_fell == 8'd0, $sformatf("workload: lock %b, fell %b at the end", lock, lock_fell));
+  check_carrier_step(4, step_position);
+  check(lock == 8'h7F && (lock_fell & 8'h7F) == 8'd0,
+        $sformatf("workload: lock %b, fell %b at the end", lock, lock_fell));
 endtask
 
 // s_clk stops half way through a symbol of channel 0 and starts again; the
@@ -773,10 +856,18 @@ endtask
 // gives the same correlation, so the fractional estimate of step 3 is exact.
 // The model gives one value for each phase of the half-band decimation.
 
-localparam int ESTIMATE_CHANNEL = 0;
+localparam int ESTIMATE_CHANNEL = 5;
 // channel input sample at which the enable is written: the guard then lies
 // about 120 output samples into capture 1 and 400 into capture 2
 localparam int ESTIMATE_ENABLE_PHASE = 810;
+// samples from the test-mode pulse to the sample reset: the held phase
+// step is then 250, at which a sine table one unit off changes the word
+localparam int PHASE_SAMPLES = 224;
+
+// words at a held NCO phase, two for each phase step
+logic [31:0] periodic_phase[512];
+
+initial $readmemh("tests/cases/periodic_phase.hex", periodic_phase);
 
 task automatic run_estimate();
   logic [11:0] addrs[$];
@@ -784,6 +875,11 @@ task automatic run_estimate();
   logic [31:0] state;
   int period;
   realtime start;
+  int estimate;
+  longint pulse_sample;
+  string text;
+  bit found;
+  int last_step;
   s_clk_base = FAST_S_CLK_NS;
   s_clk_period = s_clk_base;
   tune(ESTIMATE_CHANNEL, SOURCE_PERIODIC, 0, 0);
@@ -812,6 +908,63 @@ task automatic run_estimate();
                   periodic_expect[1], periodic_expect[2]));
   reg_expect(REG_CHAN_TIMING + ESTIMATE_CHANNEL, 32'hFFFF_FFFF, TIMING_RESET, "estimate: timing before tracking");
   reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "estimate: STICKY");
+
+  // one clk edge in test mode opens every clock gate of the front end,
+  // which clears the state of every channel outside a sample's write steps,
+  // the NCO phase included. The NCO then runs at the estimate for about 230
+  // samples, and a sample reset restarts the channel with nco_freq 0 and
+  // the phase where it stopped. The second acquisition sees the stream
+  // turned by that phase step, for which the model gives the word. Any
+  // capture start gives it, so the release needs no alignment.
+  estimate = signed_24(data[0]);
+
+  // the sample flops also take that edge and pass one extra word, so the
+  // bus slows down around it to keep 13 cycles between samples; the word
+  // takes slot 6, and the next strobe realigns the count
+  s_clk_period = SLOW_S_CLK_NS;
+  do @(posedge s_clk);
+  while (bus_slot != 6);
+  pulse_sample = bus_sample;
+  wait_cycles(30);
+  @(negedge clk);
+  test_mode = 1'b1;
+  @(posedge clk);
+  #1.0;
+  test_mode = 1'b0;
+  s_clk_period = s_clk_base;
+  while (bus_sample < pulse_sample + PHASE_SAMPLES) @(posedge s_clk);
+  reg_write(REG_CONTROL, 32'h2);
+  reg_expect(REG_CHAN_STATUS + ESTIMATE_CHANNEL, 32'hFFFF_FFFF, STATE_WAIT1, "estimate: state in sample reset");
+  reg_write(REG_CONTROL, 32'h0);
+  reg_write(REG_STICKY, 32'h3);
+
+  start = $realtime;
+  do reg_read(REG_CHAN_STATUS + ESTIMATE_CHANNEL, state);
+  while (state != STATE_SRCH && state <= STATE_SRCH && $realtime - start < 6000.0 * 1000.0);
+  check(state == STATE_SRCH, $sformatf("estimate: channel state %0d, expected the search again within 6 ms", state));
+  if (state != STATE_SRCH) return;
+  reg_read_burst(addrs, data);
+  check(data[1] == STATE_SRCH, $sformatf("estimate: state %0d when the second word was read", data[1]));
+
+  // the sample reset reaches the channel a few samples after its frame starts
+  text = "";
+  found = 1'b0;
+  last_step = -1;
+  for (int samples = PHASE_SAMPLES + 1; samples <= PHASE_SAMPLES + 11; samples++) begin
+    int step;
+    step = int'(((longint'(estimate) * samples) & 64'hFF_FFFF) >> 16);
+    if (step == last_step) continue;
+    last_step = step;
+    for (int parity = 0; parity < 2; parity++) begin
+      found |= data[0] == periodic_phase[2 * step + parity];
+      text = {text, $sformatf(" %0d", signed_24(periodic_phase[2 * step + parity]))};
+    end
+    text = {text, $sformatf(" (step %0d)", step)};
+  end
+  $display("%0t ns: estimate: frequency word %0d at a held NCO phase, expected one of%s", $time,
+           signed_24(data[0]), text);
+  check(found, $sformatf("estimate: frequency word %0d at a held NCO phase", signed_24(data[0])));
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "estimate: STICKY after the second acquisition");
 endtask
 
 // test mode with scan_en low: the s_clk and ring_clk flops run on clk, and

@@ -102,9 +102,20 @@ module vimba_tb;
     end
   end
 
+  // ring_pause_ns lengthens the next low phase of ring_clk once, which moves
+  // every later ring edge against clk
+  real ring_pause_ns = 0.0;
+
   initial begin
     #31.0;
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+      if (!ring_clk && ring_pause_ns > 0.0) begin
+        #(ring_pause_ns);
+        ring_pause_ns = 0.0;
+      end
+    end
   end
 
   function automatic real symbol_ns(input int guard);
@@ -157,10 +168,13 @@ module vimba_tb;
     stream_tmcc[SOURCE_PERIODIC] = 8'd0;
   end
 
-  // tuner settings of each channel: source, start in the stream, offset word
+  // tuner settings of each channel: source, start in the stream, offset word,
+  // and a carrier step that is added from sample chan_step_from on
   int chan_source[8];
   int chan_delay[8];
   int chan_offset[8];
+  int chan_step[8];
+  longint chan_step_from[8];
 
   function automatic int sample_10(input logic [9:0] value);
     return int'(signed'(value));
@@ -175,7 +189,8 @@ module vimba_tb;
   endfunction
 
   // sample n of a channel: the stream read from chan_delay on, turned by
-  // exp(+j 2 pi n offset / 2^24), as model/signal.py tuner() does it
+  // exp(+j 2 pi n offset / 2^24), as model/signal.py tuner() does it; the
+  // step keeps the phase continuous
   function automatic logic [19:0] channel_sample(input int channel, input longint n);
     logic [19:0] word;
     longint position;
@@ -193,7 +208,11 @@ module vimba_tb;
     endcase
     i_in = real'(sample_10(word[19:10]));
     q_in = real'(sample_10(word[9:0]));
-    phase_word = (n * longint'(chan_offset[channel])) & 64'hFF_FFFF;
+    phase_word = n * longint'(chan_offset[channel]);
+    if (chan_step[channel] != 0 && n >= chan_step_from[channel]) begin
+      phase_word += (n - chan_step_from[channel]) * longint'(chan_step[channel]);
+    end
+    phase_word &= 64'hFF_FFFF;
     phase = 2.0 * 3.14159265358979323846 * real'(phase_word) / 16777216.0;
     return {round_10(i_in * $cos(phase) - q_in * $sin(phase)), round_10(i_in * $sin(phase) + q_in * $cos(phase))};
   endfunction
@@ -449,6 +468,8 @@ module vimba_tb;
       chan_source[channel] = SOURCE_G16;
       chan_delay[channel] = 0;
       chan_offset[channel] = 0;
+      chan_step[channel] = 0;
+      chan_step_from[channel] = 0;
     end
     #0.5;
     $display("test %s, clk %0.3f ns, s_clk %0.1f ns, ring_clk %0.1f ns", test_name, clk_period, s_clk_period,
