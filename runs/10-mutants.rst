@@ -42,3 +42,53 @@ Survivors left and why no pin-level check reaches them in the bench's time:
 Run: ``signoff run signoff/vimba_core.toml --only mutants -j 6``, 1,847 s on
 a loaded machine. Not checked: the chip-level mutant draw, which uses the
 same RTL and bench.
+
+Four more caught
+----------------
+
+Four survivors of the general draw were answered by the bench, with the
+RTL unchanged (run: ``signoff run signoff/vimba_core.toml --only mutants
+-j 3``, 1,838 s):
+
+=== ========================================= ===============================
+#   Place and fault                           Caught by
+=== ========================================= ===============================
+9   fft_scheduler, channel enable stuck 1 in  test=workload clears CHAN_EN in
+    the busy banks                            the cycle of channel 7's last
+                                              bank write; the banks then stay
+                                              busy and frame sync stops
+11  tracking_cordic, normalized y never       test=workload steps channel 4's
+    loaded                                    carrier by 0.2 carrier spacings;
+                                              soft bytes fall from 12 to 22
+                                              to 1 to 3
+14  clock gate's test enable stuck 0          test=estimate raises test_mode
+    (front end phase gate)                    for one clk edge and checks the
+                                              second acquisition's exact
+                                              estimate (-1542 against -1553)
+28  front_end_nco, sine magnitude bit 0       the same check (-1585 against
+    stuck 0                                   -1553)
+=== ========================================= ===============================
+
+The timed disable of mutant 9 is set by two figures found by watching the
+scheduler (a 55.5 ns pause of ring_clk and a write 18,011.4 ns after a
+channel 7 symbol end). They hold for this run's enables, delays and
+offsets only; if those change, the run still passes but stops reaching the
+cycle, as the bench's comment says.
+
+=================== =============== ===============
+Figure              Before          After
+=================== =============== ===============
+general draw        22 of 30        26 of 30
+control draw        16 of 20        16 of 20
+coverage, lines     98.71%          99.07%
+coverage, branches  97.34%          97.98%
+bench runs together 77 s            78 s
+=================== =============== ===============
+
+Left: 0 (the capture-strength precision needs capture 2 stronger than
+capture 1 with both disagreeing, which the periodic stream never gives),
+7 (unreachable: each TMCC update follows the one FFT that restarted the
+measurement), 10 (the stage register after stage 8 is read only while the
+job is active, and every job reloads it; the proof did not finish) and 29
+(one twiddle bit, which needs an exact FFT check that the closed loop's
+unknown phase hides). The chip level's draw was not run here.

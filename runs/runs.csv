@@ -17,3 +17,8 @@ chip-03-partition-views,pads and the routed partition's signed views,detailed ro
 core-13-electrical-eco,RTL,routed with electrical ECO (worst of four modes),0.088,0.00,0.052,81,0,878973,core-13-electrical-eco.rst
 core-14-frozen-outline,RTL,routed with hold ECO and views (worst of four modes),0.178,0.00,0.059,84,1,887000,core-14-frozen-outline.rst
 core-15-frozen-ecos,RTL,routed with hold and electrical ECOs (sign-off slack),-0.403,-0.40,0.060,59,0,884000,core-15-frozen-ecos.rst
+core-16-test-budgets,frozen RTL,routed with ECOs (sign-off slack),0.150,0.00,0.039,139,0,883304,core-16-sample-bus-budgets.rst
+core-17-sample-hold,frozen RTL,routed with ECOs (sign-off slack),0.082,0.00,0.050,145,0,877491,core-16-sample-bus-budgets.rst
+core-18-zero-overflow,frozen RTL,routed with ECOs (flow timing),0.720,0.00,0.055,0,0,881437,core-18-zero-overflow.rst
+core-19-last-electrical,frozen RTL,routed with ECOs (sign-off slack),0.135,0.00,0.030,0,0,881474,core-18-zero-overflow.rst
+core-20-port-buffers,frozen RTL,routed with ECOs (sign-off slack),0.175,0.00,0.047,0,0,875954,core-18-zero-overflow.rst
