@@ -219,4 +219,13 @@ scan      1          1 while shifting
 In function both pins must be tied low on the board. In scan the four
 chains shift on clk at 25 MHz (40 ns). scan_in[3:0] change 0 to 16 ns
 after the rising edge of clk. scan_out[3:0] leave 16 ns of the cycle to
-the tester, so they are valid into 10 pF within 24 ns of the edge.
+the tester, so they are valid into 10 pF within 24 ns of the edge. In the
+capture cycle the other inputs change 0 to 16 ns after the edge, except
+s_data[9:0] and s_strobe, which must be stable by 8 ns because the sample
+interface also captures on the falling edge of clk. s_clk and ring_clk are
+not used in scan and may be held at either level.
+
+The partition's Liberty views describe its functional clocking. In scan its
+sample and ring domains run on clk through the clock muxes, which a single
+view cannot express, so scan timing across the chip is taken from flat
+timing of both netlists (``make flat-timing``).

@@ -4,6 +4,7 @@ module full_frame_tb;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
+  logic       test_mode = 1'b0;
   logic       s_clk = 1'b0;
   logic       s_strobe = 1'b0;
   logic [9:0] s_data = 10'd0;
@@ -19,7 +20,7 @@ module full_frame_tb;
   vimba_chip dut (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_en   (1'b0),
     .scan_in   (4'd0),
     .s_clk     (s_clk),
