@@ -40,7 +40,7 @@ PDN_OUT = $(BUILD)/pdn
 GLOBAL_OUT = $(BUILD)/place_global
 DETAIL_OUT = $(BUILD)/place_detail
 
-.PHONY: all synth floorplan pdn place place-global cts repair spares global-route route eco eco2 final gds views ci-flow equiv floorplan-check pad-delays \
+.PHONY: all synth floorplan pdn place place-global cts repair spares global-route route eco eco2 final gds core-picture views ci-flow equiv floorplan-check pad-delays \
         floorplan-check-fails flow-checks flow-checks-fails clean FORCE
 .DELETE_ON_ERROR:
 
@@ -269,6 +269,12 @@ $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.odb scripts/merge_gds.py
 
 gds: $(FINAL_DIR)/final.gds
 
+# the committed picture, from the final GDS
+doc/images/vimba_core.png: $(FINAL_DIR)/final.gds flow/chip/layout_image.py
+	$(PYTHON_EXE) flow/chip/layout_image.py --gds $< --lyp $(PLATFORM_DIR)/sg13g2.lyp --png $@ --size 320
+
+core-picture: doc/images/vimba_core.png
+
 # LEF and Liberty of the routed partition, a session for each corner, from
 # the constraints without their input drivers, in the layout mode
 VIEWS_OUT ?= $(BUILD)/views
@@ -425,7 +431,7 @@ flat-timing:
 
 # every level from the sources to GDS, the sign-off command on both, then the
 # project's own checks on the final netlists and layouts
-signoff: gds views chip
+signoff: gds core-picture views chip
 	@status=0; \
 	$(SIGNOFF) run signoff/vimba_core.toml || status=1; \
 	$(SIGNOFF) run signoff/vimba_chip.toml || status=1; \
