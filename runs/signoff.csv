@@ -1,0 +1,16 @@
+name,figure,value
+vimba_core,bench_symbol_cycles,2492
+vimba_core,cell_area_um2,875954
+vimba_core,core_area_um2,3.29205e+06
+vimba_core,die_area_um2,3.29205e+06
+vimba_core,excepted_endpoints,1776
+vimba_core,exceptions,17
+vimba_core,hold_slack_ns,0.046867
+vimba_core,max_delays_ns,8.695
+vimba_core,multicycles,3
+vimba_core,period_ns,8.695
+vimba_core,power_mw,37.2258
+vimba_core,setup_slack_ns,0.175361
+vimba_core,synth_cells,39631
+vimba_core,timed_endpoints,89483
+vimba_core,wire_length_um,3.75668e+06
