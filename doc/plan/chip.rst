@@ -79,7 +79,12 @@ that wire reaches: s_data[0] and s_data[2], 1.56 and 1.23 mm from their
 pins, drove 526 and 620 fF. The sample bus pads spread along the whole west
 side, while the partition's sample pins stand above its west column.
 s_data[0] to s_data[4], scan_in[0] and scan_in[2] get a buffer; clock pads
-never do. The rest of the rows is closed with plain filler cells.
+never do. An output pad more than 800 um from the partition's pin gets one
+in the row beside that pin, so that the partition's own driver sees a short
+wire: flat timing had found alert[4] 0.134 ns late at the slow corner, its
+partition driver (an sg13g2_inv_1) taking 1.1 ns into the wire to a pad
+819 um away. alert[0] to alert[4], lock[0], ring_out and scan_out[3] get
+one. The rest of the rows is closed with plain filler cells.
 
 Power
 ~~~~~

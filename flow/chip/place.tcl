@@ -118,6 +118,50 @@ foreach inst [$block getInsts] {
   incr buffers
   puts "place: [$inst getName] buffered, [ord::dbu_to_microns $distance] um from the partition's pin"
 }
+
+# An output pad far from the partition's pin likewise gets a buffer, in the
+# row beside that pin, so that the partition's own driver sees a short wire.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] != "PAD_OUTPUT"} continue
+  set iterm [$inst findITerm c2p]
+  if {$iterm == "NULL" || [set net [$iterm getNet]] == "NULL"} continue
+  set source ""
+  foreach driver [$net getITerms] {
+    if {[$driver getInst] == $core} {
+      set source $driver
+    }
+  }
+  if {$source eq ""} continue
+  set pin [$source getBBox]
+  set far [$iterm getBBox]
+  set distance [expr {(abs([$pin xMin] + [$pin xMax] - [$far xMin] - [$far xMax]) \
+    + abs([$pin yMin] + [$pin yMax] - [$far yMin] - [$far yMax])) / 2}]
+  if {$distance <= $reach} continue
+
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $buffer_width / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $buffer_height / 2}]
+  if {[$pin xMin] <= [$core_box xMin]} {
+    set x [expr {[$core_box xMin] - $gap - $buffer_width}]
+  } elseif {[$pin xMax] >= [$core_box xMax]} {
+    set x [expr {[$core_box xMax] + $gap}]
+  } elseif {[$pin yMin] <= [$core_box yMin]} {
+    set y [expr {[$core_box yMin] - $gap - $buffer_height}]
+  } else {
+    set y [expr {[$core_box yMax] + $gap}]
+  }
+  set name [regsub {^u_pad_} [$inst getName] ""]
+  set core_net [odb::dbNet_create $block "${name}_core"]
+  $source disconnect
+  $source connect $core_net
+  set buffer [odb::dbInst_create $block $buffer_master "u_buffer_$name"]
+  [$buffer findITerm A] connect $core_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend diodes [list $buffer $source $::env(DIODE_MAX_DISPLACEMENT)]
+  incr buffers
+  puts "place: [$inst getName] buffered at the partition, [ord::dbu_to_microns $distance] um from its pin"
+}
 puts "place: $core_inputs antenna diodes at the partition's inputs, $pad_diodes at output pads, $buffers pad buffers"
 global_connect
 
