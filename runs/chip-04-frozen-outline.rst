@@ -57,3 +57,38 @@ from the partition's own whole run once it exists. The open items are the
 partition's ring_clk pin in shift and capture: a block takes one Liberty
 view for every mode, so the views of its test clocking cannot be given,
 and flat timing times those modes instead.
+
+Flat timing
+-----------
+
+Flat timing of both netlists with both levels' extracted parasitics
+(``scripts/flat_timing.py``, the core's whole sign-off run on core-20 and
+the chip's sign-off parasitics of chip-08) missed setup at alert[4] in func
+and mbist at the slow corner, which the partition's Liberty view had not
+shown::
+
+   1.0983    4.6854 ^ u_core/rebuffer15142/Y (sg13g2_inv_1)
+   5.5784   10.2637 ^ u_pad_alert_4/pad (sg13g2_IOPadOut16mA)
+            -0.1337   slack (VIOLATED)
+
+The partition's last inverter drove the wire to a pad 819 um away. Output
+pads more than 800 um from their partition pin now get an sg13g2_buf_8 in
+the row beside that pin (chip-09, eight pads). Flat timing then passes in
+every mode and corner:
+
+========= ================ =============== ===============
+Mode      Corner           Setup WNS (ns)  Hold WNS (ns)
+========= ================ =============== ===============
+func      slow             +0.175          +0.251
+func      typical          +3.526          +0.111
+func      fast             +4.451          +0.047
+shift     slow             +3.426          +0.251
+shift     typical          +3.579          +0.111
+shift     fast             +3.611          +0.047
+mbist     as func
+capture   as shift
+========= ================ =============== ===============
+
+The timer reports 1,337 drivers without parasitics: the unused outputs of
+the spare cells (118 groups) and of the SRAMs' unread ports, and the chip's
+ports, none of which lies on a timed path.

@@ -23,3 +23,4 @@ core-18-zero-overflow,frozen RTL,routed with ECOs (flow timing),0.720,0.00,0.055
 core-19-last-electrical,frozen RTL,routed with ECOs (sign-off slack),0.135,0.00,0.030,0,0,881474,core-18-zero-overflow.rst
 core-20-port-buffers,frozen RTL,routed with ECOs (sign-off slack),0.175,0.00,0.047,0,0,875954,core-18-zero-overflow.rst
 chip-08-pad-buffers,pads and the partition of core-20,detailed route and GDS with fill,0.124,0.00,1.032,0,,410,chip-04-frozen-outline.rst
+chip-09-output-buffers,pads and the partition of core-20,detailed route and GDS with fill,1.121,0.00,1.032,0,,,chip-04-frozen-outline.rst
