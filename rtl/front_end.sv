@@ -560,14 +560,14 @@ module front_end (
   // the schedule needs 13 cycles between samples; in test mode the sample
   // flops run on clk and deliver faster, with no functional result expected
   property sample_spacing;
-    @(posedge clk) disable iff (test_mode) smp_valid |-> (step[12:1] == '0);
+    @(posedge clk) disable iff (test_mode || !rst_n) smp_valid |-> (step[12:1] == '0);
   endproperty
 
   assert property (sample_spacing);
 
   // horner results stay within 15 bits
   property horner_range;
-    @(posedge clk) (step[8] || step[9] || step[10] || step[11]) |->
+    @(posedge clk) disable iff (!rst_n) (step[8] || step[9] || step[10] || step[11]) |->
       (horner_sum[16:14] == '0 || horner_sum[16:14] == '1);
   endproperty
 
