@@ -168,6 +168,20 @@ name = ["u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_scan_out_2/pad", 
         "u_pad_lock_4/pad", "u_pad_lock_5/pad", "u_pad_lock_6/pad", "u_pad_lock_7/pad"]
 reason = "the board load of 10 pF exceeds the output pad's Liberty limit and stays within its tables"
 
+# crossings into the partition, whose inside its own run judges
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously and released inside the partition through the reset synchronizer (vimba_reset_sync) of each domain, which the partition's own run checks as a reset crossing"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in[0]"]
+modes = ["func", "mbist"]
+reason = "scan_in[0] reaches only the scan data pin of chain 0's first flop, an s_clk sample flop, which scan_en = 0 deselects outside the test modes"
+
+
 # The supplies enter where each piece of a core supply pad's strap meets
 # the pad, as the floorplan lists them in supply_sources.csv.
 [power]
