@@ -34,7 +34,10 @@ export IO_BONDPAD_NAME = bondpad_70x70
 export IO_BONDPAD_OFFSET_X = 5.0
 export PLACE_SITE = CoreSite
 export DIODE_ROWS = 6
-export DIODE_ROW_HALO = 1.0
+# the rows keep 3.5 um from the partition, whose edge cells and SRAMs have
+# wells there: at 1 um the kit found NWell (NW.b1, 1.8 um) and nBuLay
+# (NBL.c, 3.2 um) spacing faults between the two levels
+export DIODE_ROW_HALO = 3.5
 export DIODE_CELL = sg13g2_antennanp
 
 # power grid

@@ -54,8 +54,9 @@ From the pad edge  Contents
 7 to 19 um         VDD ring, 12 um
 19 to 24 um        spacing
 24 to 36 um        VSS ring, 12 um
-38 to 60 um        five or six cell rows for the antenna diodes, cut 1 um
-                   short of the partition
+38 to 60 um        five or six cell rows for the antenna diodes and pad
+                   buffers, cut 3.5 um short of the partition, whose wells
+                   need that distance from the rows' wells
 ================== =========================================================
 
 The ring runs on TopMetal2 along the north and south sides and on
