@@ -319,14 +319,17 @@ unclocked register in every mode.
 Decap cells fill the free row space after global routing and before
 detailed routing, and fill cells the gaps too narrow for a decap cell. A
 hold ECO after routing removes decap and fill within 15 um of each pin it
-mends and refills with fill cells only.
+mends and refills with fill cells only. The ECO stage runs the hold ECO in
+each mode, an electrical ECO for loads and slews near their limits, the
+hold ECO again, and the electrical ECO once more for the nets that the last
+hold cells load.
 
 Routing
 ~~~~~~~
 
 Signals route on Metal2 to Metal5 on tracks of 0.48 um in x and 0.42 um in y,
 the pitches of the sites and of the cells' pins. Global routing holds back
-30% of Metal2 and 10% of Metal3 and nothing above. Every signal into a strip
+25% of Metal2 and 10% of Metal3 and nothing above. Every signal into a strip
 channel crosses its mouth on Metal3 or Metal5, and at the first estimates
 these mouths were the only congested places.
 
