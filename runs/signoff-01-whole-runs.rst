@@ -133,8 +133,10 @@ The well rules sit along the partition's edges (x 380.04 and 2195.76 um):
 the chip's rows were cut 1 um short of the partition, and their cells'
 wells came too close to those of the partition's edge cells and SRAMs. The
 rows now keep 3.5 um. GFil.j comes from the project's own Activ and GatPoly
-fill, whose bars may end inside the Activ squares; the two Metal5 markers
-at the partition's south edge were not read yet. Density passed: the
+fill, whose bars may end inside the Activ squares. The two Metal5 markers
+lie inside the partition's GDS at its south edge: where the electrical ECO
+clips the supply shapes to the outline, the Metal5 of two strap via stacks,
+which it does not clip, is left with a notch under 0.21 um. Density passed: the
 partition's gaps get their own metal fill now.
 
 The drop with the partition's current (37.2 mW, from its own whole run) is
