@@ -136,7 +136,14 @@ rows now keep 3.5 um. GFil.j comes from the project's own Activ and GatPoly
 fill, whose bars may end inside the Activ squares. The two Metal5 markers
 lie inside the partition's GDS at its south edge: where the electrical ECO
 clips the supply shapes to the outline, the Metal5 of two strap via stacks,
-which it does not clip, is left with a notch under 0.21 um. Density passed: the
+which it does not clip, is left with a notch under 0.21 um.
+
+The DRC of the chip rebuilt with the 3.5 um row cut (chip-10, ``signoff run
+signoff/vimba_chip.toml --only drc -j 8``, 1,561 s) no longer reports
+NW.b1, NBL.c, NBL.d, M5.b or M5.e; only GFil.j remains (6,237 markers).
+The Metal5 markers had involved the partition's via stacks at its south
+edge, but they did not come back once the rows kept away from the
+partition, so the via stacks were left as they are. Density passed: the
 partition's gaps get their own metal fill now.
 
 The drop with the partition's current (37.2 mW, from its own whole run) is
