@@ -50,8 +50,14 @@ if {$test_clocking} {
   # s_clk and ring_clk are no clocks here: the muxes pass clk, and the tester
   # holds both pins within the scan inputs' budget
   set held_clocks [get_ports {s_clk ring_clk}]
-  set_input_delay {*}$core -max $budget(scan_in_max) $held_clocks
-  set_input_delay {*}$core -min $budget(scan_in_min) $held_clocks
+  if {$hier eq ""} {
+    set_input_delay {*}$core -max $budget(scan_in_max) $held_clocks
+    set_input_delay {*}$core -min $budget(scan_in_min) $held_clocks
+  } else {
+    # the partition's view takes both pins for clocks, so the chip holds them;
+    # either level serves, since the muxes pass clk
+    set_case_analysis 0 $held_clocks
+  }
 }
 
 # scan_en settles long before the first shift edge; in the layout mode it is

@@ -110,18 +110,6 @@ name = "s_strobe"
 modes = ["shift", "capture"]
 input_ns = [0.0, 8.0]
 
-# s_clk and ring_clk in shift and capture, where the muxes pass clk and the
-# tester holds them
-[[timing.port]]
-name = "s_clk"
-modes = ["shift", "capture"]
-input_ns = [0.0, 16.0]
-
-[[timing.port]]
-name = "ring_clk"
-modes = ["shift", "capture"]
-input_ns = [0.0, 16.0]
-
 [[timing.port]]
 name = "ring_in"
 modes = ["shift", "capture"]

@@ -226,7 +226,9 @@ the tester drives s_data and s_strobe by 8.0 ns after the clk edge at the pin
 (20% of the period, 8.7 ns at the core's ports), which leaves the
 falling-edge half the same 12 ns that the rising-edge half has at 40%. In
 those modes s_clk and ring_clk are no clocks, since the muxes pass clk, and
-the tester holds both pins within the scan inputs' budget. Outside the test
+the tester holds both pins within the scan inputs' budget. The chip's
+constraints hold them at a constant level instead, because the partition's
+Liberty view takes both for clock pins. Outside the test
 modes the partition gates scan_out[3:0] with test_mode, so the chip's scan
 outputs are constant there.
 
