@@ -56,6 +56,26 @@ task automatic wait_symbol_end(input int channel);
   while (bus_slot != 0 || ((bus_sample + longint'(chan_delay[channel])) % longint'(stream_symbol[source])) != 0);
 endtask
 
+task automatic wait_symbol_middle(input int channel);
+  int source;
+  source = chan_source[channel];
+  do @(posedge s_clk);
+  while (bus_slot != 0 || ((bus_sample + longint'(chan_delay[channel])) % longint'(stream_symbol[source])) !=
+         stream_symbol[source] / 2);
+endtask
+
+// waits for the next soft byte of a channel, for at most two symbols
+task automatic wait_soft_byte(input int channel, input string what);
+  logic [31:0] state;
+  logic [31:0] first;
+  realtime start;
+  reg_read(REG_FRAME_STATE + channel, first);
+  start = $realtime;
+  do reg_read(REG_FRAME_STATE + channel, state);
+  while (state[7:0] == first[7:0] && $realtime - start < 2.0 * symbol_ns(guard_samples(channel)));
+  check(state[7:0] != first[7:0], $sformatf("%s: channel %0d wrote no soft byte", what, channel));
+endtask
+
 // reads the state of one channel in mask per frame until one is past the
 // search, at most four frames after it; the response to the last read is
 // left in the chip
@@ -346,8 +366,7 @@ task automatic stop_samples();
   longint skipped;
   reg_read(REG_SERVICE_MAX, data);
   check(data[15:0] != 16'd0, "SERVICE_MAX is 0 before the stop");
-  wait_symbol_end(0);
-  wait_us(symbol_ns(guard_samples(0)) / 2000.0);
+  wait_symbol_middle(0);
   check(irq == 1'b0, "irq high before the stop");
   @(negedge s_clk);
   s_clk_running = 1'b0;
@@ -373,15 +392,33 @@ task automatic stop_samples();
   check(irq == 1'b0, "irq high after SAMPLE_LOSS was cleared");
 endtask
 
-// symbol watchdog of the locked channels in mask
+// symbol watchdog of the locked channels in mask, at G = 16. The watchdog
+// counts 64 ticks of 4,600 cycles, so symbols of 288,400 cycles, just under
+// its 289,800, must keep every lock whatever the tick phase. Each channel
+// gets two whole ones, whose starts lie 3,200 cycles apart in the tick
+// phase. A symbol is 1,056 samples of eight words.
+localparam int CLOSE_SYMBOL_CYCLES = 288400;
+
 task automatic slow_samples(input logic [7:0] mask);
   logic [31:0] data;
   longint slowed;
+  longint last_end;
   lock_fell = 8'd0;
+  s_clk_period = real'(CLOSE_SYMBOL_CYCLES) * clk_step / (8.0 * 1056.0);
+  last_end = 0;
+  for (int channel = 0; channel < 8; channel++) begin
+    longint length;
+    longint next_end;
+    if (!mask[channel]) continue;
+    length = longint'(stream_symbol[chan_source[channel]]);
+    next_end = bus_sample + length - (bus_sample + longint'(chan_delay[channel])) % length;
+    if (next_end + 2 * length > last_end) last_end = next_end + 2 * length;
+  end
+  // 64 samples more for the FFT and tracking of the last one
+  while (bus_sample < last_end + 64) @(posedge s_clk);
+  check(lock_fell == 8'd0, $sformatf("lock fell on %b with symbols of %0d cycles", lock_fell, CLOSE_SYMBOL_CYCLES));
   s_clk_period = SLOW_S_CLK_NS;
   slowed = clk_cycles();
-  wait_cycles(140000);
-  check(lock_fell == 8'd0, $sformatf("lock fell on %b within 140,000 cycles of the slow-down", lock_fell));
   while (lock != 8'd0 && clk_cycles() - slowed < 800000) wait_cycles(1000);
   check(lock == 8'd0, $sformatf("lock %b 800,000 cycles after the slow-down", lock));
   reg_expect(REG_STICKY, 32'hFFFF_FFFF, {8'd0, mask, 16'd0}, "STICKY after the symbol watchdog");
@@ -469,14 +506,16 @@ task automatic run_resets();
   ring_expect_response(response, STATUS_DONE, REG_FRAME_STATE + 0, "frame state after DP_RESET");
   check(response[39:8] == 32'd0, $sformatf("FRAME_STATE 0 reads %08h after DP_RESET", response[39:8]));
 
-  // the one relock of this run
-  wait_lock(8'h7F, 30000.0, "resets: after DP_RESET", locked);
-  for (int channel = 0; channel < 7; channel++) check_frequency(channel, "after DP_RESET");
+  // the one relock of this run, with channel 7 enabled again so that the
+  // symbol watchdog of every channel is tried
+  reg_write(REG_CHAN_EN, 32'hFF);
+  wait_lock(8'hFF, 30000.0, "resets: after DP_RESET", locked);
+  for (int channel = 0; channel < 8; channel++) check_frequency(channel, "after DP_RESET");
   reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY after the relock");
   if (!locked) return;
 
   // symbol watchdog
-  slow_samples(8'h7F);
+  slow_samples(8'hFF);
   reg_write(REG_STICKY, 32'hFFFF_FFFF);
   reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY cleared after the symbol watchdog");
 
@@ -484,22 +523,28 @@ task automatic run_resets();
   reg_read(REG_SERVICE_MAX, data);
   check(data[15:0] != 16'd0, "SERVICE_MAX is 0 after tracked symbols");
   reg_write(REG_CONTROL, 32'h2);
+  bus_drop_strobe = 1'b1;
+  bus_last_slot = 4;
   reg_expect(REG_CHAN_STATUS + 0, 32'hFFFF_FFF0, 32'd0, "clk register during sample reset");
   wait_us(20.0);
   check(lock == 8'd0, $sformatf("lock %b during sample reset", lock));
   check(irq == 1'b1, "irq low during sample reset");
   reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'h1, "STICKY during sample reset");
   reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h2, "CONTROL during sample reset");
-  reg_expect(REG_CHAN_EN, 32'hFFFF_FFFF, 32'h7F, "CHAN_EN during sample reset");
+  reg_expect(REG_CHAN_EN, 32'hFFFF_FFFF, 32'hFF, "CHAN_EN during sample reset");
   reg_expect(REG_CHAN_STATUS + 0, 32'hFFFF_FFFF, STATE_WAIT1, "channel 0 state during sample reset");
   reg_read(REG_SERVICE_MAX, data);
   check(data[15:0] != 16'd0, "SERVICE_MAX cleared by the sample reset");
   reg_write(REG_CONTROL, 32'h0);
+  // the strobe comes back three words off its old phase, which a slot count
+  // cleared by the reset takes as slot 0
+  bus_drop_strobe = 1'b0;
   wait_us(10.0);
+  reg_expect(REG_STICKY, 32'h2, 32'd0, "SLOT_ERROR after a sample reset that moved the strobe");
   reg_write(REG_STICKY, 32'hFFFF_FFFF);
 
   // samples resume: capture 1 of every channel completes
-  for (int channel = 0; channel < 7; channel++) wait_state_left(channel, STATE_WAIT1, 4000.0, "after sample reset");
+  for (int channel = 0; channel < 8; channel++) wait_state_left(channel, STATE_WAIT1, 4000.0, "after sample reset");
   reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY after sample reset");
   reg_expect(REG_FRAME_STORE + 2 * SCRATCH_ROW, 32'hFFFF_FFFF, 32'h1234_5678, "frame store after sample reset");
 
@@ -692,12 +737,49 @@ task automatic wait_mbist_done(input string what, output logic [31:0] data);
 endtask
 
 // memory test in the first FFTs; the relock after it is the acquisition at
-// G = 128: +-397 Hz and +-16 carriers at spread timings on channels 0 to 3,
-// and channels 4 to 7 at one timing so that their FFTs run back to back.
-// Then s_clk stops in the middle of a symbol.
+// G = 128: +-397 Hz and +-16 carriers on channels 0 to 3, and channels 4 to 7
+// at one timing so that their FFTs run back to back, eight samples after
+// channel 1. Then the FFT order and the service time of a lone channel, and
+// s_clk stops in the middle of a symbol. The delays start each channel on a
+// symbol of the stream from which it locks within about 15 ms of the release.
 
 int mbist_offsets[8] = '{6556, -6556, 262144, -262144, 122061, -93389, 181862, -222822};
-int mbist_delays[8] = '{200, 1797, 3394, 4991, 700, 1980, 3260, 4540};
+int mbist_delays[8] = '{200, 1988, 2114, 4991, 5820, 1980, 3260, 4540};
+
+// channels 4 to 7 become ready while the FFT of channel 1 runs, so round
+// robin after channel 1 must serve channel 4 before channel 7
+task automatic check_fft_order();
+  logic [11:0] addrs[$];
+  logic [31:0] earlier[$];
+  logic [31:0] now[$];
+  realtime start;
+  bit seen;
+  addrs = '{REG_FRAME_STATE + 4, REG_FRAME_STATE + 7};
+  wait_symbol_end(0);
+  reg_read_burst(addrs, earlier);
+  wait_symbol_end(1);
+  start = $realtime;
+  do reg_read_burst(addrs, now);
+  while (now[1][7:0] == earlier[1][7:0] && $realtime - start < 500000.0);
+  seen = now[1][7:0] != earlier[1][7:0];
+  check(seen, "FFT order: channel 7 wrote no soft byte after its symbol end");
+  if (seen) check(now[0][7:0] != earlier[0][7:0], "FFT order: channel 7 was served before channel 4");
+endtask
+
+// with every other channel off, channel 0 takes FFTs one after the other, and
+// each service time stays below the limit
+task automatic check_lone_service();
+  logic [31:0] data;
+  reg_write(REG_CHAN_EN, 32'h01);
+  reg_write(REG_SERVICE_MAX, 32'd0);
+  wait_soft_byte(0, "lone channel");
+  wait_soft_byte(0, "lone channel");
+  reg_read(REG_SERVICE_MAX, data);
+  check(data[15:0] > 2370 && data[15:0] <= SERVICE_LIMIT,
+        $sformatf("lone channel: SERVICE_MAX %0d cycles, expected above one FFT and at most %0d", data[15:0],
+                  SERVICE_LIMIT));
+  reg_write(REG_CHAN_EN, 32'hFF);
+endtask
 
 task automatic run_mbist();
   logic [31:0] data;
@@ -760,6 +842,8 @@ task automatic run_mbist();
   check(lock_fell == 8'd0, $sformatf("acquisition: lock fell on %b", lock_fell));
   reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, "STICKY after the acquisition");
 
+  check_fft_order();
+  check_lone_service();
   stop_samples();
 
   // the result survives a datapath reset and clears with rst_n
@@ -1017,4 +1101,34 @@ task automatic run_test_mode();
   wait_cycles(200);
   reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'h2, "test mode: STICKY after a strobe at slot 2");
   test_bus = 1'b0;
+
+  check_mbist_timing();
+endtask
+
+// The memory test with the ring on clk. DONE rises 5,126 edges after the
+// edge that takes the start pulse, which comes three edges after the START
+// frame ends, and the status word is taken every six clk cycles. The read
+// below is the last whose snapshot cannot be younger than that edge, so it
+// must find DONE low; one cycle later it finds DONE in one of the six phases
+// that the starts, one cycle apart against the snapshots, go through.
+localparam int MBIST_EARLY_CYCLES = 5078;
+
+task automatic check_mbist_timing();
+  logic [55:0] response;
+  for (int shift = 0; shift < 6; shift++) begin
+    wait_cycles(RING_GAP_TEST);
+    do @(posedge clk);
+    while (clk_cycles() % 6 != shift);
+    ring_xfer(ring_word(OP_WRITE, REG_MBIST, 32'h1), response);
+    repeat (MBIST_EARLY_CYCLES) @(posedge clk);
+    ring_xfer(ring_word(OP_READ, REG_MBIST, 32'd0), response);
+    ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+    ring_expect_response(response, STATUS_DONE, REG_MBIST, "test mode: MBIST before DONE");
+    check(response[39:8] == 32'h2000,
+          $sformatf("test mode: MBIST reads %08h, expected HOLD without DONE (start phase %0d)", response[39:8],
+                    shift));
+    reg_expect(REG_MBIST, 32'hFFFF_FFFF, 32'h3000, "test mode: MBIST after the test");
+  end
+  reg_write(REG_MBIST, 32'h2);
+  reg_expect(REG_MBIST, 32'hFFFF_FFFF, 32'h1000, "test mode: MBIST after RELEASE");
 endtask

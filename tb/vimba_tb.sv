@@ -223,6 +223,9 @@ module vimba_tb;
   int bus_slot = 0;
   int bus_extra_strobe = -1;
   bit bus_drop_strobe = 1'b0;
+  // last slot of the current sample; a lower value cuts one sample short
+  // and moves the strobe against the s_clk edges
+  int bus_last_slot = 7;
 
   initial begin
     logic [19:0] word;
@@ -236,9 +239,10 @@ module vimba_tb;
       @(negedge s_clk);
       #(BUS_DELAY_NS);
       s_data = word[9:0];
-      if (bus_slot == 7) begin
+      if (bus_slot >= bus_last_slot) begin
         bus_slot = 0;
         bus_sample++;
+        bus_last_slot = 7;
       end else begin
         bus_slot++;
       end
