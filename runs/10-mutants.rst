@@ -92,3 +92,69 @@ measurement), 10 (the stage register after stage 8 is read only while the
 job is active, and every job reloads it; the proof did not finish) and 29
 (one twiddle bit, which needs an exact FFT check that the closed loop's
 unknown phase hides). The chip level's draw was not run here.
+
+The chip's draw
+---------------
+
+The chip's configuration draws its own 30 mutants over the same RTL and
+bench. Its first run (in the whole run on chip-09) caught 21, below the
+bar of 26. Five of its nine survivors were answered by new pin-level
+checks, each first seen to fail on a hand-planted copy of the mutation:
+
+=== ========================================= ===============================
+#   Place and fault                           Caught by
+=== ========================================= ===============================
+15  mbist_ctrl, DONE decoded from the state   test=test_mode starts MBIST at
+    next to DONE                              six phases against the status
+                                              snapshot and reads MBIST 5,078
+                                              cycles later, where DONE must
+                                              still be low
+17  status_service, previous measurement      test=mbist enables channel 0
+    valid taken from an idle slot             alone, whose SERVICE_MAX must
+                                              lie in (2,370, 3,000]; the
+                                              mutant reads 65,535
+19  fft_scheduler, round-robin pointer bit 2  test=mbist puts channel 1 eight
+    stuck 1                                   samples ahead of channels 4 to
+                                              7; channel 4's soft byte must
+                                              come before channel 7's
+20  status_watchdog, expiry on every cycle    test=resets gives all eight
+    at the last tick count                    channels two symbols of 288,400
+                                              cycles, just under the
+                                              watchdog's 289,800; no lock may
+                                              fall
+24  sample_if, sample reset request never     test=resets moves the strobe by
+    reaches the s_clk domain                  three words during the sample
+                                              reset; STICKY's slot error must
+                                              stay clear after release
+=== ========================================= ===============================
+
+The mbist run's stream delays were moved at the same time, so that all
+eight channels lock about 15 ms after the release instead of 24.5 ms,
+which shortens that run by 6 ms of simulated time.
+
+=================== =============== ===============
+Figure              Before          After
+=================== =============== ===============
+chip general draw   21 of 30        26 of 30
+chip control draw   14 of 20        15 of 20
+core general draw   26 of 30        26 of 30
+core control draw   16 of 20        16 of 20
+coverage            99.07%, 97.98%  99.07%, 97.98%
+=================== =============== ===============
+
+Runs: ``signoff run signoff/vimba_chip.toml --only mutants -j 4`` (1,580 s)
+and ``signoff run signoff/vimba_core.toml --only mutants -j 4`` (1,843 s),
+and ``--only bench,coverage`` on the core for the coverage figures.
+
+Left in the chip's draw: 6 (the working-scale exponent must reach 13,
+and the OFDM streams reach 8 at GAIN 0 and 10 to 11 at GAIN 3 to 7,
+because the front end saturates at +-127), 9 (bit 1 of a 25-bit sum in the
+tracking multiplier, which the soft values and pilots, from bit 7 up,
+never see), 28 (an extra port-B read in BIST write cycles re-reads the
+address just read, so the read register keeps the same word) and 30 (the
+interpolator coefficient matters only at a non-zero fractional delay, where
+it moves the front end's output by about one LSB, which needs a
+cycle-exact closed-loop model to check). Two new checks rest on exact
+timing: the MBIST read at 5,078 cycles and channel 1's lead of eight
+samples. If the ring crossing or the stream delays change, they fail
+rather than pass unseen.
