@@ -150,16 +150,16 @@ north band stayed below the 25% minimum on Metal2 and Metal5. Smaller fill
 (1 to 2 um shapes, 0.42 um from drawn metal and 0.6 um apart) is therefore
 added in every window of a layer below 30%, aligned to each gap, and never
 over an SRAM, a pad or the seal ring. Every window then holds at least
-29% on each metal. Activ and GatPoly fill is added outside every cell, 45 um inside the
-die edge, in the kit's shapes: 3.4 um Activ squares at a 5 um pitch and
-5.0 x 1.4 um GatPoly bars at 6.0 x 2.2 um, which may cross the squares as
-in the kit's filler, which is too slow for those two layers on a die of
-this size.
+29% on each metal. Activ and GatPoly fill is added outside every cell, 45 um
+inside the die edge, by the project's own script, since the kit's filler is
+too slow for those two layers on a die of this size. It places 3.4 um Activ
+squares at a 5 um pitch, and across each square a 4.1 x 3.0 um GatPoly bar
+that ends 0.35 um past both sides of the square and lies 0.2 um inside its
+top and bottom edges. No Activ edge then ends inside a bar short of the
+0.18 um end cap, and the bars of a row stay 0.9 um apart.
 
 The density rules hold for the whole die, so they depend on the
-partition. The top alone holds 20.2% Activ and 7.0% GatPoly of the die.
-With the partition's GDS, decap and fill included, the die holds 39.5%
-Activ and 17.8% GatPoly against minimums of 35% and 15%, and its worst
-800 um window 36.5% Activ. The metal fill does not yet reach the local
-minimum of 25% over the partition: 16 windows of Metal2, Metal3 and
-Metal5 lie between 19.7% and 24.9%.
+partition. The top alone holds 20.2% Activ of the die. With the
+partition's GDS, decap and fill included, the die holds 39.3% Activ and
+16.9% GatPoly against minimums of 35% and 15% (the kit's density deck in
+the sign-off DRC of chip-11), and its worst 800 um window 36.5% Activ.

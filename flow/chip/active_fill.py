@@ -2,17 +2,22 @@
 # Activ and GatPoly fill of the chip outside every cell and inside the seal
 # ring, in the kit's shapes. The kit's filler takes far too long for these
 # layers on a die of this size, so its metal fill runs alone and this adds
-# them. As in the kit's filler, the GatPoly bars may cross the Activ squares.
+# them. As in the kit's filler, GatPoly bars cross the Activ squares. Each bar
+# stays inside its square's height and ends 0.35 um past both of its sides,
+# so that no Activ edge ends inside a bar short of the kit's end cap of
+# 0.18 um. The bars of a row stay 0.9 um apart: joined into rows across the
+# die, they made the DRC's GatPoly checks run for over an hour.
 
 import argparse
 
 import klayout.db as db
 
-# layer, shape (um) and tile pitch (um)
-PATTERNS = {
-    "Activ": ((1, 22), (3.4, 3.4), (5.0, 5.0)),
-    "GatPoly": ((5, 22), (5.0, 1.4), (6.0, 2.2)),
-}
+ACTIV = (1, 22)
+GATPOLY = (5, 22)
+TILE = 5.0  # um, the tile pitch in x and y
+SQUARE = 3.4  # um, the Activ square, centred in its tile
+BAR_WIDTH = 4.1  # um, the GatPoly bar, centred in the tile
+BAR_HEIGHT = 3.0
 
 
 def main():
@@ -48,17 +53,19 @@ def main():
         area -= ring.sized(round(args.cell_margin / dbu))
     box = area.bbox()
 
-    # shapes on a fixed grid, each with its whole tile inside the free area
-    for name, (layer, (width, height), (pitch_x, pitch_y)) in PATTERNS.items():
-        step_x, step_y = round(pitch_x / dbu), round(pitch_y / dbu)
-        tiles = db.Region()
-        tiles.merged_semantics = False
-        for x in range(box.left - box.left % step_x, box.right, step_x):
-            for y in range(box.bottom - box.bottom % step_y, box.top, step_y):
-                tiles.insert(db.Box(x, y, x + step_x, y + step_y))
-        shapes = tiles.inside(area)
-        shapes.merged_semantics = False
-        shapes = shapes.sized((round(width / dbu) - step_x) // 2, (round(height / dbu) - step_y) // 2, 2)
+    # tiles on a fixed grid, each wholly inside the free area
+    step = round(TILE / dbu)
+    tiles = db.Region()
+    tiles.merged_semantics = False
+    for x in range(box.left - box.left % step, box.right, step):
+        for y in range(box.bottom - box.bottom % step, box.top, step):
+            tiles.insert(db.Box(x, y, x + step, y + step))
+    tiles = tiles.inside(area)
+    tiles.merged_semantics = False
+
+    squares = tiles.sized((round(SQUARE / dbu) - step) // 2)
+    bars = tiles.sized((round(BAR_WIDTH / dbu) - step) // 2, (round(BAR_HEIGHT / dbu) - step) // 2, 2)
+    for name, layer, shapes in (("Activ", ACTIV, squares), ("GatPoly", GATPOLY, bars)):
         top.shapes(layout.layer(*layer)).insert(shapes)
         print(f"active_fill: {shapes.count()} {name} shapes, {shapes.area() * dbu * dbu / 1e6:.3f} mm2")
 
