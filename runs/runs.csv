@@ -25,3 +25,4 @@ core-20-port-buffers,frozen RTL,routed with ECOs (sign-off slack),0.175,0.00,0.0
 chip-08-pad-buffers,pads and the partition of core-20,detailed route and GDS with fill,0.124,0.00,1.032,0,,410,chip-04-frozen-outline.rst
 chip-09-output-buffers,pads and the partition of core-20,detailed route and GDS with fill,1.121,0.00,1.032,0,,,chip-04-frozen-outline.rst
 chip-10-row-cut,pads and the partition of core-20,detailed route and GDS with fill,1.121,0.00,1.032,0,,,signoff-01-whole-runs.rst
+chip-11-gatpoly-fill,pads and the partition of core-20,detailed route and GDS with fill,1.121,0.00,1.032,0,0,,signoff-02-whole-runs-pass.rst

@@ -4,16 +4,16 @@ vimba_chip,cell_area_um2,598.752
 vimba_chip,core_area_um2,3.45301e+06
 vimba_chip,die_area_um2,6.63578e+06
 vimba_chip,excepted_endpoints,92
-vimba_chip,exceptions,17
-vimba_chip,hold_slack_ns,1.0324
+vimba_chip,exceptions,18
+vimba_chip,hold_slack_ns,1.032
 vimba_chip,max_delays_ns,8.695
 vimba_chip,multicycles,3
 vimba_chip,period_ns,8.695
 vimba_chip,power_mw,37.3167
-vimba_chip,setup_slack_ns,1.12078
+vimba_chip,setup_slack_ns,1.12075
 vimba_chip,synth_cells,45
 vimba_chip,timed_endpoints,122
-vimba_chip,wire_length_um,28298.3
+vimba_chip,wire_length_um,28307.8
 vimba_core,bench_symbol_cycles,2492
 vimba_core,cell_area_um2,875954
 vimba_core,core_area_um2,3.29205e+06

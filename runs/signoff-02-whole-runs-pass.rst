@@ -1,0 +1,105 @@
+Whole runs of both levels pass
+==============================
+
+After the first whole runs (see the record of those runs), the chip stayed
+open on its DRC (GFil.j), its own mutant draw and two rows of the
+command's constrained check in shift and capture. All three were answered,
+and whole runs of both levels on the same RTL and GDS then passed.
+
+Test clocks at the chip
+-----------------------
+
+The partition's Liberty view takes s_clk and ring_clk for clock pins,
+because it describes the functional clocking. In shift and capture the
+muxes pass clk and the tester holds both pins, so the chip's constraints
+gave them input budgets and no clock, and the constrained check found
+``u_core/ring_clk`` a register clock pin without a clock. The chip now
+holds both pins by case analysis in the test modes (either level serves);
+the core keeps their budgets. ``signoff run signoff/vimba_chip.toml --only
+constrained,exceptions,sdc,slack,clocks`` then passed 33 of 33 constrained
+items, and the two pending rows were removed.
+
+Activ and GatPoly fill
+----------------------
+
+GFil.j (6,237 markers on chip-09) came from the project's own fill, whose
+5.0 x 1.4 um GatPoly bars lay on a 6.0 x 2.2 um grid of their own and so
+ended inside the Activ squares at random offsets. Each bar now lies on its
+square's tile, 4.1 x 3.0 um, so it ends 0.35 um past both sides of the
+square and stays 0.2 um inside its top and bottom edges.
+
+A first version made the bars as wide as the tile, so that the bars of a
+row joined into long strips. The chip's DRC (``--only drc``) then ran for
+over an hour and was stopped. With the bars 0.9 um apart a second
+``--only drc`` ran out of memory in its front-end deck while the core's
+whole run shared the machine, but its density deck finished:
+
+=================== =============== ===============
+Die density         chip-09         chip-11
+=================== =============== ===============
+Activ               39.5%           39.25%
+GatPoly             17.8%           16.86%
+=================== =============== ===============
+
+The minimums are 35% and 15%. In the chip's whole run below, DRC ran 863
+rules and the density deck with no marker (2,008 s).
+
+Whole runs
+----------
+
+The core's whole run (``signoff run signoff/vimba_core.toml --record -j
+10`` from a clean clone of "Record the chip draw's five new catches and
+its four survivors", 43 minutes) and then the chip's (``signoff run
+signoff/vimba_chip.toml --record -j 8`` from a clean clone of "Lay the
+chip's GatPoly fill bars across the Activ squares", 34 minutes, with the
+core's report for its levels check) both passed::
+
+   SIGNOFF PASS vimba_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS vimba_chip: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The layouts were those of the build folder: the core rebuilt by make on
+the new constraints (its synthesized netlist, routed DEF, routed netlist,
+LEF and Liberty views equal those of core-20 byte for byte) and the chip
+rebuilt with the new fill (chip-11). lock reads not applicable from a
+clone outside the project's folder.
+
+=================================== ================= ================= =================
+Core figure                         slow              typical           fast
+=================================== ================= ================= =================
+setup WNS, func and mbist (ns)      +0.175            +1.957            +2.475
+setup WNS, shift and capture (ns)   +0.293            +1.321            +1.851
+hold WNS, every mode (ns)           +0.251            +0.111            +0.047
+=================================== ================= ================= =================
+
+=============================== =============================== ===============================
+Figure                          Core                            Chip
+=============================== =============================== ===============================
+power, workload                 37.2 mW                         37.3 mW
+static drop, VDD / VSS          1.20 mV / 1.34 mV (limit 1.1%)  0.79 mV / 1.16 mV (limit 0.4%)
+setup / hold on the views       as above                        +1.121 ns / +1.032 ns
+coverage, lines / branches      99.07% / 97.98%                 99.07% / 97.98%
+mutants, general / control      26 of 30 / 16 of 20             26 of 30 / 15 of 20
+bench runs together             89 s                            120 s
+DRC                             862 rules, 0 markers            863 rules and density, 0
+LVS                             13 of 13                        24 of 24
+=============================== =============================== ===============================
+
+The chip's DRC leaves out 836 markers where the kit's bond pad meets its
+I/O cell (Pad.fR on Metal2 to TopMetal2), inside cells that it reads as
+black boxes. The bench's runs are over the 40 s that the command names as
+the aim for gatesim and mutants; this is open.
+
+Own checks
+----------
+
+On the same build folder: ``make flat-timing`` passed every mode and
+corner (worst setup +0.175 ns in func and mbist at the slow corner, +3.424
+ns in shift and capture; worst hold +0.047 ns at the fast corner);
+``make targets-check`` passed 6 of 6 (utilization 55.8%, drop at 1.25
+times power 2.5 mV on VDD and 3.1 mV on VSS against 24 mV) and
+``targets-check-fails`` rejected all six targets of its bad fixture; ``make
+gate`` on the routed netlist passed scan shift through the four chains
+(1,795, 1,795, 1,794 and 1,794 flops), MBIST through the ring and the
+unknown-output check on netlist and RTL, and ``make gate-fails`` found
+each planted fault (a chain out of order, a stuck chain, one memory bit,
+a flop without reset).
