@@ -54,14 +54,84 @@ signoff/vimba_chip.toml --record -j 8`` from a clean clone of "Lay the
 chip's GatPoly fill bars across the Activ squares", 34 minutes, with the
 core's report for its levels check) both passed::
 
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  placement    3 of 3 items passed, 30 s
+   PASS  structure    6 of 6 items passed, 32 s
+   PASS  antenna      1 of 1 items passed, 52 s
+   PASS  grid         7 of 7 items passed, 78 s
+   PASS  bench        12 of 12 items passed, 91 s
+   PASS  crossings    9 of 9 items passed, 108 s
+   PASS  coverage     3 of 3 items passed, 114 s
+   PASS  equiv        6 of 6 items passed, 164 s
+   PASS  parasitics   3 of 3 items passed, 437 s
+   PASS  electrical   37 of 37 items passed, 438 s
+   PASS  corners      18 of 18 items passed, 495 s
+   PASS  slack        84 of 84 items passed, 516 s
+   PASS  routing      5 of 5 items passed, 993 s
+   PASS  exceptions   3 of 3 items passed, 1161 s
+   PASS  constrained  33 of 33 items passed, 1162 s
+   PASS  clocks       32 of 32 items passed, 1162 s
+   PASS  sdc          44 of 44 items passed, 1163 s
+   PASS  lvs          13 of 13 items passed, 1342 s
+   PASS  power        5 of 5 items passed, 1369 s
+   PASS  macros       19 of 19 items passed, 1371 s
+   PASS  gatesim      14 of 14 items passed, 1570 s
+   PASS  rtl          7 of 7 items passed, 2002 s
+   PASS  ir           2 of 2 items passed, 2050 s
+   PASS  drc          3 of 3 items passed, 2492 s
+   PASS  mutants      2 of 2 items passed, 2579 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS vimba_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 0 s
+   PASS  structure    6 of 6 items passed, 1 s
+   PASS  equiv        3 of 3 items passed, 1 s
+   PASS  rtl          3 of 3 items passed, 2 s
+   PASS  crossings    10 of 10 items passed, 4 s
+   PASS  antenna      1 of 1 items passed, 22 s
+   PASS  placement    3 of 3 items passed, 24 s
+   PASS  grid         11 of 11 items passed, 27 s
+   PASS  parasitics   3 of 3 items passed, 29 s
+   PASS  corners      18 of 18 items passed, 31 s
+   PASS  clocks       4 of 4 items passed, 31 s
+   PASS  constrained  33 of 33 items passed, 31 s
+   PASS  slack        72 of 72 items passed, 31 s
+   PASS  sdc          44 of 44 items passed, 32 s
+   PASS  electrical   37 of 37 items passed, 32 s
+   PASS  exceptions   3 of 3 items passed, 32 s
+   PASS  macros       7 of 7 items passed, 68 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  routing      5 of 5 items passed, 95 s
+   PASS  bench        12 of 12 items passed, 178 s
+   PASS  power        5 of 5 items passed, 507 s
+   PASS  gatesim      14 of 14 items passed, 703 s
+   PASS  lvs          24 of 24 items passed, 706 s
+   PASS  ir           2 of 2 items passed, 742 s
+   PASS  coverage     3 of 3 items passed, 780 s
+   PASS  mutants      2 of 2 items passed, 1749 s
+   PASS  drc          3 of 3 items passed, 2008 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS vimba_chip: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
 The layouts were those of the build folder: the core rebuilt by make on
 the new constraints (its synthesized netlist, routed DEF, routed netlist,
 LEF and Liberty views equal those of core-20 byte for byte) and the chip
-rebuilt with the new fill (chip-11). lock reads not applicable from a
-clone outside the project's folder.
+rebuilt with the new fill (chip-11). lock, which a clone outside the
+project's folder cannot compare, passes in the project's own folder
+(``signoff lock``).
 
 =================================== ================= ================= =================
 Core figure                         slow              typical           fast
