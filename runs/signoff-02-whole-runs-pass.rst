@@ -173,3 +173,33 @@ gate`` on the routed netlist passed scan shift through the four chains
 unknown-output check on netlist and RTL, and ``make gate-fails`` found
 each planted fault (a chain out of order, a stuck chain, one memory bit,
 a flop without reset).
+
+From a clean checkout
+---------------------
+
+``make signoff`` on a clean clone of "Lay the chip's GatPoly fill bars
+across the Activ squares", with an empty build folder, rebuilt both
+levels (the core's synthesized netlist, routed DEF and netlist, LEF and
+Liberty views, and the chip's DEF, equal those above byte for byte), ran
+the command on both and then the project's own checks, which all passed
+(gate, gate-fails, targets-check, targets-check-fails, flat-timing with
+the figures above)::
+
+   SIGNOFF PASS vimba_core: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL vimba_chip (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+           fail exceptions: 18, recorded as 17 (within 0.02)
+
+The one failure is the record: that commit still held the chip's figures
+from chip-09, before the case analysis of the test clocks added an
+exception. The figures of the chip's whole run above were committed
+after it.
+
+The chip's run was repeated in the same clone, brought up to "Give the
+whole runs' check lists in their record" (only records and the README
+had changed, so the build folder stood), 32 minutes::
+
+   SIGNOFF PASS vimba_chip: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+With the core's PASS from ``make signoff`` and this run, both levels pass
+every check on one build from a clean checkout, and the project's own
+checks pass on it.
