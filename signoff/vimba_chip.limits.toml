@@ -119,3 +119,8 @@ density = true
 [[goal]]
 figure = "bench_max_symbol_cycles"
 max = 12000
+
+# die fixed at RTL freeze: 2,576 um square around the 1,814.40 um core
+[[goal]]
+figure = "die_area_um2"
+max = 6635800

@@ -50,3 +50,9 @@ top_layer = "Metal5"
 [[goal]]
 figure = "bench_max_symbol_cycles"
 max = 12000
+
+# outline fixed at RTL freeze: 1,814.40 um square, 56% utilization of the
+# area that the SRAM strips and their halos leave free
+[[goal]]
+figure = "die_area_um2"
+max = 3292100
