@@ -431,11 +431,39 @@ flat-timing:
 
 # every level from the sources to GDS, the sign-off command on both, then the
 # project's own checks on the final netlists and layouts
+# SIGNOFF_FLAGS=--release takes the release bars
+SIGNOFF_FLAGS ?=
 signoff: gds core-picture views chip
 	@status=0; \
-	$(SIGNOFF) run signoff/vimba_core.toml || status=1; \
-	$(SIGNOFF) run signoff/vimba_chip.toml || status=1; \
+	$(SIGNOFF) run signoff/vimba_core.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/vimba_chip.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k gate gate-fails GATE_NETLIST=build/vimba_core/final.v targets-check targets-check-fails flat-timing || status=1; \
 	exit $$status
 
 .PHONY: targets-check targets-check-fails flat-timing signoff
+
+# pad list of the chip from its final DEF, checked against the pad plan
+PAD_LIST_DEF ?= build/vimba_chip/final.def
+PAD_LIST_CSV ?= build/vimba_chip/pads_list.csv
+PAD_LIST_BAD_DEF ?= tests/cases/pads_bad/chip.def
+PAD_LIST_LEFS = --io-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+                --bondpad-lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+
+pad-list:
+	@mkdir -p $(dir $(PAD_LIST_CSV))
+	$(PYTHON) scripts/pad_list.py --def $(PAD_LIST_DEF) $(PAD_LIST_LEFS) --rst doc/pads.rst --csv $(PAD_LIST_CSV)
+
+# the check must reject the fixture for exactly its six faults, and not for
+# failing to read it (status 2)
+pad-list-fails:
+	@out=$$($(PYTHON) scripts/pad_list.py --def $(PAD_LIST_BAD_DEF) $(PAD_LIST_LEFS) 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -ne 1 ] || [ $$(echo "$$out" | grep -c '^FAIL') -ne 6 ] \
+	    || ! echo "$$out" | grep -q '^FAIL irq .* on the north side' \
+	    || ! echo "$$out" | grep -q '^FAIL lock\[7\] .* on the east side' \
+	    || ! echo "$$out" | grep -q '^FAIL south side: 0 IOVSS pads' \
+	    || ! echo "$$out" | grep -q '^FAIL ring_in .* does not reach u_core'; then \
+	  echo "pad-list passed a fault of the bad fixture"; exit 1; \
+	else echo "pad-list rejected the bad fixture, as it must"; fi
+
+.PHONY: pad-list pad-list-fails
