@@ -63,4 +63,6 @@ export PAD_BUFFER_SKIP = clk s_clk ring_clk
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# the partition's unclamped abstract reaches this far past its north and south edges
+export CORE_EDGE_BAND = 0.63
 export ROW_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -6,6 +6,20 @@ filler_placement $::env(ROW_FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# the partition's strap via stacks reach 0.31 um past its north and south
+# edges on Metal5 and 0.145 um on Metal4, which its clamped abstract does not
+# show, so the router keeps off a band as deep as the unclamped abstract
+set block [ord::get_db_block]
+set core_box [[$block findInst $::env(CORE_INSTANCE)] getBBox]
+set reach [expr {round($::env(CORE_EDGE_BAND) * [$block getDefUnits])}]
+foreach name {Metal4 Metal5} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  odb::dbObstruction_create $block $layer [$core_box xMin] [expr {[$core_box yMin] - $reach}] \
+    [$core_box xMax] [$core_box yMin]
+  odb::dbObstruction_create $block $layer [$core_box xMin] [$core_box yMax] \
+    [$core_box xMax] [expr {[$core_box yMax] + $reach}]
+}
+
 # signals stay on Metal2 to Metal5, on the cells' track grid
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
