@@ -467,3 +467,30 @@ pad-list-fails:
 	else echo "pad-list rejected the bad fixture, as it must"; fi
 
 .PHONY: pad-list pad-list-fails
+
+# cells that the layout flow adds to the core between synthesis and the final
+# netlist, by class; the stage logs go in the order of the flow, because the
+# hold buffers are told apart by the order in which the sessions made them
+CELL_CLASS_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+CELL_CLASS_LOGS = $(GLOBAL_OUT)/place_global.log $(DETAIL_OUT)/place_detail.log $(CTS_OUT)/cts.log \
+  $(foreach step,$(shell seq $(words $(REPAIR_MODES))),$(REPAIR_OUT)/repair_$(step).log) \
+  $(SPARES_OUT)/spares.log $(GROUTE_OUT)/global_route.log $(ROUTE_OUT)/route.log \
+  $(foreach step,$(shell seq $(words $(ECO_MODES))),$(ECO_OUT)/eco_$(step).log) \
+  $(ECO2_OUT)/electrical.log $(foreach step,$(shell seq $(words $(ECO_MODES))),$(ECO2_OUT)/hold_$(step).log) \
+  $(ECO2_OUT)/electrical_last.log
+CELL_CLASS_BAD = tests/cases/cell_classes_bad
+
+cell-classes:
+	$(PYTHON) scripts/cell_classes.py --synth $(BUILD)/synth.v --final $(BUILD)/final.v --lef $(CELL_CLASS_LEF) \
+	  --logs $(CELL_CLASS_LOGS) --default-mode $(SDC_MODE)
+
+# the fixture's final netlist holds a buffer whose name matches no class
+cell-classes-fails:
+	@output=$$($(PYTHON) scripts/cell_classes.py --synth $(CELL_CLASS_BAD)/synth.v --final $(CELL_CLASS_BAD)/final.v \
+	  --lef $(CELL_CLASS_LEF) --logs $(CELL_CLASS_BAD)/repair_1.log 2>&1); status=$$?; \
+	printf '%s\n' "$$output"; \
+	if [ $$status -ne 1 ] || ! printf '%s\n' "$$output" | grep -q '^unclassified: net_spare_7 '; then \
+	  echo "cell-classes passed an added cell of no class (exit $$status)"; exit 1; \
+	else echo "cell-classes rejected the added cell of no class, as it must"; fi
+
+.PHONY: cell-classes cell-classes-fails
