@@ -494,3 +494,38 @@ cell-classes-fails:
 	else echo "cell-classes rejected the added cell of no class, as it must"; fi
 
 .PHONY: cell-classes cell-classes-fails
+
+# clock insertion delay and skew of the final routed core, a session for each
+# mode and corner, against the allowances of the port budgets
+CLOCK_TREE_OUT = $(BUILD)/clock_tree
+CLOCK_TREE_STAGE ?= $(FINAL_DIR)/final.odb
+CLOCK_TREE_MODES = func shift
+CLOCK_TREE_CORNERS = slow typ fast
+
+# the final database is read, never rebuilt here: a prerequisite would have
+# make rewrite the stage keys of the build
+clock-tree:
+	@test -f $(CLOCK_TREE_STAGE) || { echo "no $(CLOCK_TREE_STAGE): make final first"; exit 1; }
+	@mkdir -p $(CLOCK_TREE_OUT)
+	@rm -f $(CLOCK_TREE_OUT)/tree_*.log
+	@for mode in $(CLOCK_TREE_MODES); do for corner in $(CLOCK_TREE_CORNERS); do \
+	  log=$(CLOCK_TREE_OUT)/tree_$${mode}_$$corner.log; \
+	  SDC_MODE=$$mode TREE_CORNER=$$corner STAGE_IN=$(CLOCK_TREE_STAGE) THREADS=$(THREADS) \
+	    $(PNR) flow/clock_tree.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -E '^(tree|skew|levels|cells) ' $$log; \
+	done; done
+	@$(PYTHON) scripts/clock_tree_check.py --logs $(CLOCK_TREE_OUT) --sdc $(SDC_FILE) > $(CLOCK_TREE_OUT)/check.log; \
+	  status=$$?; cat $(CLOCK_TREE_OUT)/check.log; exit $$status
+
+# on the logs of the last clock-tree run, the check must reject the bad
+# fixture's allowance at every corner, where the real one passes at typical
+# and fast
+CLOCK_TREE_BAD = tests/cases/clock_tree_bad
+clock-tree-fails:
+	@$(PYTHON) scripts/clock_tree_check.py --logs $(CLOCK_TREE_OUT) --sdc $(CLOCK_TREE_BAD)/vimba_core.sdc \
+	  > $(CLOCK_TREE_OUT)/check_bad.log; status=$$?; cat $(CLOCK_TREE_OUT)/check_bad.log; \
+	if [ $$status -ne 1 ] || [ $$(grep -cE '^FAIL +(clk|ring_clk) ' $(CLOCK_TREE_OUT)/check_bad.log) -ne 9 ]; then \
+	  echo "the clock-tree check did not reject the bad allowance at every corner (exit $$status)"; exit 1; \
+	else echo "the clock-tree check rejected the bad allowance at every corner, as it must"; fi
+
+.PHONY: clock-tree clock-tree-fails

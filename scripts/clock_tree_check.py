@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+"""Clock insertion delay of the routed core against the allowances of its port budgets."""
+import argparse
+import os
+import re
+import sys
+
+MODES = ['func', 'shift']
+CORNERS = ['slow', 'typ', 'fast']
+CLOCKS = ['clk', 's_clk', 'ring_clk']
+# s_clk and ring_clk are no clocks in the test modes, where the muxes pass clk
+MODE_CLOCKS = {'func': {'clk', 's_clk', 'ring_clk'}, 'shift': {'clk'}}
+# the variable of the core's constraints that allows for each clock's tree
+ALLOWANCE = {'clk': 'insertion', 'ring_clk': 'insertion', 's_clk': 'sample_insertion'}
+SRAM_CLOCKS = {'clk'}
+
+NUMBER = r'-?\d+\.\d+'
+LINES = {
+    'session': re.compile(r'^session (\S+) (\S+) (\S+)$'),
+    'absent': re.compile(r'^tree (\S+) (\S+) (\S+) absent$'),
+    'tree': re.compile(rf'^tree (\S+) (\S+) (\S+) (registers|srams) (\d+) (?:({NUMBER}) ({NUMBER}) ({NUMBER})|- - -)$'),
+    'skew': re.compile(rf'^skew (\S+) (\S+) (\S+) spread ({NUMBER}) setup ({NUMBER}) hold ({NUMBER})$'),
+    'levels': re.compile(r'^levels (\S+) (\S+) (\S+) min (\d+) max (\d+)$'),
+    'cells': re.compile(r'^cells (\S+) (\S+) (\S+) buffers (\d+) inverters (\d+) others (\d+)$'),
+    'end': re.compile(r'^end (\S+) (\S+)$'),
+}
+KEYWORDS = ('session', 'tree', 'skew', 'levels', 'cells', 'end')
+
+
+class Unreadable(Exception):
+    pass
+
+
+def allowances(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f'cannot read {path}: {error}')
+    found = {}
+    for name in sorted(set(ALLOWANCE.values())):
+        values = re.findall(rf'^\s*set\s+{name}\s+({NUMBER}|\d+)\s*$', text, re.M)
+        if len(values) != 1:
+            raise Unreadable(f'{path}: expected one "set {name} NUMBER", found {len(values)}')
+        found[name] = float(values[0])
+    return found
+
+
+def read_log(path, mode, corner):
+    """The figures of one session, keyed by clock; every line that the session must print is required."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f'cannot read {path}: {error}')
+    clocks = {}
+    sessions = ends = 0
+    for number, line in enumerate(lines, 1):
+        if line.startswith('Error') or line.startswith('[ERROR'):
+            raise Unreadable(f'{path}:{number}: the session failed: {line}')
+        if not line.startswith(KEYWORDS):
+            continue
+        for kind, pattern in LINES.items():
+            match = pattern.match(line)
+            if match:
+                break
+        else:
+            raise Unreadable(f'{path}:{number}: unparsed line: {line}')
+        fields = match.groups()
+        if (fields[0], fields[1]) != (mode, corner):
+            raise Unreadable(f'{path}:{number}: line of {fields[0]} {fields[1]} in the log of {mode} {corner}')
+        if kind == 'session':
+            sessions += 1
+            continue
+        if kind == 'end':
+            ends += 1
+            continue
+        clock = fields[2]
+        if clock not in CLOCKS:
+            raise Unreadable(f'{path}:{number}: unknown clock {clock}')
+        entry = clocks.setdefault(clock, {})
+        key = kind if kind != 'tree' else fields[3]
+        if key in entry:
+            raise Unreadable(f'{path}:{number}: second {key} line for {clock}')
+        if kind == 'absent':
+            entry[key] = True
+        elif kind == 'tree':
+            count = int(fields[4])
+            values = None if fields[5] is None else tuple(float(v) for v in fields[5:8])
+            if (count == 0) != (values is None):
+                raise Unreadable(f'{path}:{number}: count and figures disagree: {line}')
+            if values and not values[0] <= values[1] <= values[2]:
+                raise Unreadable(f'{path}:{number}: minimum, mean and maximum out of order: {line}')
+            entry[key] = (count, values)
+        elif kind == 'skew':
+            entry[key] = tuple(float(v) for v in fields[3:6])
+        elif kind == 'levels':
+            entry[key] = (int(fields[3]), int(fields[4]))
+        else:
+            entry[key] = tuple(int(v) for v in fields[3:6])
+    if sessions != 1 or ends != 1:
+        raise Unreadable(f'{path}: {sessions} session and {ends} end lines, expected one of each')
+
+    for clock in CLOCKS:
+        entry = clocks.get(clock, {})
+        if clock not in MODE_CLOCKS[mode]:
+            if set(entry) != {'absent'}:
+                raise Unreadable(f'{path}: {clock} is no clock in {mode}, expected only its "absent" line')
+            continue
+        missing = {'registers', 'srams', 'skew', 'levels', 'cells'} - set(entry)
+        if 'absent' in entry or missing:
+            raise Unreadable(f'{path}: {clock} lacks its {", ".join(sorted(missing)) or "figures"}')
+        if entry['registers'][0] == 0:
+            raise Unreadable(f'{path}: {clock} reaches no register')
+        if clock in SRAM_CLOCKS and entry['srams'][0] == 0:
+            raise Unreadable(f'{path}: {clock} reaches no SRAM clock pin')
+    return clocks
+
+
+def shown(values, index):
+    return '-' if values is None else f'{values[index]:.3f}'
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--logs', required=True, help='folder of tree_MODE_CORNER.log from flow/clock_tree.tcl')
+    parser.add_argument('--sdc', required=True, help="the core's constraints, with the insertion allowances")
+    args = parser.parse_args()
+
+    try:
+        allowed = allowances(args.sdc)
+        figures = {}
+        for mode in MODES:
+            for corner in CORNERS:
+                path = os.path.join(args.logs, f'tree_{mode}_{corner}.log')
+                figures[mode, corner] = read_log(path, mode, corner)
+    except Unreadable as error:
+        print(f'clock-tree check cannot run: {error}')
+        return 3
+
+    print(f'allowances from {args.sdc}: ' + ', '.join(f'{name} {value:.3f} ns' for name, value in allowed.items()))
+    print('The mean latency at the registers is compared, since the port budgets count from the mean clock')
+    print('arrival at the registers; the maximum is shown against the same allowance for information.')
+    print()
+    header = f'{"result":6}  {"clock":8}  {"mode":5}  {"corner":6}  {"allowed":>7}  {"mean":>6}  {"margin":>7}  {"max":>6}  {"margin":>7}'
+    print(header)
+    print('-' * len(header))
+    exceeded = 0
+    for clock in CLOCKS:
+        for mode in MODES:
+            for corner in CORNERS:
+                entry = figures[mode, corner][clock]
+                if 'absent' in entry:
+                    continue
+                limit = allowed[ALLOWANCE[clock]]
+                _, (low, mean, high) = entry['registers']
+                result = 'PASS' if mean <= limit else 'FAIL'
+                exceeded += result == 'FAIL'
+                print(f'{result:6}  {clock:8}  {mode:5}  {corner:6}  {limit:7.3f}  {mean:6.3f}  {limit - mean:+7.3f}'
+                      f'  {high:6.3f}  {limit - high:+7.3f}')
+    print()
+
+    header = (f'{"clock":8}  {"mode":5}  {"corner":6}  {"registers":>9}  {"min":>6}  {"mean":>6}  {"max":>6}  '
+              f'{"srams":>5}  {"min":>6}  {"mean":>6}  {"max":>6}  {"spread":>6}  {"setup":>6}  {"hold":>6}  '
+              f'{"levels":>6}  {"buffers":>7}  {"invs":>4}  {"others":>6}')
+    print(header)
+    print('-' * len(header))
+    for clock in CLOCKS:
+        for mode in MODES:
+            for corner in CORNERS:
+                entry = figures[mode, corner][clock]
+                if 'absent' in entry:
+                    continue
+                registers, register_values = entry['registers']
+                srams, sram_values = entry['srams']
+                spread, setup, hold = entry['skew']
+                low, high = entry['levels']
+                buffers, inverters, others = entry['cells']
+                print(f'{clock:8}  {mode:5}  {corner:6}  {registers:9}  {shown(register_values, 0):>6}  '
+                      f'{shown(register_values, 1):>6}  {shown(register_values, 2):>6}  {srams:5}  '
+                      f'{shown(sram_values, 0):>6}  {shown(sram_values, 1):>6}  {shown(sram_values, 2):>6}  '
+                      f'{spread:6.3f}  {setup:6.3f}  {hold:6.3f}  {f"{low}-{high}":>6}  {buffers:7}  {inverters:4}  {others:6}')
+    print()
+
+    if exceeded:
+        print(f'clock-tree check FAILED: {exceeded} mean insertion delays over their allowance')
+        return 1
+    print('clock-tree check passed: every mean insertion delay is within its allowance')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

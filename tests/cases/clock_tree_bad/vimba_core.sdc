@@ -1,0 +1,32 @@
+# budgets at the core ports: the chip's pin budgets less the pad delays and an
+# allowance for the core's clock insertion delay, derived in the plan under
+# "Port budgets"; they count from the mean clock arrival at the registers
+set against mean
+# below the routed tree's insertion delay at every corner, which the clock-tree
+# check must reject
+set insertion 0.5
+set sample_insertion 2.0
+set pad_in_skew 0.7
+set pad_out_max 4.5
+set pad_out_min 1.4
+set pad_clock_max 0.8
+
+set budget(sample_max) [expr {28.0 + $pad_in_skew}]
+set budget(sample_min) [expr {2.0 - $pad_in_skew - $sample_insertion}]
+set budget(ring_in_max) [expr {50.0 + $pad_in_skew}]
+set budget(ring_in_min) [expr {0.0 - $pad_in_skew - $insertion}]
+set budget(ring_out_max) [expr {50.0 + $pad_clock_max + $pad_out_max + $insertion}]
+set budget(ring_out_min) $pad_out_min
+set budget(status_max) [expr {7.0 + $pad_clock_max + $pad_out_max + $insertion}]
+set budget(status_min) $pad_out_min
+set budget(scan_in_max) [expr {16.0 + $pad_in_skew}]
+set budget(scan_in_min) [expr {0.0 - $pad_in_skew - $insertion}]
+set budget(scan_out_max) [expr {16.0 + $pad_clock_max + $pad_out_max + $insertion}]
+set budget(scan_out_min) $pad_out_min
+set budget(sample_test_max) [expr {8.0 + $pad_in_skew}]
+
+# the output pad's c2p pin and the wire across the ring gap
+set port_load 0.15
+set hier ""
+
+source [file join [file dirname [info script]] modes.sdc]
