@@ -132,17 +132,59 @@ the chip's rows were cut 1 um short of the partition, and their cells'
 wells came too close to those of the partition's edge cells and SRAMs. The
 rows now keep 3.5 um. GFil.j comes from the project's own Activ and GatPoly
 fill, whose bars may end inside the Activ squares. The two Metal5 markers
-lie inside the partition's GDS at its south edge: where the electrical ECO
-clips the supply shapes to the outline, the Metal5 of two strap via stacks,
-which it does not clip, is left with a notch under 0.21 um.
+lie between the chip's own wiring and the partition's, as traced below.
 
 The DRC of the chip rebuilt with the 3.5 um row cut (chip-10, ``signoff run
 signoff/vimba_chip.toml --only drc -j 8``, 1,561 s) no longer reports
 NW.b1, NBL.c, NBL.d, M5.b or M5.e; only GFil.j remains (6,237 markers).
-The Metal5 markers had involved the partition's via stacks at its south
-edge, but they did not come back once the rows kept away from the
-partition, so the via stacks were left as they are. Density passed: the
-partition's gaps get their own metal fill now.
+The Metal5 markers went away with the row change by chance, as traced
+below. Density passed: the partition's gaps get their own metal fill now.
+
+Metal5 markers
+--------------
+
+The two Metal5 markers lie between the chip's own wiring and the
+partition's, not inside the partition's GDS. The electrical ECO clips the
+partition's supply shapes to its outline but leaves their vias in place.
+The Metal5 of five strap via stacks on the south edge and 24 on the north
+edge therefore reaches 0.31 um past the outline (Metal4 0.145 um). The
+partition's own DRC passes because none of its other shapes lie there. The
+chip reads an abstract of the partition that is clamped to its outline,
+(380.64, 380.52) to (2195.04, 2194.92) um, so the router cannot see these
+stacks. In chip-09 it ran test_mode (net ``_035_``) on Metal5 along the
+first track outside the outline, at y 380.10 um from x 1059.84 to
+1233.60 um. That 0.2 um wire passed 0.01 um below the stacks at x 1150.24
+and 1225.84 um. M5.b (0.21 um) and M5.e (0.24 um) both flag this gap,
+M5.e because the stack's Metal5 is wider than 0.39 um over a run of
+1.46 um.
+
+It was chance that the markers did not come back in chip-10. The antenna
+diode of each partition input is placed DIODE_ROW_HALO + 1 um from the
+partition, which was 2 um in chip-09 and is 4.5 um since chip-10. With the
+diode farther away, the router joined test_mode at the diode's pin and ran
+its Metal5 at y 371.70 um, 8.4 um below the stacks. Nothing in the chip
+flow keeps the router off the Metal5 tracks at y 380.10 and 2195.34 um,
+where a wire that passes a stack comes 0.01 um from it, and the router's
+own check reports no violation there. A rebuild of chip-09 that blocks
+Metal4 and Metal5 for the router in a 0.63 um band along the partition's
+north and south edges (the depth of the partition's unclamped abstract)
+moved test_mode to y 379.26 um on the same placement. The kit's Metal
+rules on the two windows then gave no Metal5 marker:
+
+======================== ============== ============== ===================
+Layout                   test_mode y    gap to stack   M5.b and M5.e
+======================== ============== ============== ===================
+chip-09                  380.10 um      0.01 um        2 and 2
+chip-09 with the band    379.26 um      0.85 um        0
+chip-11                  371.70 um      8.41 um        0
+======================== ============== ============== ===================
+
+The rule counts come from the kit's metaln table on two 10 um windows cut
+from each final GDS. Chip-11 has the rows of chip-10, which was not
+rebuilt. The whole chip's DRC was not rerun with the band.
+
+The chip's routing stage has kept the router out of this band since
+(chip-12); its whole DRC is in the release runs.
 
 The drop with the partition's current (37.2 mW, from its own whole run) is
 0.79 mV on VDD and 1.16 mV on VSS at the top (limit 0.4% = 4.8 mV), so at
