@@ -339,6 +339,9 @@ clean:
 # chip level, in a make of its own
 include flow/chip/chip.mk
 
+# hand-off views of both levels
+include flow/handoff.mk
+
 # continuous integration: the sign-off command on the sources of both levels,
 # the core flow to global placement with equivalence, the early sign-off of
 # both levels on their placed layouts, and the floorplan checks

@@ -229,3 +229,135 @@ The partition's Liberty views describe its functional clocking. In scan its
 sample and ring domains run on clk through the clock muxes, which a single
 view cannot express, so scan timing across the chip is taken from flat
 timing of both netlists (``make flat-timing``).
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels into ``build/handoff``
+from the build that the sign-off runs judged, so it follows ``make
+signoff``. Files that the flow has written are copied, the rest are written
+by the router from the two final databases (``flow/handoff.tcl``), and
+``MANIFEST.json`` lists them all. Nothing in the folder is edited
+afterwards, and its files are left read-only.
+
+=========================== ========================================= ================================
+File                        Content                                   Source
+=========================== ========================================= ================================
+gds/vimba_chip.gds          chip with seal ring and fill              the chip's final GDS
+gds/vimba_core.gds          partition                                 the partition's final GDS
+lef/vimba_core.lef          partition's abstract                      ``make views``
+lib/vimba_core_slow.lib     partition's timing model at               ``make views``
+                            slow_1p08V_125C
+lib/vimba_core_typ.lib      the same at typ_1p20V_25C                 ``make views``
+lib/vimba_core_fast.lib     the same at fast_1p32V_m40C               ``make views``
+verilog/vimba_core.v        partition's routed netlist                the flow's final netlist
+verilog/vimba_core_pg.v     the same with supply pins, for LVS        the flow's final netlist
+verilog/vimba_chip.v        chip netlist, with u_core as one block    write_verilog
+verilog/vimba_chip_pg.v     the same with supply pins, for LVS        write_verilog -include_pwr_gnd
+spef/LEVEL_CORNER.spef      parasitics of each level at each of the   the sign-off run of the level
+                            three corners
+sdc/LEVEL_MODE.sdc          constraints of each level in func,        write_sdc
+                            shift, capture and mbist
+MANIFEST.json               size, SHA-256 and source of each file,    scripts/handoff_manifest.py
+                            the commit and the sign-off verdicts
+=========================== ========================================= ================================
+
+The manifest gives the commit (``git rev-parse HEAD``) and marks a working
+tree with local changes as dirty, listing them. For each level it copies
+the verdict, version and release flag of the sign-off run from
+``build/signoff/LEVEL/report.json``, or says that the report is missing,
+and lists those inputs of the run that have changed since. Each file names
+the levels whose run judged exactly its content, which holds for both GDS
+files and the three Liberty models. ``make handoff`` depends on ``make
+views``, so a rebuilt model shows up there as a changed input of the chip's
+run. ``scripts/handoff_manifest.py check build/handoff`` recomputes sizes
+and hashes and fails on a file that is missing, changed or not listed
+(``make handoff-fails`` shows it on a damaged copy).
+
+Netlists
+~~~~~~~~
+
+Both netlists of a level hold every placed instance, and the ``_pg``
+version adds the supply connections (VDD and VSS, and IOVDD and IOVSS at
+the chip). The chip's netlist holds the partition as the single instance
+u_core, so LVS of the chip takes both levels.
+
+================================== ================== ==========================
+Cells                              vimba_core         vimba_chip
+================================== ================== ==========================
+scan flops in four chains, and     in                 none at this level
+the scan_out gates
+clock tree buffers and clock gates in                 none at this level
+spare groups and their tie cells   in                 none at this level
+repair, hold and port buffers      in                 pad buffers (sg13g2_buf_8)
+decap and fill cells               in                 fill cells of the diode
+                                                      rows
+antenna diodes                     in                 in
+pads, corner cells, I/O fillers    none               in
+and bond pads
+tap cells                          none (the kit has  none
+                                   no tap cell)
+================================== ================== ==========================
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty models describe the partition in the layout mode, which is
+func with scan_en left free. The functional clocks pass the clock muxes
+with test_mode held at 0, and the scan output gates' test input is held
+at 1 so that scan_out keeps its arcs. Each model is written in a session
+with its corner alone, from the constraints without their input drivers.
+
+A model of one mode cannot hold the test modes. In shift and capture,
+test_mode moves the sample and ring domains onto clk through the clock
+muxes, and in mbist the partition holds its SRAMs on their BIST ports by
+case analysis on its own registers. The chip's constraints stand in for
+them. In shift and capture the chip holds s_clk and ring_clk at 0 by case
+analysis, because the model takes both pins for clocks, and times every
+port on clk. Its mbist mode times as func, since the model holds no BIST
+state. ``make flat-timing`` times all four modes across both levels, on the
+two netlists with the sign-off runs' parasitics.
+
+The SDC files are written by the timer after the project's constraints are
+read on the final database, with the parasitics extracted and the clocks
+propagated. They hold standard SDC commands only, with no ``source`` and no
+procedure of the project's or of a tool. ``make handoff`` reads each back in
+a fresh session on the same database, which must read it without a warning
+and give the same setup and hold slack at both corners. ``make
+handoff-sdc-fails`` shows both checks rejecting a bad file.
+
+The partition's port budgets count from the mean clock arrival at its
+registers (the plan, Port budgets). The written constraints express this
+with ``-reference_pin`` on the clock pin of the register nearest that mean
+at both corners (in func, ``u_front_end/in_q[6]$_DFF_PN0_/CLK`` for clk).
+They hold only when the partition is timed with the same propagated tree,
+that is its netlist with its SPEF and the ``set_propagated_clock`` that the
+files carry. A timer that counts the budgets from the clock pin instead
+must add the mean arrival to every input delay and take it from every
+output delay. The func constraints session of ``make handoff`` at commit
+445a93d measured these arrivals on the final layout:
+
+========= ========= =========
+Clock     slow (ns) fast (ns)
+========= ========= =========
+clk       1.716     0.762
+s_clk     2.865     1.157
+ring_clk  1.744     0.720
+========= ========= =========
+
+The chip's budgets count from its own pins, so its constraints hold no
+reference pin. Every written SDC names the driving cell in the slow library
+(``set_driving_cell -library sg13g2_stdcell_slow_1p08V_125C``), so a session
+must load that library whatever corner it times.
+
+The SPEF files are the parasitics that the sign-off run of each level
+extracted and timed, with the kit's extraction rules scaled for each
+corner. The flow's own extraction, with the platform's single rule set,
+counts the metal of each pad's pad pin and bond pad as wiring of the net
+from the signal pin to the pad (about 1.6 pF on each of the 45 nets) and is
+not handed off.
+
+The LEF is the abstract that ``make views`` writes. Its TopMetal1 straps
+overshoot the outline by 0.63 um, so the chip is laid out on a copy clamped
+to the outline (``build/vimba_chip/core/vimba_core.lef``), which is not
+handed off.
