@@ -8,6 +8,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 # the side moves in steps of 30.24 um, which change utilization by about 3.7
@@ -19,6 +20,9 @@ SPARE_REACH = 250.0
 SPARE_GRID = 10.0
 IR_LIMIT_MV = 24.0
 IR_SCALE = 1.25
+# FIGURE lines of the workload that bound the power window: the last channel
+# acquiring and the first lock
+WINDOW_FIGURES = ('all_acquiring_ns', 'first_lock_ns')
 OUTPUT_LOAD_PF = 10.0
 MODES = ['func', 'shift', 'mbist', 'capture']
 
@@ -243,8 +247,52 @@ def spares(core, sizes, pattern):
     return worst <= SPARE_REACH and not untied, text
 
 
-# static drop of both levels, scaled from the workload's power
-def level_drop(report_path, def_key, def_path, design):
+# static drop of both levels at the power of the acquisition window, scaled
+def figure(report, name):
+    value = report.get('figures', {}).get(name)
+    if isinstance(value, dict):
+        value = value.get('value')
+    return None if value is None else float(value)
+
+
+def same_time(first, second):
+    # the command's note gives six significant digits
+    return abs(first - second) <= max(1.0, 1e-5 * abs(second))
+
+
+def power_window(report, where, design, config):
+    check = report.get('checks', {}).get('power')
+    if not check:
+        raise Unmeasured(f'{design}: {where} did not run the check power, which records its window')
+    window = None
+    for note in check.get('notes', []):
+        match = re.search(r'activity is counted from (\S+) to (\S+) ns', note)
+        if match:
+            window = [float(match.group(1)), float(match.group(2))]
+    if not window:
+        raise Unmeasured(f'{design}: {where} took power over the whole workload, not over a window')
+    length = figure(report, 'workload_ns')
+    if length is None or not same_time(window[0] + length, window[1]):
+        raise Unmeasured(f'{design}: {where} gives workload_ns {length} for the window {window[0]:g} to '
+                         f'{window[1]:g} ns')
+    window[1] = window[0] + length
+
+    # the bench's figures when the run has them, else the names in the configuration
+    printed = [figure(report, f'bench_{name}') for name in WINDOW_FIGURES]
+    if None not in printed:
+        if not all(same_time(time, value) for time, value in zip(window, printed)):
+            raise Unmeasured(f'{design}: {where} counts power from {window[0]:g} to {window[1]:g} ns, but its bench '
+                             f'prints {printed[0]:g} and {printed[1]:g} ns')
+        return window, 'bench figures'
+    power = tomllib.load(open(config, 'rb')).get('power', {})
+    named = (power.get('from_ns'), power.get('to_ns'))
+    if named != WINDOW_FIGURES:
+        raise Unmeasured(f'{design}: {config} takes power from {named[0]} to {named[1]}, not from '
+                         f'{WINDOW_FIGURES[0]} to {WINDOW_FIGURES[1]}')
+    return window, config
+
+
+def level_drop(report_path, def_key, def_path, design, config):
     if not report_path or not Path(report_path).exists():
         raise Unmeasured(f'{design}: no sign-off report with a drop figure')
     report = json.load(open(report_path))
@@ -262,11 +310,16 @@ def level_drop(report_path, def_key, def_path, design):
         if match and value and item.get('status') in ('pass', 'fail'):
             rails[match.group(1)] = float(value.group(1))
     if not rails:
-        figure = report.get('figures', {}).get('ir_drop_mv')
-        if figure is None:
+        value = figure(report, 'ir_drop_mv')
+        if value is None:
             raise Unmeasured(f'{design}: {where} gives no drop ({check.get("status")})')
-        rails = {'worst rail': float(figure)}
-    return rails, where
+        rails = {'worst rail': value}
+    power = figure(report, 'power_mw')
+    if power is None:
+        raise Unmeasured(f'{design}: {where} gives no power_mw')
+    window, named_by = power_window(report, where, design, config)
+    return {'rails': rails, 'where': where, 'power': power, 'macro_power': figure(report, 'macro_power_mw'),
+            'window': window, 'named_by': named_by}
 
 
 def find_report(signoff_dir, design, preferred):
@@ -285,9 +338,19 @@ def find_report(signoff_dir, design, preferred):
     return max(found)[1] if found else None
 
 
-def ir_drop(core_report, chip_report, core_def, chip_def):
-    core_rails, core_run = level_drop(core_report, 'build/vimba_core/final.def', core_def, 'vimba_core')
-    chip_rails, chip_run = level_drop(chip_report, 'build/vimba_chip/final.def', chip_def, 'vimba_chip')
+def ir_drop(core_report, chip_report, core_def, chip_def, core_config, chip_config):
+    core = level_drop(core_report, 'build/vimba_core/final.def', core_def, 'vimba_core', core_config)
+    chip = level_drop(chip_report, 'build/vimba_chip/final.def', chip_def, 'vimba_chip', chip_config)
+    if not all(same_time(a, b) for a, b in zip(core['window'], chip['window'])):
+        raise Unmeasured('the levels took power over different windows: {:g} to {:g} and {:g} to {:g} ns'.format(
+            *core['window'], *chip['window']))
+
+    # the chip's drop comes from u_core's current, which must be the core run's
+    if chip['macro_power'] is None or abs(chip['macro_power'] - core['power']) > 1e-3 * core['power']:
+        raise Unmeasured(f'{chip["where"]} counts its macros at {chip["macro_power"]} mW, and {core["where"]} '
+                         f'gives u_core {core["power"]:.2f} mW')
+
+    core_rails, chip_rails = core['rails'], chip['rails']
     if 'worst rail' in core_rails or 'worst rail' in chip_rails:
         core_rails = {'worst rail': max(core_rails.values())}
         chip_rails = {'worst rail': max(chip_rails.values())}
@@ -298,7 +361,13 @@ def ir_drop(core_report, chip_report, core_def, chip_def):
         total = IR_SCALE * (core_rails[rail] + chip_rails[rail])
         good &= total <= IR_LIMIT_MV
         texts.append(f'{rail} {total:.1f} mV ({IR_SCALE:g} x ({core_rails[rail]:.2f} + {chip_rails[rail]:.2f}))')
-    return good, f'{", ".join(texts)} against {IR_LIMIT_MV:g} mV, from {core_run} and {chip_run}'
+    window = core['window']
+    configs = sorted({level['named_by'] for level in (core, chip)} - {'bench figures'})
+    named = (f'[power] of {" and ".join(configs)} names its figures' if configs else
+             'the bench figures in the reports agree')
+    return good, (f'{", ".join(texts)} against {IR_LIMIT_MV:g} mV, at {core["power"]:.2f} mW in the core and '
+                  f'{chip["power"]:.2f} mW in the chip over the window {window[0]:.0f} to {window[1]:.0f} ns '
+                  f'({named}), from {core["where"]} and {chip["where"]}')
 
 
 # board load on every output, as the chip's constraints give it in each mode
@@ -377,6 +446,8 @@ def main():
     parser.add_argument('--signoff-dir', default='build/signoff')
     parser.add_argument('--core-report', help='report.json of a core run with the check ir')
     parser.add_argument('--chip-report', help='report.json of a chip run with the check ir')
+    parser.add_argument('--core-config', default='signoff/vimba_core.toml')
+    parser.add_argument('--chip-config', default='signoff/vimba_chip.toml')
     parser.add_argument('--sdc', default='constraints/vimba_chip.sdc')
     parser.add_argument('--settings', default='flow/vimba_core.mk')
     parser.add_argument('--spares', default='spare_*')
@@ -427,7 +498,7 @@ def main():
     item(f'static drop at {IR_SCALE:g} times power', lambda: ir_drop(
         args.core_report or find_report(args.signoff_dir, 'vimba_core', 'core-full'),
         args.chip_report or find_report(args.signoff_dir, 'vimba_chip', 'chip-full'),
-        args.core_def, args.chip_def))
+        args.core_def, args.chip_def, args.core_config, args.chip_config))
     item('output loads', lambda: output_loads(args.sdc, load('chip', args.chip_def), liberty))
 
     print(f'targets check: {results.count(False)} of {len(results)} failed')

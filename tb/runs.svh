@@ -320,6 +320,42 @@ endtask
 
 int workload_offsets[8] = '{262144, -262144, 6556, 268698, -6556, -268698, 37683, -148275};
 
+// power window of the workload, taken at the pins. The enable reaches the
+// clk domain a few cycles after its write frame, and the write's response
+// comes one frame later, so every channel has been acquiring for at most a
+// frame when start_all returns; the states read back confirm it.
+realtime all_acquiring_at;
+
+task automatic report_acquiring(input logic [7:0] mask, input string what);
+  logic [11:0] addrs[$];
+  logic [31:0] data[$];
+  all_acquiring_at = $realtime;
+  for (int channel = 0; channel < 8; channel++) begin
+    if (mask[channel]) addrs.push_back(REG_CHAN_STATUS + 12'(channel));
+  end
+  reg_read_burst(addrs, data);
+  foreach (data[index]) begin
+    check(data[index] >= STATE_ACQ1 && data[index] < STATE_SRCH,
+          $sformatf("%s: channel %0d in state %0d after the enable", what, addrs[index] - REG_CHAN_STATUS,
+                    data[index]));
+  end
+  $display("FIGURE all_acquiring_ns %0d", longint'(all_acquiring_at));
+endtask
+
+task automatic report_first_lock(input logic [7:0] mask, input string what);
+  realtime first;
+  bit found;
+  found = 1'b0;
+  for (int channel = 0; channel < 8; channel++) begin
+    if (mask[channel] && lock_rose[channel] > all_acquiring_at && (!found || lock_rose[channel] < first)) begin
+      first = lock_rose[channel];
+      found = 1'b1;
+    end
+  end
+  check(found, $sformatf("%s: no lock edge after the enable", what));
+  if (found) $display("FIGURE first_lock_ns %0d", longint'(first));
+endtask
+
 task automatic run_workload();
   logic [31:0] data;
   bit locked;
@@ -328,9 +364,11 @@ task automatic run_workload();
     tune(channel, SOURCE_G16, workload_offsets[channel], 311 + 1189 * channel);
   end
   start_all(8'hFF, 8'h01);
+  report_acquiring(8'hFF, "workload");
   write_code_rows(2'b01);
   wait_lock(8'hFF, 30000.0, "workload", locked);
   if (!locked) return;
+  report_first_lock(8'hFF, "workload");
   lock_fell = 8'd0;
 
   wait_us(4.0 * symbol_ns(16) / 1000.0);
