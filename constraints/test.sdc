@@ -20,7 +20,7 @@ if {!$test_clocking && $hier ne ""} {
 # outside the test modes scan_in reaches only the scan data pins of the first
 # flops, which scan_en = 0 deselects, and the timers keep those pins' setup
 # checks; the path carries no data there, and the delay cells that its
-# -2.2 ns minimum in shift needs (about 5.6 ns at the slow corner) do not fit
+# -2.7 ns minimum in shift needs (about 7 ns at the slow corner) do not fit
 # 40% of the functional period, so it gets two cycles with the hold check
 # kept on the same edge
 if {!$test_clocking} {

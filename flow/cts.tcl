@@ -16,6 +16,25 @@ foreach clock {clk s_clk ring_clk} {
   puts "clock $clock: $loads loads at its port"
 }
 
+# the buffers between s_clk or ring_clk and its clock mux keep their tree
+# sizes: in shift these ports carry no clock, and repair would size them down
+# to the smallest buffer, which adds about 1.6 ns to the s_clk tree
+foreach port {s_clk ring_clk} {
+  set pins [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+  while {[llength $pins] > 0} {
+    set next {}
+    foreach pin $pins {
+      set cell [get_cells -of_objects $pin]
+      if {![string match sg13g2_buf_* [get_property $cell ref_name]]} continue
+      set_dont_touch $cell
+      puts "clock $port: [get_full_name $cell] ([get_property $cell ref_name]) kept"
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lappend next {*}[get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    }
+    set pins $next
+  }
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -28,6 +47,14 @@ source [file join [file dirname [info script]] hold_chain.tcl]
 estimate_parasitics -placement
 foreach port $::env(CTS_HOLD_CHAIN_PORTS) {
   hold_chain $port $port $::env(CTS_HOLD_CHAIN_CELL) [expr {$::env(HOLD_MARGIN) + 0.05}] 12
+}
+
+# the sample bus runs from the west edge to the spine, and the placement's
+# estimate of those nets is slower than their routes, by 0.46 ns at the fast
+# corner on fall_i[8]; its chains carry that much more margin
+foreach port [get_ports $::env(CTS_SAMPLE_CHAIN_PORTS)] {
+  set name [get_full_name $port]
+  hold_chain [regsub -all {\W+} $name _] $name $::env(CTS_HOLD_CHAIN_CELL) $::env(CTS_SAMPLE_CHAIN_MARGIN) 12
 }
 
 detailed_placement

@@ -203,8 +203,19 @@ dict for {name reason} $targets {
     puts "eco2: $name: [$inst getName] from [$master getName] to [$target getName]"
   } else {
     set load [lindex [get_pins -of_objects [get_nets $name] -filter "direction == input"] 0]
+    # hold cells on the net are kept from resizing, not from a buffer after them
+    set kept {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isDoNotTouch]} {
+        lappend kept [$iterm getInst]
+        [$iterm getInst] setDoNotTouch 0
+      }
+    }
     keep [insert_buffer -buffer_cell [$strong_buffer getName] -net [get_nets $name] \
       -location [place_of $inst] -buffer_name eco_drive -net_name eco_drive]
+    foreach inst $kept {
+      $inst setDoNotTouch 1
+    }
     lappend touched [get_full_name [get_nets -of_objects $load]]
     puts "eco2: $name: [$strong_buffer getName] after [$inst getName] ([$master getName])"
   }

@@ -61,6 +61,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.15
 export CTS_HOLD_CHAIN_PORTS = ring_in ring_frame
 export CTS_HOLD_CHAIN_CELL = $(HOLD_CHAIN_CELL)
+export CTS_SAMPLE_CHAIN_PORTS = s_data[*] s_strobe
+export CTS_SAMPLE_CHAIN_MARGIN = 0.6
 
 # repair after the tree, mode by mode; the functional setup is repaired again
 # after the hold cells of the test modes

@@ -134,29 +134,45 @@ items::
 
 After routing, the falling-edge sample flops (fall_i) missed hold in func
 at the fast corner by up to 0.406 ns, behind a single buffer from s_data.
-The routed ECO put a delay cell at each of their D pins, but the rows round
-them hold no fill or decap to remove, and detailed placement moved four of
-the cells by up to 581 um, whose wires then broke the capacitance and slew
-limits. Hold on those pins is not fixed before routing in this layout, and
-that was not traced to its cause. The change was not landed, so the core
-keeps the layout of core-20 and the budgets that exceed the tree at slow;
-the item stays open in signoff/pending. The chip's timing at its pins with
-the real trees is met (make flat-timing), so the miss is in the partition's
-own budgets, which an integrator who reuses the partition must not take as
-they stand.
+Repair had seen the same path at +0.121 ns, because the placement's
+estimate of the 2,000 um net from the west edge to the spine gave it
+0.74 ns where the route gives 0.28 ns. The routed ECO put a delay cell at
+each of those D pins, but the rows round them hold no fill or decap to
+remove, and detailed placement moved four of the cells by up to 581 um,
+whose wires then broke the capacitance and slew limits.
 
-The check was seen to fail on a bad input. ``make clock-tree-fails`` reads
-the same logs with a copy of the constraints whose insertion allowance is
-0.5 ns, and the check rejected all nine rows of clk and ring_clk, typical
-and fast included::
+Run core-23 adds a chain of delay cells behind each sample input at the
+clock tree stage, with a hold margin of 0.6 ns at the fast corner to cover
+that estimate (s_data[0] to [9] took 0 to 2 cells each). Nothing else
+changed. Its ECO placed no cell far from its place, and ``make clock-tree``
+passed:
 
-   FAIL    clk       func   fast      0.500   0.762   -0.262   0.843   -0.343
-   clock-tree check FAILED: 10 mean insertion delays over their allowance
+=========== ========= ======= ======= =======
+Clock       Allowance Mean    Max     Result
+=========== ========= ======= ======= =======
+clk         2.000     1.907   2.023   within
+s_clk       2.000     1.243   1.300   within
+ring_clk    1.500     0.953   0.963   within
+=========== ========= ======= ======= =======
 
-The sessions used the flow's extraction rules at every corner. Sign-off
-takes maximum RC at slow and minimum at fast, and its report on the build
-folder's layout gives means of 1.812 (clk), 1.884 (ring_clk) and 3.030 ns
-(s_clk) at slow, 5 to 8% above these. The capture and mbist modes, the
-falling source edge, the clock's input pad in front of the core and the
-chip's timing with larger allowances were not measured. The constraints
-and budgets are unchanged.
+Sign-off on core-23 (``--only slack,clocks,electrical,sdc,constrained,
+exceptions``) passed all six checks: slack 84 of 84, electrical 37 of 37.
+
+=========================== ============ ============
+Figure                      core-20      core-23
+=========================== ============ ============
+setup, func, slow           +0.175 ns    +0.441 ns
+setup, shift, slow          +0.293 ns    +0.004 ns
+hold, fast                  +0.047 ns    +0.003 ns
+clk mean at slow (sign-off) 1.812 ns     2.032 ns
+=========================== ============ ============
+
+The new worst paths are in the test modes, where every functional input
+takes the scan inputs' budget: rst_n into the falling-edge sample flop
+fall_strobe (recovery at half the shift period) and scan_in[3] into its
+first flop (hold at fast). Both follow from the minimum of -2.7 ns, and
+neither has room for a larger clk allowance. The sign-off's extraction
+puts the mean of clk 0.032 ns above its 2.0 ns allowance, where the flow's
+puts it 0.093 ns below; ``make clock-tree`` judges by the flow's. The
+layout of core-23 replaces that of core-20, and the partition's budgets
+now cover its trees at every corner by the flow's extraction.

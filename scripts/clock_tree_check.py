@@ -11,7 +11,7 @@ CLOCKS = ['clk', 's_clk', 'ring_clk']
 # s_clk and ring_clk are no clocks in the test modes, where the muxes pass clk
 MODE_CLOCKS = {'func': {'clk', 's_clk', 'ring_clk'}, 'shift': {'clk'}}
 # the variable of the core's constraints that allows for each clock's tree
-ALLOWANCE = {'clk': 'insertion', 'ring_clk': 'insertion', 's_clk': 'sample_insertion'}
+ALLOWANCE = {'clk': 'clk_insertion', 'ring_clk': 'ring_insertion', 's_clk': 'sample_insertion'}
 SRAM_CLOCKS = {'clk'}
 
 NUMBER = r'-?\d+\.\d+'

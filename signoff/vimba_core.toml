@@ -105,39 +105,39 @@ output_ns = [1.4, 56.8]
 [[timing.port]]
 name = "alert"
 modes = ["func", "mbist"]
-output_ns = [1.4, 13.8]
+output_ns = [1.4, 14.3]
 
 [[timing.port]]
 name = "irq"
 modes = ["func", "mbist"]
-output_ns = [1.4, 13.8]
+output_ns = [1.4, 14.3]
 
 [[timing.port]]
 name = "lock"
 modes = ["func", "mbist"]
-output_ns = [1.4, 13.8]
+output_ns = [1.4, 14.3]
 
 [[timing.port]]
 name = "scan_in"
 modes = ["shift", "capture"]
-input_ns = [-2.2, 16.7]
+input_ns = [-2.7, 16.7]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["shift", "capture"]
-output_ns = [1.4, 22.8]
+output_ns = [1.4, 23.3]
 
 # scan ports outside shift: the layout flow keeps their 40% share of the clk
 # period, so that the chains are timed at the functional clock too
 [[timing.port]]
 name = "scan_in"
 modes = ["func", "mbist"]
-input_ns = [-0.47, 3.63]
+input_ns = [-0.58, 3.63]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["func", "mbist"]
-output_ns = [0.31, 4.95]
+output_ns = [0.31, 5.06]
 
 # functional ports in shift and capture: timed on clk within the scan ports'
 # budget, except the sample bus, whose falling-edge flops capture at mid-cycle:
@@ -145,59 +145,59 @@ output_ns = [0.31, 4.95]
 [[timing.port]]
 name = "s_data"
 modes = ["shift", "capture"]
-input_ns = [-2.2, 8.7]
+input_ns = [-2.7, 8.7]
 
 [[timing.port]]
 name = "s_strobe"
 modes = ["shift", "capture"]
-input_ns = [-2.2, 8.7]
+input_ns = [-2.7, 8.7]
 
 [[timing.port]]
 name = "ring_in"
 modes = ["shift", "capture"]
-input_ns = [-2.2, 16.7]
+input_ns = [-2.7, 16.7]
 
 [[timing.port]]
 name = "ring_frame"
 modes = ["shift", "capture"]
-input_ns = [-2.2, 16.7]
+input_ns = [-2.7, 16.7]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift", "capture"]
-input_ns = [-2.2, 16.7]
+input_ns = [-2.7, 16.7]
 
 [[timing.port]]
 name = "ring_out"
 modes = ["shift", "capture"]
-output_ns = [1.4, 22.8]
+output_ns = [1.4, 23.3]
 
 [[timing.port]]
 name = "alert"
 modes = ["shift", "capture"]
-output_ns = [1.4, 22.8]
+output_ns = [1.4, 23.3]
 
 [[timing.port]]
 name = "irq"
 modes = ["shift", "capture"]
-output_ns = [1.4, 22.8]
+output_ns = [1.4, 23.3]
 
 [[timing.port]]
 name = "lock"
 modes = ["shift", "capture"]
-output_ns = [1.4, 22.8]
+output_ns = [1.4, 23.3]
 
 # s_clk and ring_clk in shift and capture, where the muxes pass clk and the
 # tester holds them
 [[timing.port]]
 name = "s_clk"
 modes = ["shift", "capture"]
-input_ns = [-2.2, 16.7]
+input_ns = [-2.7, 16.7]
 
 [[timing.port]]
 name = "ring_clk"
 modes = ["shift", "capture"]
-input_ns = [-2.2, 16.7]
+input_ns = [-2.7, 16.7]
 
 # crossings between clk, s_clk and ring_clk, and the resets
 [[crossing]]

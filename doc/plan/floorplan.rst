@@ -197,12 +197,30 @@ can part by 0.7 ns at most. An output's path adds the clock's input pad
 (0.8 ns at most) and the output pad (4.5 ns at most, 1.4 ns at least). The
 core's port delays count from the mean clock arrival at its registers, so the
 clock's insertion delay in the core, which the pin budgets include, is
-allowed for by 1.5 ns. Inputs lose it from their minimum and outputs from
-their maximum. The sample bus is allowed 2.0 ns, because s_clk passes its
-input pad's slow falling edge (up to 1.0 ns) and its tree in the core, and
-at the chip's pins the 1.5 ns allowance left s_data[8] 0.085 ns short of
-hold at the slow corner (sign-off slack check of the chip on the routed
-partition of run core-16).
+allowed for separately for each clock. Inputs lose the allowance from their
+minimum and outputs add it to their maximum. One allowance serves every
+corner, so it must cover the routed tree at the slow corner, where the
+means are about 2.3 times those at the fast corner.
+
+=========== ========== ================================================
+Clock       Allowance  Mean insertion delay at the registers, slow
+=========== ========== ================================================
+clk         2.0 ns     1.907 ns by the flow's extraction, 2.032 ns by
+                       the sign-off's (core-23)
+ring_clk    1.5 ns     0.953 ns
+s_clk       2.0 ns     1.243 ns
+=========== ========== ================================================
+
+The tree of clk runs from the south pad up the spine and out to the far
+strips in 10 to 11 levels, and its allowance was raised from 1.5 to 2.0 ns
+after the routed tree of core-20 measured 1.716 ns (``make clock-tree``,
+run record "Clock insertion delay against the port budgets"). The trees of
+s_clk and ring_clk had measured 2.881 and 1.744 ns on core-20, because the
+repair in shift, where these ports are no clocks, had sized the buffers
+between each port and its clock mux down to the smallest buffer. The clock
+tree stage now keeps those buffers. The sample bus keeps its 2.0 ns, which
+it took when the 1.5 ns allowance left s_data[8] 0.085 ns short of hold at
+the chip's pins at the slow corner (core-16).
 
 =========================== ========= ======================= ======================
 Ports                       Clock     Chip (ns)               Core (ns)
@@ -211,11 +229,11 @@ s_data[9:0] (both edges),   s_clk     input 2.0 to 28.0       input -0.7 to 28.7
 s_strobe
 ring_in, ring_frame         ring_clk  input 0.0 to 50.0       input -2.2 to 50.7
 ring_out                    ring_clk  output 0.0 to 50.0      output 1.4 to 56.8
-alert[7:0], irq, lock[7:0]  clk       output 0.0 to 7.0,      output 1.4 to 13.8,
+alert[7:0], irq, lock[7:0]  clk       output 0.0 to 7.0,      output 1.4 to 14.3,
                                       two cycles              two cycles
-scan_in[3:0]                clk       input 0.0 to 16.0       input -2.2 to 16.7
+scan_in[3:0]                clk       input 0.0 to 16.0       input -2.7 to 16.7
                             (shift)
-scan_out[3:0]               clk       output 0.0 to 16.0      output 1.4 to 22.8
+scan_out[3:0]               clk       output 0.0 to 16.0      output 1.4 to 23.3
                             (shift)
 =========================== ========= ======================= ======================
 
@@ -292,17 +310,23 @@ repaired at the slow corner and hold at both corners, with a hold margin of
 capture need, and the rst_n buffers up to the synchronizer bypasses, are kept
 from the later functional round, which would otherwise size them down.
 
-Two kinds of hold padding are placed by the flow rather than by repair. The
-ring inputs (ring_in, ring_frame) and rst_n in test mode have a minimum
-budget of -2.2 ns, which takes about 2.3 ns of delay at the fast corner.
-Each ring input gets one chain of delay cells behind its pin, and rst_n gets
-one in front of the test bypass of each reset synchronizer, where the
-functional recovery paths do not pass. The sample interface's bypass has no
-chain, because its falling-edge flops have half a shift period for recovery.
+Three kinds of hold padding are placed by the flow rather than by repair.
+The ring inputs (ring_in, ring_frame) have a minimum budget of -2.2 ns and
+rst_n in test mode one of -2.7 ns, which take about 2.3 and 2.8 ns of delay
+at the fast corner. Each ring input gets one chain of delay cells behind its
+pin, and rst_n gets one in front of the test bypass of each reset
+synchronizer, where the functional recovery paths do not pass. The sample
+interface's bypass has no chain, because its falling-edge flops have half a
+shift period for recovery. The sample bus (s_data, s_strobe) runs about
+2,000 um from the west edge to the spine, where the placement's estimate of
+its nets was 0.46 ns slower at the fast corner than their routes (fall_i[8],
+core-22), so repair left them short of hold after routing. Each sample input
+gets a chain behind its pin with a margin of 0.6 ns at the clock tree
+stage.
 
 Outside the test modes scan_in has a multicycle of two, because its shift
-hold cells (about 5.6 ns at the slow corner) cannot fit 40% of the
-functional period, and the path carries no data there.
+hold cells (about 7 ns at the slow corner) cannot fit 40% of the functional
+period, and the path carries no data there.
 
 Spare cells and decap
 ~~~~~~~~~~~~~~~~~~~~~

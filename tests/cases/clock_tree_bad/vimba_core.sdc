@@ -4,7 +4,8 @@
 set against mean
 # below the routed tree's insertion delay at every corner, which the clock-tree
 # check must reject
-set insertion 0.5
+set clk_insertion 0.5
+set ring_insertion 0.3
 set sample_insertion 2.0
 set pad_in_skew 0.7
 set pad_out_max 4.5
@@ -14,14 +15,14 @@ set pad_clock_max 0.8
 set budget(sample_max) [expr {28.0 + $pad_in_skew}]
 set budget(sample_min) [expr {2.0 - $pad_in_skew - $sample_insertion}]
 set budget(ring_in_max) [expr {50.0 + $pad_in_skew}]
-set budget(ring_in_min) [expr {0.0 - $pad_in_skew - $insertion}]
-set budget(ring_out_max) [expr {50.0 + $pad_clock_max + $pad_out_max + $insertion}]
+set budget(ring_in_min) [expr {0.0 - $pad_in_skew - $ring_insertion}]
+set budget(ring_out_max) [expr {50.0 + $pad_clock_max + $pad_out_max + $ring_insertion}]
 set budget(ring_out_min) $pad_out_min
-set budget(status_max) [expr {7.0 + $pad_clock_max + $pad_out_max + $insertion}]
+set budget(status_max) [expr {7.0 + $pad_clock_max + $pad_out_max + $clk_insertion}]
 set budget(status_min) $pad_out_min
 set budget(scan_in_max) [expr {16.0 + $pad_in_skew}]
-set budget(scan_in_min) [expr {0.0 - $pad_in_skew - $insertion}]
-set budget(scan_out_max) [expr {16.0 + $pad_clock_max + $pad_out_max + $insertion}]
+set budget(scan_in_min) [expr {0.0 - $pad_in_skew - $clk_insertion}]
+set budget(scan_out_max) [expr {16.0 + $pad_clock_max + $pad_out_max + $clk_insertion}]
 set budget(scan_out_min) $pad_out_min
 set budget(sample_test_max) [expr {8.0 + $pad_in_skew}]
 
