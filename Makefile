@@ -440,7 +440,8 @@ signoff: gds core-picture views chip
 	@status=0; \
 	$(SIGNOFF) run signoff/vimba_core.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/vimba_chip.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k gate gate-fails GATE_NETLIST=build/vimba_core/final.v targets-check targets-check-fails flat-timing || status=1; \
+	$(MAKE) -k gate gate-fails GATE_NETLIST=build/vimba_core/final.v targets-check targets-check-fails flat-timing \
+	  clock-tree clock-tree-fails pad-list pad-list-fails cell-classes cell-classes-fails || status=1; \
 	exit $$status
 
 .PHONY: targets-check targets-check-fails flat-timing signoff
