@@ -7,6 +7,7 @@ import json
 import re
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 MANIFEST = 'MANIFEST.json'
@@ -255,6 +256,25 @@ def readback(args):
     return 1 if problems else 0
 
 
+def table(args):
+    manifest = json.load(open(Path(args.folder) / 'MANIFEST.json'))
+    rows = [(entry['file'], f"{entry['size']:,}", entry['sha256']) for entry in manifest['files']]
+    heads = ('File', 'Bytes', 'SHA-256')
+    widths = [max(len(row[column]) for row in rows + [heads]) for column in range(3)]
+    rule = ' '.join('=' * width for width in widths)
+    print(textwrap.fill(f"The table is written by ``scripts/handoff_manifest.py table`` from the manifest of commit "
+                        f"{manifest['commit'][:12]}{' (with local changes)' if manifest['dirty'] else ''}, "
+                        f"{manifest['summary']['files']} files and {manifest['summary']['bytes']:,} bytes.", 76))
+    print()
+    print(rule)
+    print(' '.join(head.ljust(width) for head, width in zip(heads, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print(' '.join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    print(rule)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest='command', required=True)
@@ -277,6 +297,9 @@ def main():
     command.add_argument('read')
     command.add_argument('--tolerance', type=float, default=0.001, help='ns')
     command.set_defaults(run=readback)
+    command = commands.add_parser('table', help="the files, sizes and hashes of a manifest as a reStructuredText table")
+    command.add_argument('folder')
+    command.set_defaults(run=table)
     args = parser.parse_args()
     return args.run(args)
 
