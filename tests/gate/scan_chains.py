@@ -97,7 +97,9 @@ class Graph:
     def reset_source(self, net):
         """Where a reset pin net comes from in shift mode: rst_n, a tie cell,
         or the first other cell met."""
-        for _ in range(64):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
             if net == "rst_n":
                 return "rst_n"
             if net in ("1'b0", "1'b1"):
