@@ -123,7 +123,7 @@ CLASSES = [
     ('hold buffers', 'by log', lambda name, master: re.fullmatch(r'(.*/)?hold\d+', name)),
     ('hold chains', 'by log', lambda name, master: re.fullmatch(r'\w+_hold\d*', name) and not name.startswith('eco_')),
     ('hold cells of the electrical ECO', 'eco2', lambda name, master: re.fullmatch(r'eco_(hold|port_delay)\d*', name)),
-    ('electrical ECO buffers', 'eco2', lambda name, master: re.fullmatch(r'eco_(strip|drive)\d*', name)),
+    ('electrical ECO buffers', 'eco2', lambda name, master: re.fullmatch(r'(.*/)?eco_(strip|drive)\d*', name)),
     ('spare cells', 'spares', lambda name, master: re.fullmatch(r'spare_\d+_\w+', name) and 'tie' not in master),
     ('tie cells, spare groups', 'spares', lambda name, master: re.fullmatch(r'spare_\d+_tielo_\d+', name) and 'tie' in master),
     ('tie cells, split at their loads', 'place_detail',
@@ -146,9 +146,10 @@ def read_logs(paths, default_mode):
         found = re.search(r'^repair in mode (\w+)$|^eco (\w+): \d+ hold ends', text, re.M)
         mode = next((group for group in found.groups() if group), default_mode) if found else default_mode
         inserted = sum(int(count) for count in re.findall(r'RSZ-0032\] Inserted (\d+) hold buffers', text))
-        # a chain's cells are named after its port, or after its pin's instance
-        chains = [(re.sub(r'[./]', '_', re.sub(r'/[^/]+$', '', obj)), int(count))
-                  for obj, count in re.findall(r'^hold chain (\S+): (\d+) cells', text, re.M)]
+        # a chain's cells are named after its port, with each run of other
+        # characters as one underscore, or after its pin's instance
+        chains = [(re.sub(r'[./]', '_', re.sub(r'/[^/]+$', '', obj)) if '/' in obj else re.sub(r'\W+', '_', obj),
+                   int(count)) for obj, count in re.findall(r'^hold chain (\S+): (\d+) cells', text, re.M)]
         electrical = len(re.findall(r'^eco2: \S+: \S+ for hold$', text, re.M))
         electrical += len(re.findall(r'^eco2: \S+: \S+ before \d+ loads$', text, re.M))
         sessions.append({'path': path, 'stage': stage, 'mode': mode, 'hold': inserted,
