@@ -20,56 +20,59 @@ mbist_ctrl           March C- over all twelve SRAMs
 Size
 ~~~~
 
-The core synthesizes to 39,631 cells and twelve SRAMs at eight channels with
-its full function (synth_cells in the core's whole sign-off). The
-specification's estimate was about 31,000 cells, and the unit estimates below
-add up to 33,400, so the core is 28% above the first and 19% above the
-second. Nothing was padded or cut to meet either. The table gives
-each unit's estimate against its cells in the synthesis report by unit (``make
-synth``), with the cause of every difference above 20%. The report also counts
-the twelve SRAMs, which makes 39,643 in all.
+The core synthesizes to 39,622 cells and twelve SRAMs at eight channels with
+its full function (synthesis of the core for run core-23). The RTL is
+unchanged from core-20, which gave 39,631, but synthesis reads the port
+budgets, and these moved with core-23. The specification's estimate was about
+31,000 cells, and the unit estimates below add up to 33,400, so the core is
+28% above the first and 19% above the second. Nothing was padded or cut to
+meet either. The table gives each unit's estimate against its cells in the
+synthesis report by unit (``make synth``), with the cause of every difference
+above 20%. The report also counts the twelve SRAMs, which makes 39,634 in
+all.
 
 ============ ======== =========== ====== =================================================
 Unit         Estimate Synthesized Change Cause
 ============ ======== =========== ====== =================================================
-sample_if         300         259   -14%
-front_end       9,500       6,664   -30% The state banks are clock gated, so they need no
+sample_if         300         263   -12%
+front_end       9,500       6,649   -30% The state banks are clock gated, so they need no
                                          hold multiplexers, and one multiplier serves the
                                          mixer and the interpolator in turn.
-capture         2,000       2,071    +4%
-fft             7,500       9,115   +22% Beside the butterfly and its two-stage complex
+capture         2,000       2,076    +4%
+fft             7,500       9,090   +21% Beside the butterfly and its two-stage complex
                                          multiplier (575 flops), the guard correlation
                                          keeps 24-bit running sums, a candidate and the
                                          best window (342 flops).
-tracking        6,000      11,542   +92% The acquisition over two captures, with the choice
+tracking        6,000      11,527   +92% The acquisition over two captures, with the choice
                                          between them, its check and the integer and
                                          pilot-set search (design review, R2 and S1),
                                          comes on top of the loops, and the lock presence
                                          test adds its magnitude sums.
-tmcc_demod      1,500       3,132  +109% The ring's access to the frame store and the frame
+tmcc_demod      1,500       3,139  +109% The ring's access to the frame store and the frame
                                          state (design review, R4) holds its requests and
                                          read data in 148 flops, and the frame store's
                                          write data and bit mask are registered in full
                                          (128 flops).
-tmcc_decode     1,500       2,057   +37% The whole 273-bit cyclic word and the 82-bit
+tmcc_decode     1,500       2,056   +37% The whole 273-bit cyclic word and the 82-bit
                                          syndrome are held in flops, and 17 check sums of
                                          17 bits each are formed in every cycle.
-status_out        400         788   +97% The symbol watchdog (design review, R5 and S2) and
+status_out        400         804  +101% The symbol watchdog (design review, R5 and S2) and
                                          the service-time measurement take 125 of its 177
                                          flops.
-ring_if         2,700       2,463    -9%
-mbist_ctrl      2,000         834   -58% All twelve SRAMs run from one sequencer and one
+ring_if         2,700       2,484    -8%
+mbist_ctrl      2,000         833   -58% All twelve SRAMs run from one sequencer and one
                                          address counter with solid data, so each needs
                                          only a comparator against one expected bit.
-top level                     706        The SRAMs' read registers (448 flops), the reset
+top level                     701        The SRAMs' read registers (448 flops), the reset
                                          synchronizers and the clock muxes stand outside
                                          the units.
-total          33,400      39,631   +19%
+total          33,400      39,622   +19%
 ============ ======== =========== ====== =================================================
 
-The layout adds about 11,600 cells to these, for the clock trees, repair, hold,
-spare groups and tie cells, and the routed core has 51,200 (core-20). The run
-record "Cell budget of the core" gives them by class.
+The layout adds 15,490 cells to these, for the clock trees, repair, hold,
+spare groups and tie cells, and removes 3,340 of them, mostly buffers and
+rebuilt logic, so the routed core has 51,772 (core-23). The run record "Cell
+budget of the core" gives them by class.
 
 Channel count
 ~~~~~~~~~~~~~
@@ -85,7 +88,7 @@ for eight channels. A channel above CHANNELS keeps its registers, held at
 their cleared values by its low chan_en, because the synthesis keeps every
 register so that each pairs by name with the RTL for the equivalence proof.
 The frozen RTL holds this state for each of the eight channels, counted from
-the register names of the synthesized netlist of core-20:
+the register names of the synthesized netlist of core-23:
 
 =========== ============= ==================================================
 Unit        Flops per     State
