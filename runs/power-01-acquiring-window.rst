@@ -147,3 +147,60 @@ Not run
 * No make target shows the window check failing by itself. The fixture's
   target counts six failures and rejects a "cannot be measured", which a
   missing window gives.
+
+Whole runs of core-23 and chip-12
+---------------------------------
+
+The whole sign-off runs of core-23 and chip-12 (``signoff run
+signoff/NAME.toml --record``, core first, final.def 07e8a63d and
+409a3b4a) took power over the window and passed::
+
+   SIGNOFF PASS vimba_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS vimba_chip: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Both reports print the window as 86131 and 12062139 ns and note
+``activity is counted from 86131 to 1.20621e+07 ns of the run's
+2.45327e+07``. The core's run annotated 100% of 183,335 pins and the
+chip's 100% of 208 pins. The chip counted u_core with the core's whole run
+(``each vimba_core counts with the 37.41 mW of its own run``), and its
+macro_power_mw equals the core's power_mw, 37.4067 mW. The whole runs also
+passed coverage, mutants and gatesim with the changed bench.
+
+=============================== ================= =================
+vimba_core, window              core-20           core-23
+=============================== ================= =================
+power_mw                        36.99             37.41
+internal_power_mw               29.99             30.23
+switching_power_mw              6.95              7.12
+leakage_power_mw                0.051             0.051
+clock_power_mw                  11.67             12.04
+sequential_power_mw             23.74             23.77
+combinational_power_mw          1.38              1.38
+macro_power_mw                  0.213             0.213
+=============================== ================= =================
+
+The chip draws 37.47 mW, of which 37.41 mW is u_core, 0.052 mW the pads
+and 0.008 mW its other cells.
+
+=========== ====== ================ ================ ================
+Level       Rail   core-20, chip-11 core-23, chip-12 1.25 x power
+=========== ====== ================ ================ ================
+vimba_core  VDD    1.21 mV          1.42 mV          1.78 mV
+vimba_core  VSS    1.35 mV          1.74 mV          2.18 mV
+vimba_chip  VDD    0.789 mV         0.797 mV         1.00 mV
+vimba_chip  VSS    1.15 mV          1.17 mV          1.46 mV
+=========== ====== ================ ================ ================
+
+The core's power rose by 1.1% and its drop by 17% (VDD) and 29% (VSS).
+The worst points moved to clkbuf_1_0_0_clk (698.837, 987.032), on the west
+edge of the spine, and to clkbuf_5_3_0_clk (1218.2, 1572.78), on the
+lowest row of the north band. The targets check
+on the two reports (``python3 scripts/targets_check.py`` with the runs'
+signoff folder and final.def files) passes all six targets, among them::
+
+   PASS static drop at 1.25 times power: VDD 2.8 mV (1.25 x (1.42 + 0.80)), VSS 3.6 mV (1.25 x (1.74 + 1.17))
+   against 24 mV, at 37.41 mW in the core and 37.47 mW in the chip over the window 86131 to 12062139 ns
+   (the bench figures in the reports agree), ...
+
+No whole-workload run was made of core-23, so the window cannot be compared
+with the whole workload on that layout.
