@@ -360,4 +360,8 @@ not handed off.
 The LEF is the abstract that ``make views`` writes. Its TopMetal1 straps
 overshoot the outline by 0.63 um, so the chip is laid out on a copy clamped
 to the outline (``build/vimba_chip/core/vimba_core.lef``), which is not
-handed off.
+handed off. The strap via stacks along the partition's north and south
+edges reach 0.31 um past the outline on Metal5 and 0.145 um on Metal4,
+which the clamped copy does not show. The chip's router keeps off Metal4
+and Metal5 in a band of 0.63 um along those edges (CORE_EDGE_BAND), and a
+router that places the partition from the clamped copy must do the same.
