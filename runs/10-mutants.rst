@@ -158,3 +158,28 @@ cycle-exact closed-loop model to check). Two new checks rest on exact
 timing: the MBIST read at 5,078 cycles and channel 1's lead of eight
 samples. If the ring crossing or the stream delays change, they fail
 rather than pass unseen.
+
+Release runs
+------------
+
+The whole runs of core-23 and chip-12, with the bench that prints the
+power window (one burst read of the channel states more), drew the same
+general survivors at both levels (core 0, 7, 10, 29; chip 6, 9, 28, 30)
+and caught 26 of 30 in each. The control draws caught 16 of 20 (core) and
+15 of 20 (chip). Their survivors are listed here as the command reported
+them; none of them was analysed further, and each stays open for a better
+test:
+
+======= ======== ============================================================
+Level   Mutant   Place and change
+======= ======== ============================================================
+core    101      fft_scheduler.sv:41, '!found' stuck at 0
+core    102      ring_shift.sv:91, answer_seen stuck at 0 in the answer load
+core    106      tracking.sv:828, the TAG_SQUARE case match stuck at 0
+core    109      tracking.sv:921, second_strong inverted in the retry
+chip    90       tracking_cmult.sv:106, issue stuck at 1 for held_exponent
+chip    92       tracking.sv:746, second_start stuck at 0
+chip    97       tracking.sv:654, result_count not reset
+chip    101      tracking_cordic.sv:67, the fits match inverted for y_norm
+chip    103      tracking.sv:822, the pilot loop's match stuck at 1 for tp_re
+======= ======== ============================================================
