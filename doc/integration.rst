@@ -329,20 +329,20 @@ handoff-sdc-fails`` shows both checks rejecting a bad file.
 The partition's port budgets count from the mean clock arrival at its
 registers (the plan, Port budgets). The written constraints express this
 with ``-reference_pin`` on the clock pin of the register nearest that mean
-at both corners (in func, ``u_front_end/in_q[6]$_DFF_PN0_/CLK`` for clk).
+at both corners (in func, ``u_front_end/channel[0]$_DFF_PN0_/CLK`` for clk).
 They hold only when the partition is timed with the same propagated tree,
 that is its netlist with its SPEF and the ``set_propagated_clock`` that the
 files carry. A timer that counts the budgets from the clock pin instead
 must add the mean arrival to every input delay and take it from every
-output delay. The func constraints session of ``make handoff`` at commit
-445a93d measured these arrivals on the final layout:
+output delay. The func constraints session of ``make handoff`` of release
+1.0 (commit 1e18675, layout core-23) measured these arrivals:
 
 ========= ========= =========
 Clock     slow (ns) fast (ns)
 ========= ========= =========
-clk       1.716     0.762
-s_clk     2.865     1.157
-ring_clk  1.744     0.720
+clk       1.907     0.837
+s_clk     1.223     0.549
+ring_clk  0.953     0.414
 ========= ========= =========
 
 The chip's budgets count from its own pins, so its constraints hold no

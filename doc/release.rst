@@ -1,0 +1,94 @@
+Release 1.0
+===========
+
+Release 1.0 of Vimba-EWS is the partition vimba_core (layout of run
+core-23) inside the chip vimba_chip (chip-12), built from commit 1e18675.
+Both levels passed the sign-off command under its release bars on one build
+from a clean checkout, and the project's own checks passed on the same
+build (run record "Release 1.0"). ``make handoff`` then gathered the views
+below from that build.
+
+Views
+-----
+
+The table is written by ``scripts/handoff_manifest.py table`` from the
+manifest of commit 1e1867519ccd, 24 files and 405,166,486 bytes.
+
+==================================== =========== ================================================================
+File                                 Bytes       SHA-256
+==================================== =========== ================================================================
+gds/vimba_chip.gds                   134,193,884 079d8e29b4aea7d8d49c4b741651eb6659c0dfe3f733f1b5c9792fea11278f21
+gds/vimba_core.gds                   66,735,252  b65adfef4e3d1029d9dfcdf477bbe8235972734e4613ad3eb7fcebbda9444d42
+lef/vimba_core.lef                   49,573      b3cac3d2cdec15b6f3fb94d9757f35defe9d06a7f3ef12fe8ab31a0fd4dbcd82
+lib/vimba_core_fast.lib              185,559     9e2ca980769015cb1200e9d2aa8f09a68486eb6270d2a3ec3d152ba7328fbe1f
+lib/vimba_core_slow.lib              185,774     1f43f3bec74063650b91cd90914dbc9da22bc3d0d15f652ffb2752dac3cc32f0
+lib/vimba_core_typ.lib               185,291     5baf5954afb9ab82e6829cb1908113e9da03da3da6fd589a7a03153e416f444e
+sdc/vimba_chip_capture.sdc           13,985      202656778e8605b630a8b8f76820dc0825e98ef46e7f32c5dd822bd147606953
+sdc/vimba_chip_func.sdc              18,936      f9e51351182199ee3a26a2995a8c15f33df0d049ec911589f044002e0b73113b
+sdc/vimba_chip_mbist.sdc             18,936      f9e51351182199ee3a26a2995a8c15f33df0d049ec911589f044002e0b73113b
+sdc/vimba_chip_shift.sdc             13,985      9102b10f8d34a3e6be92f1857a036dc946b5d0bf6feae7ab4eba0cf5e68601cb
+sdc/vimba_core_capture.sdc           19,824      d64ed6d687d3ce64d6f820ece805790529f02e9852f93b2ca60dca9f5a62d3ac
+sdc/vimba_core_func.sdc              494,582     ad74374899804e89776068f07de39d4b4d40896e2608d60f511fb6ef9eaae2bf
+sdc/vimba_core_mbist.sdc             494,650     83fd7ad61194bbc8de0aaed95326e843ca79b65f912897330d3e55359b7754d8
+sdc/vimba_core_shift.sdc             19,824      0829c8e9fbbab96cf8308ba441463d8ab4ac8cf280172fd4d997c6b7e6c3f01c
+spef/vimba_chip_fast_1p32V_m40C.spef 225,358     e30a6cbf0b8f01763d10aef988ed4c73b42f40db66fb80239e66a3d9bbe91383
+spef/vimba_chip_slow_1p08V_125C.spef 225,358     2735ec7a5819ceafe7f4707744c06f211af20e02b8618338835608f3ce1bbd43
+spef/vimba_chip_typ_1p20V_25C.spef   225,355     07eaf2d3d57a8479752a13060a89a7d5d45cc1490ea05e6b8c5c5ae316b1c52a
+spef/vimba_core_fast_1p32V_m40C.spef 58,620,541  3b05b676882ffeb6f2e8bfcfaa43684fb1087146cc5089b27337824885c1dd27
+spef/vimba_core_slow_1p08V_125C.spef 58,620,541  24101286c9092a83a072fb6e2c7e56384a709fee29f7fcbd28fa0a0536015dd1
+spef/vimba_core_typ_1p20V_25C.spef   58,620,538  58cce50236e6242d0f62530623ca80e1e631ed95b0424c30985d0d122c59ad9e
+verilog/vimba_chip.v                 319,606     d4194608672d56d5414ebb1fd781007a7ad361b157cd5fd8235069ed93504b6c
+verilog/vimba_chip_pg.v              552,998     c178bbac0dbc6a65d1e571d91adedbdd93fb0f2318c9e22c398dba348b20ede3
+verilog/vimba_core.v                 10,855,801  5da7a9e694bbe323435e7eb086338811e6ff0a9f5e42d41a3f5197b1a5b48bf8
+verilog/vimba_core_pg.v              14,270,335  acabf35fc78f4dbd81c0731b9577e3fa7afd933384c94b922b6517a342d1d6ea
+==================================== =========== ================================================================
+
+``scripts/handoff_manifest.py check build/handoff`` recomputes every size
+and hash and fails on a file that is missing, changed or not listed. The
+integration notes (Hand-off views) describe each view, which cells each
+netlist holds, what the Liberty models leave to the chip's constraints and
+how the partition's port budgets count from its mean clock arrival.
+
+Tools
+-----
+
+========================= ============================================
+Tool                      Version
+========================= ============================================
+sign-off command          signoff 1.6d
+synthesis                 see ``tools/README.rst``
+place and route           see ``tools/README.rst``
+simulation                see ``tools/README.rst``
+equivalence               see ``tools/README.rst``
+OpenROAD                  26Q2
+KLayout                   0.30.8
+Verilator                 5.046
+Yosys                     0.69
+PDK                       IHP SG13G2 0.3.0
+========================= ============================================
+
+Known limitations
+-----------------
+
+- The bench's seven runs take 120 s at the core and 96 s at the chip,
+  over the sign-off command's aim of 40 s for gate-level and mutant runs.
+- The core's own margins in the test modes are thin: setup +0.004 ns and
+  hold +0.003 ns in shift and capture, against the scan ports' budgets.
+  At the chip's pins the same modes have +3.379 ns and +0.036 ns.
+- The port budgets' clk allowance of 2.0 ns is 0.032 ns below the mean
+  insertion delay that the sign-off's extraction gives at slow (2.032 ns)
+  and 0.093 ns above the flow's.
+- The partition's Liberty models describe its layout mode; the test modes
+  are timed by the chip's constraints and by flat timing of both netlists.
+- The partition's strap via stacks reach 0.31 um past its north and south
+  edges on Metal5, which the clamped abstract does not show; a router must
+  keep the 0.63 um band that the chip's router keeps.
+- The workload fails in a four-state simulation, where unwritten
+  frame-store bytes read as unknown; it passes in two states.
+- Four mutants of each general draw and four or five of each control draw
+  survive, with their reasons in the run record of the mutant runs.
+- The core has 39,622 synthesized cells against the specification's
+  estimate of about 31,000, and the layout adds hold cells on scan links
+  across clock subtrees and one tie cell per SRAM pin, which a later
+  release can recover.
+- The per-channel state of five units is sized for eight channels.
