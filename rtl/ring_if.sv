@@ -8,6 +8,7 @@ module ring_if #(
   output logic            ring_out,
 
   input  logic            clk,
+  input  logic            test_mode,
   input  logic            rst_clk_n,
   input  logic            dp_rst_n,
 

@@ -1,6 +1,7 @@
 module status_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [7:0]  chan_en,
   input  logic [7:0]  irq_en,
   input  logic [7:0]  chan_lock,

@@ -1,6 +1,7 @@
 module tmcc_decode (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
   input  logic            dec_start,
   input  logic [2:0]      dec_channel,
   output logic            dec_busy,

@@ -1,6 +1,7 @@
 module tmcc_demod (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
   input  logic [7:0]      chan_en,
   input  logic [7:0]      chan_restart,
 

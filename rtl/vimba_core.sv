@@ -264,6 +264,7 @@ module vimba_core #(
 
   capture u_capture (
     .clk            (clk),
+    .test_mode      (test_mode),
     .rst_n          (dp_rst_n),
     .chan_en        (cfg_chan_en),
     .guard          (cfg_guard),
@@ -297,6 +298,7 @@ module vimba_core #(
 
   fft u_fft (
     .clk              (clk),
+    .test_mode        (test_mode),
     .rst_n            (dp_rst_n),
     .chan_en          (cfg_chan_en),
     .guard            (cfg_guard),
@@ -335,6 +337,7 @@ module vimba_core #(
 
   tracking u_tracking (
     .clk             (clk),
+    .test_mode       (test_mode),
     .rst_n           (dp_rst_n),
     .chan_en         (cfg_chan_en),
     .guard           (cfg_guard),
@@ -381,6 +384,7 @@ module vimba_core #(
 
   tmcc_demod u_tmcc_demod (
     .clk              (clk),
+    .test_mode        (test_mode),
     .rst_n            (dp_rst_n),
     .chan_en          (cfg_chan_en),
     .chan_restart     (chan_restart),
@@ -418,6 +422,7 @@ module vimba_core #(
 
   tmcc_decode u_tmcc_decode (
     .clk              (clk),
+    .test_mode        (test_mode),
     .rst_n            (dp_rst_n),
     .dec_start        (dec_start),
     .dec_channel      (dec_channel),
@@ -433,6 +438,7 @@ module vimba_core #(
 
   status_out u_status_out (
     .clk              (clk),
+    .test_mode        (test_mode),
     .rst_n            (dp_rst_n),
     .chan_en          (cfg_chan_en),
     .irq_en           (cfg_irq_en),
@@ -468,6 +474,7 @@ module vimba_core #(
     .ring_in          (ring_in),
     .ring_out         (ring_out),
     .clk              (clk),
+    .test_mode        (test_mode),
     .rst_clk_n        (rst_clk_n),
     .dp_rst_n         (dp_rst_n),
     .dp_soft_reset    (dp_soft_reset),
