@@ -24,7 +24,7 @@ if {!$test_clocking && $hier ne ""} {
 # 40% of the functional period, so it gets two cycles with the hold check
 # kept on the same edge
 if {!$test_clocking} {
-  # scan_in carries no data with scan_en at 0
+  # scan_in carries no data with scan_en at 0, which make scan-in-proof proves
   set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
   # its hold check stays on the launch edge
   set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
