@@ -7,7 +7,9 @@ import json
 import math
 import os
 import re
+import subprocess
 import sys
+import tempfile
 import tomllib
 from pathlib import Path
 
@@ -370,10 +372,119 @@ def ir_drop(core_report, chip_report, core_def, chip_def, core_config, chip_conf
                   f'({named}), from {core["where"]} and {chip["where"]}')
 
 
+# the constraints are read by tclsh with stand-ins for the timer's commands;
+# only files beside the top SDC are sourced, and other commands return nothing
+LOADS_TCL = r'''
+namespace eval ::loads {
+    variable sdc [file normalize [lindex $::argv 0]]
+    variable mode [lindex $::argv 1]
+    variable result_file [lindex $::argv 3]
+    variable constraints_dir [file dirname $sdc]
+    variable ports {}
+    variable outputs {}
+    variable inputs {}
+    variable loads {}
+    set channel [open [lindex $::argv 2]]
+    foreach line [split [read -nonewline $channel] \n] {
+        if {![regexp {^(\S+) (\S+)$} $line -> direction name]} { error "bad port line: $line" }
+        lappend ports $name
+        if {$direction eq "OUTPUT"} { lappend outputs $name }
+        if {$direction eq "INPUT"} { lappend inputs $name }
+    }
+    close $channel
+    set outputs [lsort $outputs]
+}
+
+proc get_ports {args} {
+    set names {}
+    foreach item $args {
+        foreach word $item {
+            if {[string match -* $word]} continue
+            # brackets and backslashes are literal, as in a port name
+            set pattern [string map {[ \\[ ] \\] \\ \\\\} $word]
+            foreach name $::loads::ports {
+                if {[string match $pattern $name]} { lappend names $name }
+            }
+        }
+    }
+    return $names
+}
+
+proc all_outputs {args} { return $::loads::outputs }
+proc all_inputs {args} { return $::loads::inputs }
+
+proc set_load {args} {
+    set sides {max min}
+    set rest {}
+    foreach word $args {
+        switch -- $word {
+            -max - -min { set sides [list [string range $word 1 end]] }
+            -pin_load - -wire_load - -subtract_pin_load {}
+            default { lappend rest $word }
+        }
+    }
+    set value [lindex $rest 0]
+    if {![string is double -strict $value]} { error "set_load without a number: $args" }
+    foreach item [lrange $rest 1 end] {
+        foreach name $item {
+            foreach side $sides { dict set ::loads::loads [list $name $side] $value }
+        }
+    }
+    return ""
+}
+
+rename source ::loads::real_source
+proc source {args} {
+    set path [file normalize [lindex $args end]]
+    if {[file dirname $path] eq $::loads::constraints_dir} {
+        return [uplevel 1 [list ::loads::real_source $path]]
+    }
+    return ""
+}
+
+proc unknown {args} { return "" }
+
+set ::env(SIGNOFF_MODE) $::loads::mode
+set ::clock_tree_built 1
+if {[catch {uplevel #0 [list source $::loads::sdc]} message]} {
+    puts stderr $message
+    exit 2
+}
+set channel [open $::loads::result_file w]
+dict for {key value} $::loads::loads {
+    lassign $key name side
+    puts $channel "$side $value $name"
+}
+puts $channel end
+close $channel
+'''
+
+
+def sdc_loads(sdc, mode, ports):
+    with tempfile.TemporaryDirectory() as folder:
+        script, port_file, result_file = (os.path.join(folder, name) for name in ('loads.tcl', 'ports', 'loads'))
+        Path(script).write_text(LOADS_TCL)
+        Path(port_file).write_text(''.join(f'{direction} {name}\n' for name, direction in ports.items()))
+        try:
+            run = subprocess.run(['tclsh', script, sdc, mode, port_file, result_file], capture_output=True,
+                                 text=True, timeout=120)
+        except FileNotFoundError:
+            raise Unmeasured('tclsh is not installed')
+        except subprocess.TimeoutExpired:
+            raise Unmeasured(f'tclsh took over 120 s on {sdc} in mode {mode}')
+        lines = Path(result_file).read_text().splitlines() if os.path.exists(result_file) else []
+        if run.returncode or lines[-1:] != ['end']:
+            error = (run.stderr.strip() or run.stdout.strip() or f'exit {run.returncode}').splitlines()[0]
+            raise Unmeasured(f'{sdc} in mode {mode}: {error}')
+    loads = {}
+    for line in lines[:-1]:
+        side, value, name = line.split(' ', 2)
+        loads[name, side] = float(value)
+    return loads
+
+
 # board load on every output, as the chip's constraints give it in each mode
 def output_loads(sdc, chip, liberty):
-    import tkinter
-
     unit = re.search(r'capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)', open(liberty).read())
     if not unit:
         raise Unmeasured(f'no capacitive_load_unit in {liberty}')
@@ -382,55 +493,15 @@ def output_loads(sdc, chip, liberty):
     outputs = sorted(name for name, direction in ports.items() if direction == 'OUTPUT')
     if not outputs:
         raise Unmeasured('the chip DEF has no output port')
-    constraints_dir = os.path.dirname(os.path.abspath(sdc))
+    if not os.path.exists(sdc):
+        raise Unmeasured(f'{sdc} does not exist')
     failures = []
     for mode in MODES:
-        loads = {}
-        tcl = tkinter.Tcl()
-
-        def get_ports(*patterns):
-            names = []
-            for pattern in (word for item in patterns for word in tcl.splitlist(item) if not word.startswith('-')):
-                names += [name for name in ports if port_regex(pattern).match(name)]
-            return tuple(names)
-
-        def set_load(*words):
-            sides = {'max', 'min'}
-            rest = []
-            for word in words:
-                if word in ('-max', '-min'):
-                    sides = {word[1:]}
-                elif word in ('-pin_load', '-wire_load', '-subtract_pin_load'):
-                    continue
-                else:
-                    rest.append(word)
-            value = float(rest[0])
-            for name in (n for item in rest[1:] for n in tcl.splitlist(item)):
-                for side in sides:
-                    loads[name, side] = value * to_pf
-            return ''
-
-        def source(path):
-            path = os.path.abspath(path)
-            if os.path.dirname(path) == constraints_dir:
-                return tcl.call('real_source', path)
-            return ''
-
-        tcl.createcommand('get_ports', get_ports)
-        tcl.createcommand('all_outputs', lambda *_: tuple(outputs))
-        tcl.createcommand('all_inputs', lambda *_: tuple(n for n, d in ports.items() if d == 'INPUT'))
-        tcl.createcommand('set_load', set_load)
-        tcl.eval('rename source real_source')
-        tcl.createcommand('source', source)
-        tcl.eval('proc unknown {args} { return "" }')
-        tcl.eval(f'set ::env(SIGNOFF_MODE) {mode}; set ::clock_tree_built 1')
-        try:
-            tcl.call('source', os.path.abspath(sdc))
-        except tkinter.TclError as error:
-            raise Unmeasured(f'{sdc} in mode {mode}: {error}')
+        loads = sdc_loads(sdc, mode, ports)
         for port in outputs:
             for side in ('max', 'min'):
                 value = loads.get((port, side))
+                value = None if value is None else value * to_pf
                 if value is None or abs(value - OUTPUT_LOAD_PF) > 1e-6:
                     failures.append(f'{mode}: {port} {side} load {value if value is None else round(value, 4)} pF')
     text = f'{len(outputs)} outputs against {OUTPUT_LOAD_PF:g} pF in {", ".join(MODES)} ({sdc})'
