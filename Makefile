@@ -506,6 +506,12 @@ CLOCK_TREE_STAGE ?= $(FINAL_DIR)/final.odb
 CLOCK_TREE_MODES = func shift
 CLOCK_TREE_CORNERS = slow typ fast
 
+# the sign-off's own parasitics of each corner, so that the check judges what
+# the sign-off times; the signoff target runs the sign-off before this.
+# CLOCK_TREE_SPEF_DIR= takes the flow's extraction instead, for a layout that
+# has no sign-off yet
+CLOCK_TREE_SPEF_DIR ?= $(SIGNOFF_OUT)/vimba_core/parasitics
+
 # the final database is read, never rebuilt here: a prerequisite would have
 # make rewrite the stage keys of the build
 clock-tree:
@@ -515,20 +521,22 @@ clock-tree:
 	@for mode in $(CLOCK_TREE_MODES); do for corner in $(CLOCK_TREE_CORNERS); do \
 	  log=$(CLOCK_TREE_OUT)/tree_$${mode}_$$corner.log; \
 	  SDC_MODE=$$mode TREE_CORNER=$$corner STAGE_IN=$(CLOCK_TREE_STAGE) THREADS=$(THREADS) \
+	  CLOCK_TREE_SPEF_DIR='$(CLOCK_TREE_SPEF_DIR)' \
 	    $(PNR) flow/clock_tree.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  grep -E '^(tree|skew|levels|cells) ' $$log; \
+	  grep -E '^(parasitics|tree|skew|levels|cells) ' $$log; \
 	done; done
 	@$(PYTHON) scripts/clock_tree_check.py --logs $(CLOCK_TREE_OUT) --sdc $(SDC_FILE) > $(CLOCK_TREE_OUT)/check.log; \
 	  status=$$?; cat $(CLOCK_TREE_OUT)/check.log; exit $$status
 
 # on the logs of the last clock-tree run, the check must reject the bad
-# fixture's allowance at every corner, where the real one passes at typical
-# and fast
+# fixture's clk and ring_clk allowances at every corner: clk in both modes and
+# ring_clk in func, three corners each, make 9 items
 CLOCK_TREE_BAD = tests/cases/clock_tree_bad
 clock-tree-fails:
 	@$(PYTHON) scripts/clock_tree_check.py --logs $(CLOCK_TREE_OUT) --sdc $(CLOCK_TREE_BAD)/vimba_core.sdc \
 	  > $(CLOCK_TREE_OUT)/check_bad.log; status=$$?; cat $(CLOCK_TREE_OUT)/check_bad.log; \
-	if [ $$status -ne 1 ] || [ $$(grep -cE '^FAIL +(clk|ring_clk) ' $(CLOCK_TREE_OUT)/check_bad.log) -ne 9 ]; then \
+	if [ $$status -ne 1 ] || [ $$(grep -cE '^FAIL +(clk|ring_clk) ' $(CLOCK_TREE_OUT)/check_bad.log) -ne 9 ] \
+	    || ! grep -q '^parasitics: ' $(CLOCK_TREE_OUT)/check_bad.log; then \
 	  echo "the clock-tree check did not reject the bad allowance at every corner (exit $$status)"; exit 1; \
 	else echo "the clock-tree check rejected the bad allowance at every corner, as it must"; fi
 

@@ -23,10 +23,44 @@ read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 set mode $::env(SDC_MODE)
 read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts "session $mode $corner $::env(STAGE_IN)"
+
+# parasitics: the sign-off's own extraction of the corner where its folder is
+# given, so that the allowance is judged on what the sign-off times; an empty
+# folder takes the flow's rules, for a layout that has no sign-off yet
+set spef_dir [expr {[info exists ::env(CLOCK_TREE_SPEF_DIR)] ? $::env(CLOCK_TREE_SPEF_DIR) : ""}]
+if {$spef_dir ne ""} {
+  set spef [file normalize [file join $spef_dir $cell_corner.spef]]
+  if {![file isfile $spef]} {
+    error "no parasitics of $cell_corner in $spef_dir"
+  }
+  if {[file mtime $spef] < [file mtime $::env(STAGE_IN)]} {
+    error "$spef is older than $::env(STAGE_IN): run the sign-off again, or give CLOCK_TREE_SPEF_DIR= for the flow's extraction"
+  }
+  read_spef $spef
+  puts "parasitics $mode $corner spef $spef"
+} else {
+  source $platform/setRC.tcl
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  puts "parasitics $mode $corner extracted $platform/rcx_patterns.rules"
+}
+
+# drivers left without parasitics; read_spef passes over the nets that its
+# file lacks, so a tree net among them is an error in stages
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set bare {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found } $line]} {
+    puts $line
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    foreach object [list [get_pins -quiet $name] [get_ports -quiet $name]] {
+      if {[llength $object]} {
+        dict set bare [get_full_name $object] 1
+      }
+    }
+  }
+}
 
 proc carries {pin clock} {
   expr {$clock in [lmap object [get_property $pin clocks] {get_property $object name}]}
@@ -48,18 +82,25 @@ proc latency {pin clock} {
 
 # cell stages from the clock port to a net, through the inputs that carry the clock
 proc stages {net clock} {
-  global depth tree_cells
+  global depth tree_cells bare
   set name [get_full_name $net]
   if {[info exists depth($name)]} {
     return $depth($name)
   }
-  if {[llength [get_ports -quiet -of_objects $net -filter "direction == input"]]} {
+  set port [get_ports -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $port]} {
+    if {[dict exists $bare [get_full_name $port]]} {
+      error "$clock net $name has no parasitics"
+    }
     set depth($name) 0
     return 0
   }
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {
     error "net $name has [llength $driver] drivers"
+  }
+  if {[dict exists $bare [get_full_name $driver]]} {
+    error "$clock net $name has no parasitics"
   }
   set cell [get_cells -of_objects $driver]
   dict set tree_cells [get_full_name $cell] [get_property $cell ref_name]

@@ -10,13 +10,16 @@ CORNERS = ['slow', 'typ', 'fast']
 CLOCKS = ['clk', 's_clk', 'ring_clk']
 # s_clk and ring_clk are no clocks in the test modes, where the muxes pass clk
 MODE_CLOCKS = {'func': {'clk', 's_clk', 'ring_clk'}, 'shift': {'clk'}}
-# the variable of the core's constraints that allows for each clock's tree
-ALLOWANCE = {'clk': 'clk_insertion', 'ring_clk': 'ring_insertion', 's_clk': 'sample_insertion'}
+# names of the corners in the allowances of the core's constraints, and of
+# the sign-off's parasitics files
+ALLOWANCE_CORNER = {'slow': 'slow', 'typ': 'typical', 'fast': 'fast'}
+FULL_CORNER = {'slow': 'slow_1p08V_125C', 'typ': 'typ_1p20V_25C', 'fast': 'fast_1p32V_m40C'}
 SRAM_CLOCKS = {'clk'}
 
 NUMBER = r'-?\d+\.\d+'
 LINES = {
     'session': re.compile(r'^session (\S+) (\S+) (\S+)$'),
+    'parasitics': re.compile(r'^parasitics (\S+) (\S+) (spef|extracted) (\S+)$'),
     'absent': re.compile(r'^tree (\S+) (\S+) (\S+) absent$'),
     'tree': re.compile(rf'^tree (\S+) (\S+) (\S+) (registers|srams) (\d+) (?:({NUMBER}) ({NUMBER}) ({NUMBER})|- - -)$'),
     'skew': re.compile(rf'^skew (\S+) (\S+) (\S+) spread ({NUMBER}) setup ({NUMBER}) hold ({NUMBER})$'),
@@ -24,7 +27,7 @@ LINES = {
     'cells': re.compile(r'^cells (\S+) (\S+) (\S+) buffers (\d+) inverters (\d+) others (\d+)$'),
     'end': re.compile(r'^end (\S+) (\S+)$'),
 }
-KEYWORDS = ('session', 'tree', 'skew', 'levels', 'cells', 'end')
+KEYWORDS = ('session', 'parasitics', 'tree', 'skew', 'levels', 'cells', 'end')
 
 
 class Unreadable(Exception):
@@ -36,22 +39,40 @@ def allowances(path):
         text = open(path).read()
     except OSError as error:
         raise Unreadable(f'cannot read {path}: {error}')
+    lines = re.findall(r'^\s*set\s+allowance\((\S*?)\)\s+(.*?)\s*$', text, re.M)
     found = {}
-    for name in sorted(set(ALLOWANCE.values())):
-        values = re.findall(rf'^\s*set\s+{name}\s+({NUMBER}|\d+)\s*$', text, re.M)
-        if len(values) != 1:
-            raise Unreadable(f'{path}: expected one "set {name} NUMBER", found {len(values)}')
-        found[name] = float(values[0])
+    for clock, body in lines:
+        if clock not in CLOCKS:
+            raise Unreadable(f'{path}: allowance of an unknown clock {clock}')
+        if clock in found:
+            raise Unreadable(f'{path}: second allowance of {clock}')
+        words = re.fullmatch(r'\{([^{}]*)\}', body)
+        words = words.group(1).split() if words else []
+        if not words or len(words) % 2:
+            raise Unreadable(f'{path}: allowance of {clock} is not a list of corners and values: {body}')
+        pairs = list(zip(words[::2], words[1::2]))
+        names = [name for name, _ in pairs]
+        if sorted(names) != sorted(ALLOWANCE_CORNER.values()):
+            raise Unreadable(f'{path}: allowance of {clock} names the corners {" ".join(names)},'
+                             f' expected each of {" ".join(ALLOWANCE_CORNER.values())} once')
+        for name, value in pairs:
+            if not re.fullmatch(r'\d+(\.\d*)?|\.\d+', value):
+                raise Unreadable(f'{path}: allowance of {clock} at {name} is no number: {value}')
+        found[clock] = {name: float(value) for name, value in pairs}
+    missing = [clock for clock in CLOCKS if clock not in found]
+    if missing:
+        raise Unreadable(f'{path}: no "set allowance(CLOCK) {{slow NS typical NS fast NS}}" for {", ".join(missing)}')
     return found
 
 
 def read_log(path, mode, corner):
-    """The figures of one session, keyed by clock; every line that the session must print is required."""
+    """The figures of one session by clock, and its parasitics; every line that the session must print is required."""
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise Unreadable(f'cannot read {path}: {error}')
     clocks = {}
+    parasitics = []
     sessions = ends = 0
     for number, line in enumerate(lines, 1):
         if line.startswith('Error') or line.startswith('[ERROR'):
@@ -72,6 +93,9 @@ def read_log(path, mode, corner):
             continue
         if kind == 'end':
             ends += 1
+            continue
+        if kind == 'parasitics':
+            parasitics.append(fields[2:4])
             continue
         clock = fields[2]
         if clock not in CLOCKS:
@@ -98,6 +122,11 @@ def read_log(path, mode, corner):
             entry[key] = tuple(int(v) for v in fields[3:6])
     if sessions != 1 or ends != 1:
         raise Unreadable(f'{path}: {sessions} session and {ends} end lines, expected one of each')
+    if len(parasitics) != 1:
+        raise Unreadable(f'{path}: {len(parasitics)} parasitics lines, expected one')
+    source, where = parasitics[0]
+    if source == 'spef' and os.path.basename(where) != f'{FULL_CORNER[corner]}.spef':
+        raise Unreadable(f'{path}: the {corner} session read {where}, not the file of its corner')
 
     for clock in CLOCKS:
         entry = clocks.get(clock, {})
@@ -112,7 +141,7 @@ def read_log(path, mode, corner):
             raise Unreadable(f'{path}: {clock} reaches no register')
         if clock in SRAM_CLOCKS and entry['srams'][0] == 0:
             raise Unreadable(f'{path}: {clock} reaches no SRAM clock pin')
-    return clocks
+    return clocks, (source, where)
 
 
 def shown(values, index):
@@ -128,17 +157,33 @@ def main():
     try:
         allowed = allowances(args.sdc)
         figures = {}
+        parasitics = {}
         for mode in MODES:
             for corner in CORNERS:
                 path = os.path.join(args.logs, f'tree_{mode}_{corner}.log')
-                figures[mode, corner] = read_log(path, mode, corner)
+                figures[mode, corner], parasitics[mode, corner] = read_log(path, mode, corner)
+        sources = {source for source, _ in parasitics.values()}
+        if len(sources) != 1:
+            raise Unreadable(f"the sessions in {args.logs} mix the sign-off's parasitics with the flow's extraction")
+        for corner in CORNERS:
+            if len({parasitics[mode, corner] for mode in MODES}) != 1:
+                raise Unreadable(f'the modes at {corner} read different parasitics')
     except Unreadable as error:
         print(f'clock-tree check cannot run: {error}')
         return 3
 
-    print(f'allowances from {args.sdc}: ' + ', '.join(f'{name} {value:.3f} ns' for name, value in allowed.items()))
+    names = '/'.join(ALLOWANCE_CORNER[corner] for corner in CORNERS)
+    print(f'allowances from {args.sdc} at {names}: ' + ', '.join(
+        f'{clock} ' + '/'.join(f'{allowed[clock][ALLOWANCE_CORNER[corner]]:.3f}' for corner in CORNERS) + ' ns'
+        for clock in CLOCKS))
+    if sources == {'spef'}:
+        print("parasitics: the sign-off's own extraction, a SPEF for each corner")
+    else:
+        print("parasitics: the flow's extraction rules, which can differ from the sign-off's own extraction")
+    for corner in CORNERS:
+        print(f'  {corner:6}  {parasitics[MODES[0], corner][1]}')
     print('The mean latency at the registers is compared, since the port budgets count from the mean clock')
-    print('arrival at the registers; the maximum is shown against the same allowance for information.')
+    print('arrival at the registers; each corner has its own allowance, and the maximum is shown against it for information.')
     print()
     header = f'{"result":6}  {"clock":8}  {"mode":5}  {"corner":6}  {"allowed":>7}  {"mean":>6}  {"margin":>7}  {"max":>6}  {"margin":>7}'
     print(header)
@@ -150,7 +195,7 @@ def main():
                 entry = figures[mode, corner][clock]
                 if 'absent' in entry:
                     continue
-                limit = allowed[ALLOWANCE[clock]]
+                limit = allowed[clock][ALLOWANCE_CORNER[corner]]
                 _, (low, mean, high) = entry['registers']
                 result = 'PASS' if mean <= limit else 'FAIL'
                 exceeded += result == 'FAIL'
