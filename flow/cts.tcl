@@ -35,6 +35,8 @@ foreach port {s_clk ring_clk} {
   }
 }
 
+source [file join [file dirname [info script]] sram_clock.tcl]
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -59,6 +59,12 @@ export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.15
+# the SRAMs' clock pins get trees of their own from the root, in two groups
+# (west and east), so that they are clocked before the flops that launch
+# their inputs
+export CTS_SRAM_LEVEL = 0
+export CTS_SRAM_GROUP_BUFFER = sg13g2_buf_16
+export CTS_SRAM_DIAMETER = 500
 export CTS_HOLD_CHAIN_PORTS = ring_in ring_frame
 export CTS_HOLD_CHAIN_CELL = $(HOLD_CHAIN_CELL)
 export CTS_SAMPLE_CHAIN_PORTS = s_data[*] s_strobe
