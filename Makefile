@@ -341,6 +341,7 @@ include flow/chip/chip.mk
 
 # hand-off views of both levels
 include flow/handoff.mk
+include flow/power.mk
 
 # continuous integration: the sign-off command on the sources of both levels,
 # the core flow to global placement with equivalence, the early sign-off of
