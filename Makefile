@@ -442,7 +442,8 @@ signoff: gds core-picture views chip
 	$(SIGNOFF) run signoff/vimba_core.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/vimba_chip.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k gate gate-fails GATE_NETLIST=build/vimba_core/final.v targets-check targets-check-fails flat-timing \
-	  clock-tree clock-tree-fails pad-list pad-list-fails cell-classes cell-classes-fails || status=1; \
+	  clock-tree clock-tree-fails pad-list pad-list-fails cell-classes cell-classes-fails \
+	  scan-in-proof scan-in-proof-fails power-units || status=1; \
 	exit $$status
 
 .PHONY: targets-check targets-check-fails flat-timing signoff
