@@ -30,3 +30,4 @@ core-21-clock-tree,core-20 (measured),clock tree figures on the final database,,
 core-22-budget-trial,RTL of core-20 with clk allowance 2.0 ns,routed with ECOs (not landed),0.113,0.00,0.026,,,,core-21-clock-tree.rst
 core-23-sample-chains,core-22 with hold chains on the sample bus,routed with ECOs,0.004,0.00,0.003,,,,core-21-clock-tree.rst
 chip-12-edge-band,pads and the partition of core-23,detailed route and GDS with fill,1.123,0.00,1.956,0,0,,signoff-03-release.rst
+core-24-repair-buffers,1.0 RTL (befc246) without repair in global placement,detailed placement (not landed),0.916,0.00,,,,,core-24-repair-buffers.rst
