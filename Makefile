@@ -103,10 +103,11 @@ $(GLOBAL_OUT)/place_global.odb: $(BUILD)/place_global.key $(PDN_OUT)/pdn.odb
 place-global: $(GLOBAL_OUT)/place_global.odb
 
 # legal placement with repair, and placed timing at both corners
-DETAIL_SETTINGS = SETUP_MARGIN=$(SETUP_MARGIN) DONT_USE_CELLS=$(DONT_USE_CELLS)
+DETAIL_SETTINGS = SETUP_MARGIN=$(SETUP_MARGIN) DONT_USE_CELLS=$(DONT_USE_CELLS) TIE_MAX_FANOUT=$(TIE_MAX_FANOUT) \
+  TIE_REACH=$(TIE_REACH) FP_HALO=$(FP_HALO)
 
 $(BUILD)/place_detail.key: $(BUILD)/place_global.key FORCE
-	$(call content_key,$(BUILD)/place_global.key flow/place_detail.tcl flow/reports.tcl flow/design.tcl,$(DETAIL_SETTINGS))
+	$(call content_key,$(BUILD)/place_global.key flow/place_detail.tcl flow/ties.tcl flow/reports.tcl flow/design.tcl,$(DETAIL_SETTINGS))
 
 $(DETAIL_OUT)/place_detail.odb: $(BUILD)/place_detail.key $(GLOBAL_OUT)/place_global.odb
 	@mkdir -p $(DETAIL_OUT)

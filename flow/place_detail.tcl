@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] design.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# constant SRAM inputs on shared tie cells, before repair
+source [file join [file dirname [info script]] ties.tcl]
 estimate_parasitics -placement
 
 # a buffer behind every input port, so that no port meets logic directly

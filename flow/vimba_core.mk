@@ -51,6 +51,12 @@ export SCAN_CHAINS = 4
 export SCAN_BAND = 50
 export SCAN_OUT_GATE = sg13g2_and2_2
 export SETUP_MARGIN = 0.0
+# constant SRAM inputs share a tie cell per SRAM and value: as many pins as
+# the Liberty fanout limit, within a reach along the edge that keeps each
+# routed net under 50 fF against its limit of 300 fF; 50 um gives 254 ties,
+# and no reach comes below 246
+export TIE_MAX_FANOUT = 8
+export TIE_REACH = 50
 
 # clock tree
 export CTS_ROOT_BUFFER = sg13g2_buf_16
