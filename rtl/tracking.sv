@@ -104,10 +104,13 @@ module tracking (
   logic [3:0]  state [8];
   logic [23:0] nco [8];
   logic [8:0]  mu [8];
-  logic [7:0]  valid;
+  logic        valid [8];
   logic [7:0]  aborted;
   logic [7:0]  restart;
   logic [7:0]  request_take;
+  logic [7:0]  clear;
+  logic [7:0]  nco_take;
+  logic [7:0]  timing_take;
 
   // waiting events
   logic        fft_pending;
@@ -127,6 +130,7 @@ module tracking (
 
   // sequencer
   phase_t             phase;
+  logic               was_busy;
   logic [2:0]         current;
   logic [5:0]         issue_item;
   logic [5:0]         issue_group;
@@ -233,10 +237,29 @@ module tracking (
   logic signed [29:0] compare_sum;
   logic signed [11:0] square_next_re;
   logic signed [11:0] square_next_im;
+  logic [15:0]        soft_values [4];
+
+  // loads of the sequencer's banks
+  logic               control_enable;
+  logic               read_issue;
+  logic               stage_start;
+  logic               search_next;
+  logic               spread_next;
+  logic               group_end;
+  logic               scale_end;
+  logic               tp_end;
+  logic               compare_step;
+  logic               power_load;
+  logic               product_sum;
+  logic               store_full;
+  logic [63:0]        store_word;
+  logic               upper_load;
+  logic               lower_load;
 
   tracking_cmult u_cmult (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .issue       (cmult_issue),
     .tag         (cmult_tag),
     .exponent    (cmult_exponent),
@@ -252,15 +275,16 @@ module tracking (
   );
 
   tracking_cordic u_cordic (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (cordic_start),
-    .x_in  (cordic_x),
-    .y_in  (cordic_y),
-    .done  (cordic_done),
-    .angle (cordic_angle),
-    .x_norm(cordic_xn),
-    .y_norm(cordic_yn)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .start    (cordic_start),
+    .x_in     (cordic_x),
+    .y_in     (cordic_y),
+    .done     (cordic_done),
+    .angle    (cordic_angle),
+    .x_norm   (cordic_xn),
+    .y_norm   (cordic_yn)
   );
 
   // outputs of the channel registers
@@ -270,6 +294,9 @@ module tracking (
       timing_mu[n*9 +: 9] = mu[n];
       chan_state[n*4 +: 4] = state[n];
       chan_lock[n] = (state[n] == LOCK);
+    end
+    for (int n = 0; n < 4; n++) begin
+      tp_re[n*16 +: 16] = soft_values[n];
     end
   end
 
@@ -551,39 +578,68 @@ module tracking (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acq_req_valid <= 1'b0;
-      acq_req_channel <= 3'd0;
-      acq_req_restart <= 1'b0;
-      acq_req_phase <= 10'd0;
       chan_restart <= 8'd0;
     end else begin
       acq_req_valid <= request_found;
       chan_restart <= restart;
-      if (request_found) begin
-        acq_req_channel <= request_channel;
-        acq_req_restart <= (state[request_channel] == ACQ1);
-        acq_req_phase <= (state[request_channel] == ACQ1) ? 10'd0
-                         : 10'd256 + (10'd8 << guard[request_channel*2 +: 2]);
-      end
+    end
+  end
+
+  logic request_clk;
+
+  vimba_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_found),
+    .test_enable(test_mode),
+    .clk_gated  (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq_req_channel <= 3'd0;
+      acq_req_restart <= 1'b0;
+      acq_req_phase <= 10'd0;
+    end else begin
+      acq_req_channel <= request_channel;
+      acq_req_restart <= (state[request_channel] == ACQ1);
+      acq_req_phase <= (state[request_channel] == ACQ1) ? 10'd0
+                       : 10'd256 + (10'd8 << guard[request_channel*2 +: 2]);
     end
   end
 
   // channel registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic state_enable;
+  logic state_clk;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      clear[n] = !chan_en[n] || restart[n];
+      nco_take[n] = (current == 3'(n)) && commit && (phase inside {ACQ_END, SEARCH_END, COMMIT});
+      timing_take[n] = (current == 3'(n)) && commit && (phase == COMMIT);
+    end
+  end
+
+  assign state_enable = (clear != 8'd0) || request_found
+                        || (phase inside {ACQ_FIRST7, ACQ_END, SEARCH_END, SETTLE, COMMIT})
+                        || (phase == IDLE && (acq_pending || fft_pending));
+
+  vimba_clock_gate u_state_gate (
+    .clk        (clk),
+    .enable     (state_enable),
+    .test_enable(test_mode),
+    .clk_gated  (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < 8; n++) begin
         state[n] <= OFF;
-        nco[n] <= 24'd0;
-        mu[n] <= 9'd256;
       end
-      valid <= 8'd0;
       aborted <= 8'd0;
     end else begin
       for (int n = 0; n < 8; n++) begin
-        if (!chan_en[n] || restart[n]) begin
+        if (clear[n]) begin
           state[n] <= chan_en[n] ? ACQ1 : OFF;
-          nco[n] <= 24'd0;
-          mu[n] <= 9'd256;
-          valid[n] <= 1'b0;
           aborted[n] <= 1'b1;
         end else if (current == 3'(n) && commit
                      && phase inside {ACQ_FIRST7, ACQ_END, SEARCH_END, SETTLE, COMMIT}) begin
@@ -593,20 +649,15 @@ module tracking (
             end
             ACQ_END: begin
               state[n] <= SRCH;
-              nco[n] <= nco_next;
             end
             SEARCH_END: begin
               state[n] <= SETL;
-              nco[n] <= nco_next;
             end
             SETTLE: begin
               state[n] <= TRACK;
             end
             default: begin
               state[n] <= state_next;
-              nco[n] <= nco_next;
-              mu[n] <= mu_next;
-              valid[n] <= 1'b1;
             end
           endcase
         end else if (request_take[n]) begin
@@ -620,17 +671,57 @@ module tracking (
     end
   end
 
+  // the loop values of a channel load on its clear and its own commits
+  for (genvar k = 0; k < 8; k++) begin : g_channel
+    logic        nco_clk;
+    logic        timing_clk;
+    logic [23:0] channel_nco;
+    logic [8:0]  channel_mu;
+    logic        channel_valid;
+
+    vimba_clock_gate u_nco_gate (
+      .clk        (clk),
+      .enable     (clear[k] || nco_take[k]),
+      .test_enable(test_mode),
+      .clk_gated  (nco_clk)
+    );
+
+    vimba_clock_gate u_timing_gate (
+      .clk        (clk),
+      .enable     (clear[k] || timing_take[k]),
+      .test_enable(test_mode),
+      .clk_gated  (timing_clk)
+    );
+
+    always_ff @(posedge nco_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_nco <= 24'd0;
+      end else begin
+        channel_nco <= clear[k] ? 24'd0 : nco_next;
+      end
+    end
+
+    always_ff @(posedge timing_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel_mu <= 9'd256;
+        channel_valid <= 1'b0;
+      end else begin
+        channel_mu <= clear[k] ? 9'd256 : mu_next;
+        channel_valid <= !clear[k];
+      end
+    end
+
+    assign nco[k] = channel_nco;
+    assign mu[k] = channel_mu;
+    assign valid[k] = channel_valid;
+  end
+
   // events wait here until the sequencer is free
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fft_pending <= 1'b0;
       fft_channel <= 3'd0;
       acq_pending <= 1'b0;
-      acq_channel <= 3'd0;
-      acq_pos_held <= 10'd0;
-      acq_re_held <= 24'd0;
-      acq_im_held <= 24'd0;
-      acq_power_held <= 24'd0;
     end else begin
       if (fft_done) begin
         fft_pending <= 1'b1;
@@ -640,21 +731,122 @@ module tracking (
       end
       if (acq_done) begin
         acq_pending <= 1'b1;
-        acq_channel <= acq_done_channel;
-        acq_pos_held <= acq_pos;
-        acq_re_held <= acq_corr_re;
-        acq_im_held <= acq_corr_im;
-        acq_power_held <= acq_power;
       end else if (phase == IDLE || restart[acq_channel]) begin
         acq_pending <= 1'b0;
       end
     end
   end
 
-  // sequencer
+  logic acq_clk;
+
+  vimba_clock_gate u_acq_gate (
+    .clk        (clk),
+    .enable     (acq_done),
+    .test_enable(test_mode),
+    .clk_gated  (acq_clk)
+  );
+
+  always_ff @(posedge acq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq_channel <= 3'd0;
+      acq_pos_held <= 10'd0;
+      acq_re_held <= 24'd0;
+      acq_im_held <= 24'd0;
+      acq_power_held <= 24'd0;
+    end else begin
+      acq_channel <= acq_done_channel;
+      acq_pos_held <= acq_pos;
+      acq_re_held <= acq_corr_re;
+      acq_im_held <= acq_corr_im;
+      acq_power_held <= acq_power;
+    end
+  end
+
+  // bank loads of the sequencer
+  assign search_next = trk_rd_valid && (phase == SEARCH_OFFSET || phase == SEARCH_SET);
+  assign spread_next = cmult_valid && (cmult_result_tag == TAG_DIFF);
+  assign group_end = (valid_item == ((phase == SEARCH_OFFSET) ? 6'd11 : 6'd35));
+  assign scale_end = (phase == SCALE) && (valid_item == 6'd12);
+  assign tp_end = (phase == TP) && (result_count == 6'd4);
+  assign compare_step = (phase == ACQ_COMPARE) && (issue_item != 6'd24);
+  assign power_load = (phase == ACQ_LOAD7) && ps_stage[2];
+  assign product_sum = cmult_valid && (cmult_result_tag == TAG_DIFF || cmult_result_tag == TAG_CROSS);
+  assign stage_start = (phase == ACQ_READ7) || power_load || (phase == SCALE && issue_item == 6'd0);
+
+  always_comb begin
+    case (phase)
+      SEARCH_OFFSET: begin
+        read_issue = (issue_group < 6'd33);
+      end
+      SEARCH_SET: begin
+        read_issue = (issue_group < 6'd4);
+      end
+      SCALE, COPY: begin
+        read_issue = (issue_item < 6'd12);
+      end
+      DIFF: begin
+        read_issue = (issue_item < 6'd12) && (cadence == 3'd0);
+      end
+      PILOT: begin
+        read_issue = (cadence == 3'd0) && (issue_item < 6'd36);
+      end
+      default: begin
+        read_issue = 1'b0;
+      end
+    endcase
+  end
+
+  // pilot store words, whole in the write steps and by halves as the copies arrive
+  always_comb begin
+    store_full = 1'b1;
+    case (phase)
+      ACQ_FIRST6: begin
+        store_word = {acq_re_held, acq_im_held, acq_pos_held, 6'd0};
+      end
+      ACQ_FIRST7: begin
+        store_word = {acq_power_held, 40'd0};
+      end
+      SEARCH_END: begin
+        store_word = {53'd0, best_set + 2'd2, 9'd0};
+      end
+      COMMIT: begin
+        store_word = {53'd0, set_index + 2'd1, good_keep, bad_keep, fail_keep};
+      end
+      default: begin
+        store_full = 1'b0;
+        store_word = {trk_rd_data, trk_rd_data};
+      end
+    endcase
+  end
+
+  assign upper_load = store_full || (phase == COPY && trk_rd_valid && valid_item[0]);
+  assign lower_load = store_full || (phase == COPY && trk_rd_valid && !valid_item[0]);
+
+  // the sequencer's clock runs while it works and for one cycle after, which clears its counters
+  assign control_enable = (phase != IDLE) || was_busy || acq_pending || fft_pending || cmult_valid;
+
+  logic control_clk;
+
+  vimba_clock_gate u_control_gate (
+    .clk        (clk),
+    .enable     (control_enable),
+    .test_enable(test_mode),
+    .clk_gated  (control_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      ps_stage <= 3'd0;
+    end else begin
+      ps_stage <= {ps_stage[1:0], stage_start};
+    end
+  end
+
+  // sequencer
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
       phase <= IDLE;
+      was_busy <= 1'b0;
       current <= 3'd0;
       issue_item <= 6'd0;
       issue_group <= 6'd0;
@@ -664,67 +856,25 @@ module tracking (
       result_count <= 6'd0;
       square_count <= 6'd0;
       cross_count <= 6'd0;
-      ps_stage <= 3'd0;
       or_mask <= 15'd0;
       exponent <= 4'd0;
-      acc_re <= '0;
-      acc_im <= '0;
-      for (int i = 0; i < 4; i++) begin
-        pt_re[i] <= '0;
-        pt_im[i] <= '0;
-      end
-      for (int i = 0; i < 2; i++) begin
-        square_re[i] <= '0;
-        square_im[i] <= '0;
-      end
-      theta <= '0;
-      set_index <= 2'd0;
-      good <= 2'd0;
-      bad <= 3'd0;
-      fail <= 4'd0;
       search_valid <= 1'b0;
-      search_magnitude <= '0;
-      group_sum <= '0;
-      best_sum <= '0;
-      best_offset <= '0;
-      best_set <= 2'd0;
-      take_second <= 1'b0;
-      first_across <= 10'd0;
-      second_start <= 10'd0;
-      starts_agree <= 1'b0;
-      first_visible <= 1'b0;
-      second_visible <= 1'b0;
-      retry <= 1'b0;
-      strength_of_first <= 1'b0;
-      strength_magnitude <= 24'd0;
-      strength_power <= 26'd0;
-      first_strong <= 1'b0;
-      second_strong <= 1'b0;
       spread_valid <= 1'b0;
-      spread <= 20'd0;
-      q_large <= 20'd0;
-      q_small <= 19'd0;
-      q_magnitude <= 21'd0;
-      present <= 1'b0;
       trk_rd_req <= 1'b0;
-      trk_rd_bin <= 9'd0;
       trk_release <= 1'b0;
       ps_men <= 1'b0;
       ps_wen <= 1'b0;
       ps_addr <= 6'd0;
-      ps_din <= 64'd0;
       tp_valid <= 1'b0;
       tp_channel <= 3'd0;
-      tp_re <= '0;
       align_valid <= 1'b0;
-      align_channel <= 3'd0;
-      align_pos <= 10'd0;
       slip_valid <= 1'b0;
       slip_channel <= 3'd0;
       slip_late <= 1'b0;
       cordic_start <= 1'b0;
     end else begin
-      trk_rd_req <= 1'b0;
+      was_busy <= (phase != IDLE);
+      trk_rd_req <= read_issue;
       trk_release <= 1'b0;
       ps_men <= 1'b0;
       ps_wen <= 1'b0;
@@ -732,37 +882,8 @@ module tracking (
       align_valid <= 1'b0;
       slip_valid <= 1'b0;
       cordic_start <= 1'b0;
-      ps_stage <= {ps_stage[1:0], 1'b0};
-      search_valid <= trk_rd_valid && (phase == SEARCH_OFFSET || phase == SEARCH_SET);
-      search_magnitude <= magnitude;
-
-      // capture agreement, settled long before the end of the comparison
-      first_across <= (first_sum >= 11'(symbol_length)) ? 10'(first_sum - 11'(symbol_length)) : first_sum[9:0];
-      second_start <= (second_sum >= 11'(symbol_length)) ? 10'(second_sum - 11'(symbol_length)) : second_sum[9:0];
-      starts_agree <= (start_gap <= $signed({1'b0, start_tolerance}))
-                      && (start_gap >= -$signed({1'b0, start_tolerance}))
-                      || (start_gap >= $signed({1'b0, symbol_length - start_tolerance}))
-                      || (start_gap <= -$signed({1'b0, symbol_length - start_tolerance}));
-      first_visible <= (first_across <= last_position);
-      second_visible <= (second_start <= last_position);
-      strength_of_first <= cadence[0];
-      strength_magnitude <= (strength_re_abs > strength_im_abs) ? {1'b0, strength_re_abs} + 24'(strength_im_abs[22:1])
-                                                                : {1'b0, strength_im_abs} + 24'(strength_re_abs[22:1]);
-      strength_power <= {1'b0, strength_base, 1'b0} + 26'(strength_base);
-      if (strength_of_first) begin
-        first_strong <= {strength_magnitude, 2'b0} > strength_power;
-      end else begin
-        second_strong <= {strength_magnitude, 2'b0} > strength_power;
-      end
-
-      // presence sums, one product magnitude a cycle after its result
-      spread_valid <= cmult_valid && (cmult_result_tag == TAG_DIFF);
-      if (spread_valid) begin
-        spread <= spread + 20'(search_magnitude);
-      end
-      q_large <= (q_re_abs > q_im_abs) ? q_re_abs : q_im_abs;
-      q_small <= (q_re_abs > q_im_abs) ? q_im_abs[19:1] : q_re_abs[19:1];
-      q_magnitude <= {1'b0, q_large} + 21'(q_small);
+      search_valid <= search_next;
+      spread_valid <= spread_next;
 
       // read data, summed by the search one cycle later from a registered magnitude
       if (trk_rd_valid && phase != SEARCH_OFFSET && phase != SEARCH_SET) begin
@@ -773,12 +894,9 @@ module tracking (
           end
           COPY: begin
             if (valid_item[0]) begin
-              ps_din[63:32] <= trk_rd_data;
               ps_men <= 1'b1;
               ps_wen <= 1'b1;
               ps_addr <= {current, valid_item[3:1]};
-            end else begin
-              ps_din[31:0] <= trk_rd_data;
             end
           end
           default: begin
@@ -788,57 +906,19 @@ module tracking (
 
       if (search_valid) begin
         valid_item <= valid_item + 6'd1;
-        if (valid_item == ((phase == SEARCH_OFFSET) ? 6'd11 : 6'd35)) begin
+        if (group_end) begin
           valid_item <= 6'd0;
           valid_group <= valid_group + 6'd1;
-          group_sum <= '0;
-          if (group_sum + 22'(search_magnitude) > best_sum || valid_group == 6'd0) begin
-            best_sum <= group_sum + 22'(search_magnitude);
-            if (phase == SEARCH_OFFSET) begin
-              best_offset <= 6'(valid_group) - 6'sd16;
-            end else begin
-              best_set <= valid_group[1:0];
-            end
-          end
-        end else begin
-          group_sum <= group_sum + 22'(search_magnitude);
         end
       end
 
       // product results
       if (cmult_valid) begin
         result_count <= result_count + 6'd1;
-        case (cmult_result_tag)
-          TAG_DIFF: begin
-            if (result_count < 6'd4) begin
-              pt_re[result_count[1:0]] <= narrow_pt(cmult_re[24:10]);
-              pt_im[result_count[1:0]] <= narrow_pt(cmult_im[24:10]);
-            end
-            acc_re <= acc_re_sum;
-            acc_im <= acc_im_sum;
-          end
-          TAG_TP: begin
-            // constant part-selects, because a variable-base write becomes
-            // a negative-base select in the netlist
-            for (int n = 0; n < 4; n++) begin
-              if (result_count[1:0] == 2'(n)) begin
-                tp_re[n*16 +: 16] <= narrow_tp(cmult_re[24:7]);
-              end
-            end
-          end
-          TAG_SQUARE: begin
-            square_re[0] <= square_re[1];
-            square_im[0] <= square_im[1];
-            square_re[1] <= square_next_re;
-            square_im[1] <= square_next_im;
-            square_count <= square_count + 6'd1;
-            result_count <= result_count;
-          end
-          default: begin
-            acc_re <= acc_re_sum;
-            acc_im <= acc_im_sum;
-          end
-        endcase
+        if (cmult_result_tag == TAG_SQUARE) begin
+          square_count <= square_count + 6'd1;
+          result_count <= result_count;
+        end
       end
 
       case (phase)
@@ -875,7 +955,6 @@ module tracking (
           ps_men <= 1'b1;
           ps_wen <= 1'b1;
           ps_addr <= {current, 3'd6};
-          ps_din <= {acq_re_held, acq_im_held, acq_pos_held, 6'd0};
           phase <= ACQ_FIRST7;
         end
 
@@ -883,7 +962,6 @@ module tracking (
           ps_men <= 1'b1;
           ps_wen <= 1'b1;
           ps_addr <= {current, 3'd7};
-          ps_din <= {acq_power_held, 40'd0};
           phase <= IDLE;
         end
 
@@ -891,22 +969,18 @@ module tracking (
         ACQ_READ7: begin
           ps_men <= 1'b1;
           ps_addr <= {current, 3'd7};
-          ps_stage[0] <= 1'b1;
           phase <= ACQ_LOAD7;
         end
 
         ACQ_LOAD7: begin
           if (ps_stage[2]) begin
-            acc_im <= 30'(ps_dout[63:40]);
             ps_men <= 1'b1;
             ps_addr <= {current, 3'd6};
-            ps_stage[0] <= 1'b1;
             phase <= ACQ_LOAD6;
           end
         end
 
         ACQ_LOAD6: begin
-          acc_re <= '0;
           issue_item <= 6'd0;
           cadence <= 3'd0;
           if (ps_stage[2]) begin
@@ -918,13 +992,9 @@ module tracking (
         // result is taken only when its correlation is strong.
         ACQ_COMPARE: begin
           if (issue_item == 6'd24) begin
-            take_second <= (acc_re > 30'sd0);
-            retry <= !starts_agree && ((acc_re > 30'sd0) ? second_visible && !second_strong
-                                                          : first_visible && !first_strong);
             cordic_start <= 1'b1;
             phase <= ACQ_ANGLE;
           end else begin
-            acc_re <= compare_sum;
             cadence[0] <= !cadence[0];
             if (cadence[0]) begin
               issue_item <= issue_item + 6'd1;
@@ -940,20 +1010,12 @@ module tracking (
 
         ACQ_END: begin
           align_valid <= commit && !retry;
-          align_channel <= current;
-          if (take_second) begin
-            align_pos <= second_start;
-          end else begin
-            align_pos <= (ps_dout[15:6] >= symbol_length) ? ps_dout[15:6] - symbol_length : ps_dout[15:6];
-          end
           phase <= IDLE;
         end
 
         // integer offset over 33 candidates, then the pilot set
         SEARCH_OFFSET: begin
           if (issue_group < 6'd33) begin
-            trk_rd_req <= 1'b1;
-            trk_rd_bin <= issue_bin;
             if (issue_item == 6'd11) begin
               issue_item <= 6'd0;
               issue_group <= issue_group + 6'd1;
@@ -972,8 +1034,6 @@ module tracking (
 
         SEARCH_SET: begin
           if (issue_group < 6'd4) begin
-            trk_rd_req <= 1'b1;
-            trk_rd_bin <= issue_bin;
             if (issue_item == 6'd35) begin
               issue_item <= 6'd0;
               issue_group <= issue_group + 6'd1;
@@ -991,7 +1051,6 @@ module tracking (
           ps_men <= 1'b1;
           ps_wen <= 1'b1;
           ps_addr <= {current, 3'd7};
-          ps_din <= {53'd0, best_set + 2'd2, 9'd0};
           phase <= RELEASE;
         end
 
@@ -1002,23 +1061,14 @@ module tracking (
         // working scale from the twelve differential carriers
         SCALE: begin
           if (issue_item < 6'd12) begin
-            trk_rd_req <= 1'b1;
-            trk_rd_bin <= issue_bin;
             issue_item <= issue_item + 6'd1;
           end
           if (issue_item == 6'd0) begin
             ps_men <= 1'b1;
             ps_addr <= {current, 3'd7};
-            ps_stage[0] <= 1'b1;
           end
-          if (ps_stage[2]) begin
-            {set_index, good, bad, fail} <= ps_dout[10:0];
-          end
-          if (valid_item == 6'd12) begin
+          if (scale_end) begin
             exponent <= leading_one;
-            acc_re <= '0;
-            acc_im <= '0;
-            spread <= 20'd0;
             issue_item <= 6'd0;
             valid_item <= 6'd0;
             result_count <= 6'd0;
@@ -1041,8 +1091,6 @@ module tracking (
               cadence <= 3'd0;
             end
             if (cadence == 3'd0) begin
-              trk_rd_req <= 1'b1;
-              trk_rd_bin <= issue_bin;
               issue_item <= issue_item + 6'd1;
               if (!issue_item[0]) begin
                 ps_men <= 1'b1;
@@ -1063,8 +1111,6 @@ module tracking (
 
         ANGLE: begin
           if (cordic_done) begin
-            theta <= cordic_angle;
-            present <= {q_magnitude, 2'b0} > ({2'b0, spread, 1'b0} + 23'(spread));
             issue_item <= 6'd0;
             result_count <= 6'd0;
             phase <= TP;
@@ -1076,11 +1122,9 @@ module tracking (
           if (cmult_issue) begin
             issue_item <= issue_item + 6'd1;
           end
-          if (result_count == 6'd4) begin
+          if (tp_end) begin
             tp_valid <= commit;
             tp_channel <= current;
-            acc_re <= '0;
-            acc_im <= '0;
             issue_item <= 6'd0;
             valid_item <= 6'd0;
             result_count <= 6'd0;
@@ -1096,8 +1140,6 @@ module tracking (
         PILOT: begin
           cadence <= (cadence == 3'd6) ? 3'd0 : cadence + 3'd1;
           if (cadence == 3'd0 && issue_item < 6'd36) begin
-            trk_rd_req <= 1'b1;
-            trk_rd_bin <= issue_bin;
             issue_item <= issue_item + 6'd1;
           end
           if (cmult_issue && cmult_tag == TAG_CROSS) begin
@@ -1120,8 +1162,6 @@ module tracking (
         // new copies into the pilot store, each pair written as its second bin arrives
         COPY: begin
           if (issue_item < 6'd12) begin
-            trk_rd_req <= 1'b1;
-            trk_rd_bin <= issue_bin;
             issue_item <= issue_item + 6'd1;
           end
           if (valid_item == 6'd12) begin
@@ -1133,7 +1173,6 @@ module tracking (
           ps_men <= commit;
           ps_wen <= 1'b1;
           ps_addr <= {current, 3'd7};
-          ps_din <= {53'd0, set_index + 2'd1, good_keep, bad_keep, fail_keep};
           slip_valid <= commit && slip_now;
           slip_channel <= current;
           slip_late <= slip_direction;
@@ -1150,6 +1189,372 @@ module tracking (
         end
       endcase
     end
+  end
+
+  // read addresses
+  logic read_clk;
+
+  vimba_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_issue),
+    .test_enable(test_mode),
+    .clk_gated  (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trk_rd_bin <= 9'd0;
+    end else begin
+      trk_rd_bin <= issue_bin;
+    end
+  end
+
+  // pilot store write data
+  logic [31:0] store_upper;
+  logic [31:0] store_lower;
+  logic        store_upper_clk;
+  logic        store_lower_clk;
+
+  vimba_clock_gate u_store_upper_gate (
+    .clk        (clk),
+    .enable     (upper_load),
+    .test_enable(test_mode),
+    .clk_gated  (store_upper_clk)
+  );
+
+  vimba_clock_gate u_store_lower_gate (
+    .clk        (clk),
+    .enable     (lower_load),
+    .test_enable(test_mode),
+    .clk_gated  (store_lower_clk)
+  );
+
+  always_ff @(posedge store_upper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_upper <= 32'd0;
+    end else begin
+      store_upper <= store_word[63:32];
+    end
+  end
+
+  always_ff @(posedge store_lower_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_lower <= 32'd0;
+    end else begin
+      store_lower <= store_word[31:0];
+    end
+  end
+
+  assign ps_din = {store_upper, store_lower};
+
+  // capture agreement and strength, clocked only in the comparison and the angle step. The pipeline is
+  // three deep and is read at the end of the comparison, second_start also in ACQ_END.
+  logic capture_clk;
+
+  vimba_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (phase == ACQ_COMPARE || phase == ACQ_ANGLE),
+    .test_enable(test_mode),
+    .clk_gated  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_second <= 1'b0;
+      retry <= 1'b0;
+      first_across <= 10'd0;
+      second_start <= 10'd0;
+      starts_agree <= 1'b0;
+      first_visible <= 1'b0;
+      second_visible <= 1'b0;
+      strength_of_first <= 1'b0;
+      strength_magnitude <= 24'd0;
+      strength_power <= 26'd0;
+      first_strong <= 1'b0;
+      second_strong <= 1'b0;
+    end else begin
+      first_across <= (first_sum >= 11'(symbol_length)) ? 10'(first_sum - 11'(symbol_length)) : first_sum[9:0];
+      second_start <= (second_sum >= 11'(symbol_length)) ? 10'(second_sum - 11'(symbol_length)) : second_sum[9:0];
+      starts_agree <= (start_gap <= $signed({1'b0, start_tolerance}))
+                      && (start_gap >= -$signed({1'b0, start_tolerance}))
+                      || (start_gap >= $signed({1'b0, symbol_length - start_tolerance}))
+                      || (start_gap <= -$signed({1'b0, symbol_length - start_tolerance}));
+      first_visible <= (first_across <= last_position);
+      second_visible <= (second_start <= last_position);
+      strength_of_first <= cadence[0];
+      strength_magnitude <= (strength_re_abs > strength_im_abs) ? {1'b0, strength_re_abs} + 24'(strength_im_abs[22:1])
+                                                                : {1'b0, strength_im_abs} + 24'(strength_re_abs[22:1]);
+      strength_power <= {1'b0, strength_base, 1'b0} + 26'(strength_base);
+      if (strength_of_first) begin
+        first_strong <= {strength_magnitude, 2'b0} > strength_power;
+      end else begin
+        second_strong <= {strength_magnitude, 2'b0} > strength_power;
+      end
+      if (phase == ACQ_COMPARE && issue_item == 6'd24) begin
+        take_second <= (acc_re > 30'sd0);
+        retry <= !starts_agree && ((acc_re > 30'sd0) ? second_visible && !second_strong
+                                                      : first_visible && !first_strong);
+      end
+    end
+  end
+
+  // alignment of an accepted capture
+  logic align_clk;
+
+  vimba_clock_gate u_align_gate (
+    .clk        (clk),
+    .enable     (phase == ACQ_END),
+    .test_enable(test_mode),
+    .clk_gated  (align_clk)
+  );
+
+  always_ff @(posedge align_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_channel <= 3'd0;
+      align_pos <= 10'd0;
+    end else begin
+      align_channel <= current;
+      if (take_second) begin
+        align_pos <= second_start;
+      end else begin
+        align_pos <= (ps_dout[15:6] >= symbol_length) ? ps_dout[15:6] - symbol_length : ps_dout[15:6];
+      end
+    end
+  end
+
+  // search sums
+  logic magnitude_clk;
+  logic search_clk;
+
+  vimba_clock_gate u_magnitude_gate (
+    .clk        (clk),
+    .enable     (search_next || spread_next),
+    .test_enable(test_mode),
+    .clk_gated  (magnitude_clk)
+  );
+
+  vimba_clock_gate u_search_gate (
+    .clk        (clk),
+    .enable     (search_valid),
+    .test_enable(test_mode),
+    .clk_gated  (search_clk)
+  );
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_magnitude <= '0;
+    end else begin
+      search_magnitude <= magnitude;
+    end
+  end
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_sum <= '0;
+      best_sum <= '0;
+      best_offset <= '0;
+      best_set <= 2'd0;
+    end else begin
+      if (group_end) begin
+        group_sum <= '0;
+        if (group_sum + 22'(search_magnitude) > best_sum || valid_group == 6'd0) begin
+          best_sum <= group_sum + 22'(search_magnitude);
+          if (phase == SEARCH_OFFSET) begin
+            best_offset <= 6'(valid_group) - 6'sd16;
+          end else begin
+            best_set <= valid_group[1:0];
+          end
+        end
+      end else begin
+        group_sum <= group_sum + 22'(search_magnitude);
+      end
+    end
+  end
+
+  // lock counters and pilot set from the store
+  logic lock_clk;
+
+  vimba_clock_gate u_lock_gate (
+    .clk        (clk),
+    .enable     (phase == SCALE && ps_stage[2]),
+    .test_enable(test_mode),
+    .clk_gated  (lock_clk)
+  );
+
+  always_ff @(posedge lock_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_index <= 2'd0;
+      good <= 2'd0;
+      bad <= 3'd0;
+      fail <= 4'd0;
+    end else begin
+      {set_index, good, bad, fail} <= ps_dout[10:0];
+    end
+  end
+
+  // sums of products
+  logic accumulator_re_clk;
+  logic accumulator_im_clk;
+
+  vimba_clock_gate u_accumulator_re_gate (
+    .clk        (clk),
+    .enable     (product_sum || phase == ACQ_LOAD6 || compare_step || scale_end || tp_end),
+    .test_enable(test_mode),
+    .clk_gated  (accumulator_re_clk)
+  );
+
+  vimba_clock_gate u_accumulator_im_gate (
+    .clk        (clk),
+    .enable     (product_sum || power_load || scale_end || tp_end),
+    .test_enable(test_mode),
+    .clk_gated  (accumulator_im_clk)
+  );
+
+  always_ff @(posedge accumulator_re_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_re <= '0;
+    end else if (phase == ACQ_LOAD6 || scale_end || tp_end) begin
+      acc_re <= '0;
+    end else if (compare_step) begin
+      acc_re <= compare_sum;
+    end else begin
+      acc_re <= acc_re_sum;
+    end
+  end
+
+  always_ff @(posedge accumulator_im_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_im <= '0;
+    end else if (scale_end || tp_end) begin
+      acc_im <= '0;
+    end else if (power_load) begin
+      acc_im <= 30'(ps_dout[63:40]);
+    end else begin
+      acc_im <= acc_im_sum;
+    end
+  end
+
+  // signal presence from the last sums and the spread of the differential products
+  logic spread_clk;
+  logic presence_clk;
+  logic theta_clk;
+
+  vimba_clock_gate u_spread_gate (
+    .clk        (clk),
+    .enable     (spread_valid || scale_end),
+    .test_enable(test_mode),
+    .clk_gated  (spread_clk)
+  );
+
+  vimba_clock_gate u_presence_gate (
+    .clk        (clk),
+    .enable     (phase == ANGLE),
+    .test_enable(test_mode),
+    .clk_gated  (presence_clk)
+  );
+
+  vimba_clock_gate u_theta_gate (
+    .clk        (clk),
+    .enable     (phase == ANGLE && cordic_done),
+    .test_enable(test_mode),
+    .clk_gated  (theta_clk)
+  );
+
+  always_ff @(posedge spread_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spread <= 20'd0;
+    end else begin
+      spread <= scale_end ? 20'd0 : spread + 20'(search_magnitude);
+    end
+  end
+
+  always_ff @(posedge presence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_large <= 20'd0;
+      q_small <= 19'd0;
+      q_magnitude <= 21'd0;
+    end else begin
+      q_large <= (q_re_abs > q_im_abs) ? q_re_abs : q_im_abs;
+      q_small <= (q_re_abs > q_im_abs) ? q_im_abs[19:1] : q_re_abs[19:1];
+      q_magnitude <= {1'b0, q_large} + 21'(q_small);
+    end
+  end
+
+  always_ff @(posedge theta_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      theta <= '0;
+      present <= 1'b0;
+    end else begin
+      theta <= cordic_angle;
+      present <= {q_magnitude, 2'b0} > ({2'b0, spread, 1'b0} + 23'(spread));
+    end
+  end
+
+  // product results kept for the soft values and the timing error
+  logic differential_clk;
+  logic square_clk;
+
+  vimba_clock_gate u_differential_gate (
+    .clk        (clk),
+    .enable     (cmult_valid && cmult_result_tag == TAG_DIFF && result_count < 6'd4),
+    .test_enable(test_mode),
+    .clk_gated  (differential_clk)
+  );
+
+  vimba_clock_gate u_square_gate (
+    .clk        (clk),
+    .enable     (cmult_valid && cmult_result_tag == TAG_SQUARE),
+    .test_enable(test_mode),
+    .clk_gated  (square_clk)
+  );
+
+  always_ff @(posedge differential_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        pt_re[i] <= '0;
+        pt_im[i] <= '0;
+      end
+    end else begin
+      pt_re[result_count[1:0]] <= narrow_pt(cmult_re[24:10]);
+      pt_im[result_count[1:0]] <= narrow_pt(cmult_im[24:10]);
+    end
+  end
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 2; i++) begin
+        square_re[i] <= '0;
+        square_im[i] <= '0;
+      end
+    end else begin
+      square_re[0] <= square_re[1];
+      square_im[0] <= square_im[1];
+      square_re[1] <= square_next_re;
+      square_im[1] <= square_next_im;
+    end
+  end
+
+  // soft values, one gate for each
+  for (genvar lane = 0; lane < 4; lane++) begin : g_soft
+    logic        soft_clk;
+    logic [15:0] soft_value;
+
+    vimba_clock_gate u_soft_gate (
+      .clk        (clk),
+      .enable     (cmult_valid && cmult_result_tag == TAG_TP && result_count[1:0] == 2'(lane)),
+      .test_enable(test_mode),
+      .clk_gated  (soft_clk)
+    );
+
+    always_ff @(posedge soft_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        soft_value <= '0;
+      end else begin
+        soft_value <= narrow_tp(cmult_re[24:7]);
+      end
+    end
+
+    assign soft_values[lane] = soft_value;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module tracking_cmult (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               issue,
   input  logic [1:0]         tag,
   input  logic [3:0]         exponent,
@@ -91,11 +92,38 @@ module tracking_cmult (
   tracking_scale u_scale_a (.value(a_pick), .exponent(held_exponent), .scaled(a_scaled));
   tracking_scale u_scale_b (.value(b_pick), .exponent(held_exponent), .scaled(b_scaled));
 
-  // operands and step count
+  // step count and valid flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       step <= STEP_RR;
+      factor_valid <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      if (issue) begin
+        busy <= 1'b1;
+        step <= STEP_RR;
+      end else if (busy) begin
+        busy <= !last;
+        step <= step_next;
+      end
+      factor_valid <= busy;
+      product_valid <= factor_valid;
+    end
+  end
+
+  // operands
+  logic operand_clk;
+
+  vimba_clock_gate u_operand_gate (
+    .clk        (clk),
+    .enable     (issue),
+    .test_enable(test_mode),
+    .clk_gated  (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
       held_tag <= 2'd0;
       held_exponent <= 4'd0;
       ar <= '0;
@@ -103,33 +131,41 @@ module tracking_cmult (
       br <= '0;
       bi <= '0;
     end else begin
-      if (issue) begin
-        busy <= 1'b1;
-        step <= STEP_RR;
-        held_tag <= tag;
-        held_exponent <= exponent;
-        ar <= a_re;
-        ai <= a_im;
-        br <= b_re;
-        bi <= b_im;
-      end else if (busy) begin
-        busy <= !last;
-        step <= step_next;
-      end
+      held_tag <= tag;
+      held_exponent <= exponent;
+      ar <= a_re;
+      ai <= a_im;
+      br <= b_re;
+      bi <= b_im;
     end
   end
 
-  // scaled factors
-  always_ff @(posedge clk or negedge rst_n) begin
+  // scaled factors and real product, each stage clocked only behind a valid one
+  logic factor_clk;
+  logic product_clk;
+
+  vimba_clock_gate u_factor_gate (
+    .clk        (clk),
+    .enable     (busy),
+    .test_enable(test_mode),
+    .clk_gated  (factor_clk)
+  );
+
+  vimba_clock_gate u_product_gate (
+    .clk        (clk),
+    .enable     (factor_valid),
+    .test_enable(test_mode),
+    .clk_gated  (product_clk)
+  );
+
+  always_ff @(posedge factor_clk or negedge rst_n) begin
     if (!rst_n) begin
-      factor_valid <= 1'b0;
       factor_last <= 1'b0;
       factor_step <= 2'd0;
       factor_tag <= 2'd0;
       factor_a <= '0;
       factor_b <= '0;
     end else begin
-      factor_valid <= busy;
       factor_last <= last;
       factor_step <= step;
       factor_tag <= held_tag;
@@ -138,16 +174,13 @@ module tracking_cmult (
     end
   end
 
-  // real product
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
       product_last <= 1'b0;
       product_step <= 2'd0;
       product_tag <= 2'd0;
       product <= '0;
     end else begin
-      product_valid <= factor_valid;
       product_last <= factor_last;
       product_step <= factor_step;
       product_tag <= factor_tag;
@@ -168,27 +201,45 @@ module tracking_cmult (
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_tag <= 2'd0;
-      result_re <= '0;
-      result_im <= '0;
     end else begin
       result_valid <= product_valid && product_last;
       result_tag <= product_tag;
-      if (product_valid) begin
-        case (product_step)
-          STEP_RR: begin
-            result_re <= 25'(product);
-          end
-          STEP_II: begin
-            result_re <= partial_sum;
-          end
-          STEP_IR: begin
-            result_im <= 25'(product);
-          end
-          default: begin
-            result_im <= (product_tag == TAG_SQUARE) ? {product, 1'b0} : partial_sum;
-          end
-        endcase
-      end
+    end
+  end
+
+  // rr and ii go to the real part, ir and ri to the imaginary part
+  logic result_re_clk;
+  logic result_im_clk;
+
+  vimba_clock_gate u_result_re_gate (
+    .clk        (clk),
+    .enable     (product_valid && (product_step == STEP_RR || product_step == STEP_II)),
+    .test_enable(test_mode),
+    .clk_gated  (result_re_clk)
+  );
+
+  vimba_clock_gate u_result_im_gate (
+    .clk        (clk),
+    .enable     (product_valid && (product_step == STEP_IR || product_step == STEP_RI)),
+    .test_enable(test_mode),
+    .clk_gated  (result_im_clk)
+  );
+
+  always_ff @(posedge result_re_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_re <= '0;
+    end else begin
+      result_re <= (product_step == STEP_RR) ? 25'(product) : partial_sum;
+    end
+  end
+
+  always_ff @(posedge result_im_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_im <= '0;
+    end else if (product_step == STEP_IR) begin
+      result_im <= 25'(product);
+    end else begin
+      result_im <= (product_tag == TAG_SQUARE) ? {product, 1'b0} : partial_sum;
     end
   end
 

@@ -1,6 +1,7 @@
 module tracking_cordic (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               start,
   input  logic signed [29:0] x_in,
   input  logic signed [29:0] y_in,
@@ -42,22 +43,13 @@ module tracking_cordic (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      x_wide <= '0;
-      y_wide <= '0;
-      x <= '0;
-      y <= '0;
       step <= 4'd0;
       done <= 1'b0;
-      angle <= '0;
-      x_norm <= '0;
-      y_norm <= '0;
     end else begin
       done <= 1'b0;
       case (state)
         IDLE: begin
           if (start) begin
-            x_wide <= x_in;
-            y_wide <= y_in;
             state <= NORMALIZE;
           end
         end
@@ -65,29 +57,12 @@ module tracking_cordic (
         // shift until both components fit 12 bits
         NORMALIZE: begin
           if (fits) begin
-            x_norm <= x_wide[11:0];
-            y_norm <= y_wide[11:0];
             step <= 4'd0;
-            if (x_wide[11]) begin
-              x <= -x_start;
-              y <= -y_start;
-              angle <= 16'h8000;
-            end else begin
-              x <= x_start;
-              y <= y_start;
-              angle <= 16'd0;
-            end
             state <= ROTATE;
-          end else begin
-            x_wide <= x_wide >>> 1;
-            y_wide <= y_wide >>> 1;
           end
         end
 
         ROTATE: begin
-          x <= x + (y_shifted ^ {21{y[20]}}) + 21'(y[20]);
-          y <= y + (x_shifted ^ {21{!y[20]}}) + 21'(!y[20]);
-          angle <= angle + (ATAN[step] ^ {16{y[20]}}) + 16'(y[20]);
           if (step == 4'd13) begin
             done <= 1'b1;
             state <= IDLE;
@@ -100,6 +75,76 @@ module tracking_cordic (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  logic wide_clk;
+  logic normalized_clk;
+  logic rotate_clk;
+
+  vimba_clock_gate u_wide_gate (
+    .clk        (clk),
+    .enable     ((state == IDLE && start) || (state == NORMALIZE && !fits)),
+    .test_enable(test_mode),
+    .clk_gated  (wide_clk)
+  );
+
+  vimba_clock_gate u_normalized_gate (
+    .clk        (clk),
+    .enable     (state == NORMALIZE && fits),
+    .test_enable(test_mode),
+    .clk_gated  (normalized_clk)
+  );
+
+  vimba_clock_gate u_rotate_gate (
+    .clk        (clk),
+    .enable     ((state == NORMALIZE && fits) || state == ROTATE),
+    .test_enable(test_mode),
+    .clk_gated  (rotate_clk)
+  );
+
+  // input vector, then its halvings
+  always_ff @(posedge wide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_wide <= '0;
+      y_wide <= '0;
+    end else if (state == IDLE) begin
+      x_wide <= x_in;
+      y_wide <= y_in;
+    end else begin
+      x_wide <= x_wide >>> 1;
+      y_wide <= y_wide >>> 1;
+    end
+  end
+
+  always_ff @(posedge normalized_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_norm <= '0;
+      y_norm <= '0;
+    end else begin
+      x_norm <= x_wide[11:0];
+      y_norm <= y_wide[11:0];
+    end
+  end
+
+  // start in the right half plane, then one rotation a cycle
+  always_ff @(posedge rotate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x <= '0;
+      y <= '0;
+      angle <= '0;
+    end else if (state == ROTATE) begin
+      x <= x + (y_shifted ^ {21{y[20]}}) + 21'(y[20]);
+      y <= y + (x_shifted ^ {21{!y[20]}}) + 21'(!y[20]);
+      angle <= angle + (ATAN[step] ^ {16{y[20]}}) + 16'(y[20]);
+    end else if (x_wide[11]) begin
+      x <= -x_start;
+      y <= -y_start;
+      angle <= 16'h8000;
+    end else begin
+      x <= x_start;
+      y <= y_start;
+      angle <= 16'd0;
     end
   end
 

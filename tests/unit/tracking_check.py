@@ -19,6 +19,7 @@ import tracking as model  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "backend", "tracking")
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
 
 OP_END = 0
 OP_ENABLE = 1
@@ -216,15 +217,16 @@ def main():
     sources = [os.path.join(ROOT, "tests", "unit", "tracking_tb.sv")]
     sources += [os.path.join(ROOT, "rtl", name) for name in
                 ("tracking.sv", "tracking_cmult.sv", "tracking_cordic.sv",
-                 "tracking_scale.sv", "vimba_sram_1p64x64.sv")]
+                 "tracking_scale.sv", "vimba_clock_gate.sv", "vimba_sram_1p64x64.sv")]
     sources += [os.path.join(SRAM, "RM_IHPSG13_1P_64x64_c2_bm_bist.v"),
                 os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
-    for path in sources:
+    libraries = [os.path.join(CELLS, "sg13g2_stdcell.v"), os.path.join(CELLS, "sg13g2_udp.v")]
+    for path in sources + libraries:
         if not os.path.exists(path):
             print(f"missing {path}")
             return 1
     command = simulator.command("tracking_tb", sources, [f"+vectors={os.path.join(BUILD, 'vectors.hex')}"],
-                                defines=["FUNCTIONAL"])
+                                defines=["FUNCTIONAL"], libraries=libraries)
     start = time.time()
     try:
         result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True, timeout=900)

@@ -1,7 +1,8 @@
 module tracking_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic test_mode = 1'b0;
   always #5 clk = ~clk;
 
   logic [7:0]   chan_en = 8'h00;
@@ -49,6 +50,7 @@ module tracking_tb;
   tracking u_tracking (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .chan_en         (chan_en),
     .guard           (guard),
     .sample_restart  (sample_restart),
@@ -194,6 +196,9 @@ module tracking_tb;
       $finish;
     end
     $readmemh(vector_file, vectors);
+
+    // a falling edge, because flops behind closed clock gates see no clock during reset
+    #1 rst_n = 1'b0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
