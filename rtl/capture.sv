@@ -42,20 +42,32 @@ module capture (
   logic [2:0] sample_channel;
   logic [7:0] sample_i;
   logic [7:0] sample_q;
+  logic       sample_clk;
+
+  vimba_clock_gate u_sample_gate (
+    .clk        (clk),
+    .enable     (fe_valid),
+    .test_enable(test_mode),
+    .clk_gated  (sample_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_valid   <= 1'b0;
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= fe_valid;
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sample_channel <= '0;
       sample_i       <= '0;
       sample_q       <= '0;
     end else begin
-      sample_valid <= fe_valid;
-      if (fe_valid) begin
-        sample_channel <= fe_channel;
-        sample_i       <= fe_i;
-        sample_q       <= fe_q;
-      end
+      sample_channel <= fe_channel;
+      sample_i       <= fe_i;
+      sample_q       <= fe_q;
     end
   end
 
@@ -190,6 +202,7 @@ module capture (
       logic       fill_half_next;
       logic [1:0] ready_next;
       logic       half_next;
+      logic       channel_clk;
 
       always_comb begin
         cnt_next       = cnt[n];
@@ -257,42 +270,73 @@ module capture (
         end
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      // the state holds between the channel's own events
+      vimba_clock_gate u_channel_gate (
+        .clk        (clk),
+        .enable     (here_sample || here_release || here_align || here_acq || here_slip || !chan_en[n]),
+        .test_enable(test_mode),
+        .clk_gated  (channel_clk)
+      );
+
+      // the channel's registers, behind its own gate
+      logic [9:0] channel_cnt;
+      logic [1:0] channel_step;
+      logic [1:0] channel_acq;
+      logic [9:0] channel_acq_index;
+      logic       channel_aligned;
+      logic       channel_armed;
+      logic       channel_filling;
+      logic       channel_fill_half;
+      logic [1:0] channel_ready;
+      logic       channel_half;
+
+      always_ff @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
-          cnt[n]       <= '0;
-          step[n]      <= 2'd1;
-          acq[n]       <= ACQ_IDLE;
-          acq_index[n] <= '0;
-          aligned[n]   <= 1'b0;
-          armed[n]     <= 1'b0;
-          filling[n]   <= 1'b0;
-          fill_half[n] <= 1'b0;
-          ready[n]     <= 2'b00;
-          half[n]      <= 1'b0;
+          channel_cnt       <= '0;
+          channel_step      <= 2'd1;
+          channel_acq       <= ACQ_IDLE;
+          channel_acq_index <= '0;
+          channel_aligned   <= 1'b0;
+          channel_armed     <= 1'b0;
+          channel_filling   <= 1'b0;
+          channel_fill_half <= 1'b0;
+          channel_ready     <= 2'b00;
+          channel_half      <= 1'b0;
         end else if (!chan_en[n]) begin
-          cnt[n]       <= '0;
-          step[n]      <= 2'd1;
-          acq[n]       <= ACQ_IDLE;
-          acq_index[n] <= '0;
-          aligned[n]   <= 1'b0;
-          armed[n]     <= 1'b0;
-          filling[n]   <= 1'b0;
-          fill_half[n] <= 1'b0;
-          ready[n]     <= 2'b00;
-          half[n]      <= 1'b0;
+          channel_cnt       <= '0;
+          channel_step      <= 2'd1;
+          channel_acq       <= ACQ_IDLE;
+          channel_acq_index <= '0;
+          channel_aligned   <= 1'b0;
+          channel_armed     <= 1'b0;
+          channel_filling   <= 1'b0;
+          channel_fill_half <= 1'b0;
+          channel_ready     <= 2'b00;
+          channel_half      <= 1'b0;
         end else begin
-          cnt[n]       <= cnt_next;
-          step[n]      <= step_next;
-          acq[n]       <= acq_next;
-          acq_index[n] <= acq_index_next;
-          aligned[n]   <= aligned_next;
-          armed[n]     <= armed_next;
-          filling[n]   <= filling_next;
-          fill_half[n] <= fill_half_next;
-          ready[n]     <= ready_next;
-          half[n]      <= half_next;
+          channel_cnt       <= cnt_next;
+          channel_step      <= step_next;
+          channel_acq       <= acq_next;
+          channel_acq_index <= acq_index_next;
+          channel_aligned   <= aligned_next;
+          channel_armed     <= armed_next;
+          channel_filling   <= filling_next;
+          channel_fill_half <= fill_half_next;
+          channel_ready     <= ready_next;
+          channel_half      <= half_next;
         end
       end
+
+      assign cnt[n]       = channel_cnt;
+      assign step[n]      = channel_step;
+      assign acq[n]       = channel_acq;
+      assign acq_index[n] = channel_acq_index;
+      assign aligned[n]   = channel_aligned;
+      assign armed[n]     = channel_armed;
+      assign filling[n]   = channel_filling;
+      assign fill_half[n] = channel_fill_half;
+      assign ready[n]     = channel_ready;
+      assign half[n]      = channel_half;
 
       assign sym_ready[n] = ready[n] != 2'b00;
       assign sym_half[n]  = half[n];
@@ -301,23 +345,36 @@ module capture (
   endgenerate
 
   // port A registers and overrun pulses
+  logic port_clk;
+
+  vimba_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (s_write),
+    .test_enable(test_mode),
+    .clk_gated  (port_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capa_men  <= '0;
-      capa_wen  <= '0;
-      capa_addr <= '0;
-      capa_din  <= '0;
-      capa_bm   <= '0;
-      overrun   <= '0;
+      capa_men <= '0;
+      capa_wen <= '0;
+      overrun  <= '0;
     end else begin
       capa_men <= s_write ? (8'd1 << sample_channel) : 8'd0;
       capa_wen <= s_write ? (8'd1 << sample_channel) : 8'd0;
       overrun  <= (sample_valid && chan_en[sample_channel] && s_overrun) ? (8'd1 << sample_channel) : 8'd0;
-      if (s_write) begin
-        capa_addr <= s_addr;
-        capa_din  <= {sample_i, sample_q, sample_i, sample_q};
-        capa_bm   <= s_lane ? 32'hffff_0000 : 32'h0000_ffff;
-      end
+    end
+  end
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capa_addr <= '0;
+      capa_din  <= '0;
+      capa_bm   <= '0;
+    end else begin
+      capa_addr <= s_addr;
+      capa_din  <= {sample_i, sample_q, sample_i, sample_q};
+      capa_bm   <= s_lane ? 32'hffff_0000 : 32'h0000_ffff;
     end
   end
 

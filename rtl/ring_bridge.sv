@@ -1,5 +1,6 @@
 module ring_bridge (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst_clk_n,
   input  logic        datapath_ready,
   input  logic        mbist_hold,
@@ -58,17 +59,30 @@ module ring_bridge (
     end
   end
 
-  // command taken from the held shift register
+  // command taken from the held shift register; the gated banks keep their
+  // load conditions, because the ring is served through them in test mode,
+  // where every gate is open
   logic        command_write;
   logic [11:0] command_addr;
   logic [31:0] command_data;
+  logic        command_load;
+  logic        command_clk;
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  assign command_load = (state == IDLE) && (request_sync != request_seen);
+
+  vimba_clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (command_load),
+    .test_enable(test_mode),
+    .clk_gated  (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       command_write <= 1'b0;
       command_addr  <= 12'd0;
       command_data  <= 32'd0;
-    end else if (state == IDLE && request_sync != request_seen) begin
+    end else if (command_load) begin
       command_write <= request_write;
       command_addr  <= request_addr;
       command_data  <= request_data;
@@ -148,10 +162,18 @@ module ring_bridge (
   end
 
   logic answer_ready;
+  logic answer_clk;
 
   assign answer_ready = answer_now | ((state == ACCESS) & (rb_fs_ack | rb_st_ack));
 
-  always_ff @(posedge clk or negedge rst_clk_n) begin
+  vimba_clock_gate u_answer_gate (
+    .clk        (clk),
+    .enable     (answer_ready),
+    .test_enable(test_mode),
+    .clk_gated  (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
       answer_toggle  <= 1'b0;
       answer_refused <= 1'b0;

@@ -179,6 +179,7 @@ module ring_if #(
 
   ring_bridge u_bridge (
     .clk           (clk),
+    .test_mode     (test_mode),
     .rst_clk_n     (rst_clk_n),
     .datapath_ready(datapath_ready),
     .mbist_hold    (mbist_hold),

@@ -31,13 +31,31 @@ module status_out (
   output logic [7:0]  lock
 );
 
-  // alert latches
+  // alert latches and sticky bits, clocked only when an event sets or clears one
   logic [7:0] alert_latch;
   logic [7:0] alert_hit;
+  logic       sample_loss;
+  logic       slot_lost;
+  logic [7:0] overrun_seen;
+  logic [7:0] symbol_loss;
+  logic       sample_gap;
+  logic       sticky_event;
+  logic       sticky_clk;
 
   assign alert_hit = alert_set ? (8'd1 << alert_set_channel) : 8'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign sticky_event = alert_set || (|(alert_latch & (alert_clear | ~chan_en)))
+                      || sample_gap || slot_error || (|overrun) || (|wd_restart)
+                      || (|sticky_clear[1:0]) || (|sticky_clear[15:8]) || (|sticky_clear[23:16]);
+
+  vimba_clock_gate u_sticky_gate (
+    .clk        (clk),
+    .enable     (sticky_event),
+    .test_enable(test_mode),
+    .clk_gated  (sticky_clk)
+  );
+
+  always_ff @(posedge sticky_clk or negedge rst_n) begin
     if (!rst_n) begin
       alert_latch <= 8'd0;
     end else begin
@@ -47,14 +65,7 @@ module status_out (
 
   assign alert_state = alert_latch;
 
-  // sticky bits
-  logic       sample_loss;
-  logic       slot_lost;
-  logic [7:0] overrun_seen;
-  logic [7:0] symbol_loss;
-  logic       sample_gap;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sticky_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_loss  <= 1'b0;
       slot_lost    <= 1'b0;
@@ -78,15 +89,31 @@ module status_out (
 
   // pins on every other edge
   logic phase;
+  logic pins_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  // the phase check stays inside, because the pins must keep their two-cycle
+  // steps in test mode too, where the gate is open
+  vimba_clock_gate u_pins_gate (
+    .clk        (clk),
+    .enable     (phase),
+    .test_enable(test_mode),
+    .clk_gated  (pins_clk)
+  );
+
+  always_ff @(posedge pins_clk or negedge rst_n) begin
+    if (!rst_n) begin
       alert <= 8'd0;
       irq   <= 1'b0;
       lock  <= 8'd0;
     end else begin
-      phase <= ~phase;
       if (phase) begin
         alert <= alert_latch;
         irq   <= (|(alert_latch & irq_en)) | sample_loss;
@@ -124,6 +151,7 @@ module status_out (
   status_watchdog u_watchdog (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .chan_en         (chan_en),
     .chan_lock       (chan_lock),
     .fft_done        (fft_done),
@@ -134,6 +162,7 @@ module status_out (
   status_service u_service (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .fft_start        (fft_start),
     .fft_start_channel(fft_start_channel),
     .tmcc_done        (tmcc_done),

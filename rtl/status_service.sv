@@ -1,6 +1,7 @@
 module status_service (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        fft_start,
   input  logic [2:0]  fft_start_channel,
   input  logic        tmcc_done,
@@ -62,11 +63,21 @@ module status_service (
   // largest completed measurement
   logic        finished;
   logic [15:0] finished_count;
+  logic        maximum_clk;
 
   assign finished = previous_done | current_done;
   assign finished_count = previous_done ? previous_count : current_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the load conditions stay, so that the register can be read over the ring
+  // in test mode, where the gate is open
+  vimba_clock_gate u_maximum_gate (
+    .clk        (clk),
+    .enable     (clear | finished),
+    .test_enable(test_mode),
+    .clk_gated  (maximum_clk)
+  );
+
+  always_ff @(posedge maximum_clk or negedge rst_n) begin
     if (!rst_n) begin
       service_max <= 16'd0;
     end else if (clear) begin

@@ -1,6 +1,7 @@
 module status_watchdog (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
   input  logic [7:0] chan_en,
   input  logic [7:0] chan_lock,
   input  logic       fft_done,
@@ -26,8 +27,18 @@ module status_watchdog (
     end
   end
 
-  // per channel, counted only while locked
+  // per channel, counted only while locked; one gate for all channels, which
+  // opens on a tick or on a restart that finds a count to clear
   logic [7:0] expire;
+  logic [7:0] clearing;
+  logic       ticks_clk;
+
+  vimba_clock_gate u_ticks_gate (
+    .clk        (clk),
+    .enable     (tick | (|clearing)),
+    .test_enable(test_mode),
+    .clk_gated  (ticks_clk)
+  );
 
   for (genvar channel = 0; channel < 8; channel++) begin : g_channel
     logic [5:0] ticks;
@@ -35,8 +46,9 @@ module status_watchdog (
 
     assign restart = ~(chan_en[channel] & chan_lock[channel]) | (fft_done & (fft_done_channel == 3'(channel)));
     assign expire[channel] = ~restart & tick & (ticks == 6'd63);
+    assign clearing[channel] = restart & (ticks != 6'd0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge ticks_clk or negedge rst_n) begin
       if (!rst_n) begin
         ticks <= 6'd0;
       end else if (restart) begin

@@ -70,22 +70,14 @@ module tmcc_decode (
   assign corrected_bit = word[0] ^ flip;
   assign feedback = syndrome[81] ^ corrected_bit;
 
+  // sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      word <= '0;
       lane <= 3'd0;
-      row <= 8'd0;
-      position <= 9'd0;
-      checks <= '0;
-      syndrome <= '0;
-      inverted <= 5'd0;
-      alarm <= 1'b0;
       dec_rd_req <= 1'b0;
-      dec_rd_row <= 8'd0;
       alert_set <= 1'b0;
       alert_set_channel <= 3'd0;
-      dec_status <= '0;
     end else begin
       dec_rd_req <= 1'b0;
       alert_set <= 1'b0;
@@ -94,13 +86,7 @@ module tmcc_decode (
         IDLE: begin
           if (dec_start) begin
             lane <= dec_channel;
-            word <= '0;
-            row <= 8'd20;
-            syndrome <= '0;
-            inverted <= 5'd0;
-            alarm <= 1'b0;
             dec_rd_req <= 1'b1;
-            dec_rd_row <= 8'd20;
             state <= LOAD;
           end
         end
@@ -108,53 +94,31 @@ module tmcc_decode (
         // sign bits of rows 20 to 203, B20 first
         LOAD: begin
           if (dec_rd_valid) begin
-            word <= {word[271:0], dec_rd_byte[7]};
             if (row == 8'd203) begin
               state <= PAD;
             end else begin
-              row <= row + 8'd1;
-              dec_rd_row <= row + 8'd1;
               dec_rd_req <= 1'b1;
             end
           end
         end
 
         PAD: begin
-          word <= {word[271:0], 1'b0};
-          position <= 9'd272;
           state <= CHECK;
         end
 
         CHECK: begin
-          checks <= checks_next;
           state <= VOTE;
         end
 
         VOTE: begin
-          word <= {word[271:1], corrected_bit, word[272]};
-          syndrome <= {syndrome[80:0], 1'b0} ^ (feedback ? GENERATOR_LOW : 82'd0);
-          if (flip && inverted != 5'd31) begin
-            inverted <= inverted + 5'd1;
-          end
-          if (position == 9'(ALARM_POSITION)) begin
-            alarm <= corrected_bit;
-          end
           if (position == 9'd0) begin
             state <= DONE;
           end else begin
-            position <= position - 9'd1;
             state <= CHECK;
           end
         end
 
         DONE: begin
-          // constant part-selects, because a variable-base write becomes
-          // a negative-base select in the netlist
-          for (int n = 0; n < 8; n++) begin
-            if (lane == 3'(n)) begin
-              dec_status[n*8 +: 8] <= {inverted, alarm, (syndrome == 82'd0), 1'b1};
-            end
-          end
           alert_set <= alarm && (syndrome == 82'd0);
           alert_set_channel <= lane;
           state <= IDLE;
@@ -164,6 +128,136 @@ module tmcc_decode (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // register banks, each clocked only in the steps that load it
+  logic start;
+  logic word_clk;
+  logic row_clk;
+  logic position_clk;
+  logic checks_clk;
+  logic syndrome_clk;
+  logic status_clk;
+
+  assign start = (state == IDLE) && dec_start;
+
+  vimba_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (start || (state == LOAD && dec_rd_valid) || state == PAD || state == VOTE),
+    .test_enable(test_mode),
+    .clk_gated  (word_clk)
+  );
+
+  vimba_clock_gate u_row_gate (
+    .clk        (clk),
+    .enable     (start || (state == LOAD && dec_rd_valid && row != 8'd203)),
+    .test_enable(test_mode),
+    .clk_gated  (row_clk)
+  );
+
+  vimba_clock_gate u_position_gate (
+    .clk        (clk),
+    .enable     (state == PAD || (state == VOTE && position != 9'd0)),
+    .test_enable(test_mode),
+    .clk_gated  (position_clk)
+  );
+
+  vimba_clock_gate u_checks_gate (
+    .clk        (clk),
+    .enable     (state == CHECK),
+    .test_enable(test_mode),
+    .clk_gated  (checks_clk)
+  );
+
+  vimba_clock_gate u_syndrome_gate (
+    .clk        (clk),
+    .enable     (start || state == VOTE),
+    .test_enable(test_mode),
+    .clk_gated  (syndrome_clk)
+  );
+
+  vimba_clock_gate u_status_gate (
+    .clk        (clk),
+    .enable     (state == DONE),
+    .test_enable(test_mode),
+    .clk_gated  (status_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else if (state == IDLE) begin
+      word <= '0;
+    end else if (state == VOTE) begin
+      word <= {word[271:1], corrected_bit, word[272]};
+    end else begin
+      word <= {word[271:0], (state == LOAD) && dec_rd_byte[7]};
+    end
+  end
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row <= 8'd0;
+      dec_rd_row <= 8'd0;
+    end else if (state == IDLE) begin
+      row <= 8'd20;
+      dec_rd_row <= 8'd20;
+    end else begin
+      row <= row + 8'd1;
+      dec_rd_row <= row + 8'd1;
+    end
+  end
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= 9'd0;
+    end else if (state == PAD) begin
+      position <= 9'd272;
+    end else begin
+      position <= position - 9'd1;
+    end
+  end
+
+  always_ff @(posedge checks_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks <= '0;
+    end else begin
+      checks <= checks_next;
+    end
+  end
+
+  always_ff @(posedge syndrome_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      syndrome <= '0;
+      inverted <= 5'd0;
+      alarm <= 1'b0;
+    end else if (state == IDLE) begin
+      syndrome <= '0;
+      inverted <= 5'd0;
+      alarm <= 1'b0;
+    end else begin
+      syndrome <= {syndrome[80:0], 1'b0} ^ (feedback ? GENERATOR_LOW : 82'd0);
+      if (flip && inverted != 5'd31) begin
+        inverted <= inverted + 5'd1;
+      end
+      if (position == 9'(ALARM_POSITION)) begin
+        alarm <= corrected_bit;
+      end
+    end
+  end
+
+  // constant part-selects, because a variable-base write becomes
+  // a negative-base select in the netlist
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_status <= '0;
+    end else begin
+      for (int n = 0; n < 8; n++) begin
+        if (lane == 3'(n)) begin
+          dec_status[n*8 +: 8] <= {inverted, alarm, (syndrome == 82'd0), 1'b1};
+        end
+      end
     end
   end
 

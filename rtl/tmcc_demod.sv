@@ -127,34 +127,153 @@ module tmcc_demod (
   end
 
   // soft_byte byte stage
+  logic soft_clk;
+
+  vimba_clock_gate u_soft_gate (
+    .clk        (clk),
+    .enable     (tp_valid),
+    .test_enable(test_mode),
+    .clk_gated  (soft_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update <= 1'b0;
-      update_channel <= 3'd0;
-      soft_byte <= 8'd0;
     end else begin
       update <= tp_valid;
-      if (tp_valid) begin
-        update_channel <= tp_channel;
-        soft_byte <= tp_sum[17:10];
-      end
     end
   end
 
-  // frame state and frame sync
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge soft_clk or negedge rst_n) begin
     if (!rst_n) begin
-      position <= '0;
-      sync <= '0;
-      expect_w1 <= '0;
-      window <= '0;
-      decode_request <= '0;
-      rb_st_ack <= 1'b0;
-      rb_st_rdata <= 32'd0;
-      ring_st_pending <= 1'b0;
+      update_channel <= 3'd0;
+      soft_byte <= 8'd0;
+    end else begin
+      update_channel <= tp_channel;
+      soft_byte <= tp_sum[17:10];
+    end
+  end
+
+  // frame state and frame sync, one gate per lane
+  genvar n;
+  generate
+    for (n = 0; n < 8; n++) begin : g_lane
+      logic        here_update;
+      logic        here_write;
+      logic        here_clear;
+      logic        frame_clk;
+      logic [15:0] lane_window;
+      logic [7:0]  lane_position;
+      logic [1:0]  lane_sync;
+      logic        lane_expect_w1;
+
+      assign here_update = update && update_channel == 3'(n);
+      assign here_write  = !update && ring_st_pending && ring_st_we && ring_st_channel == 3'(n);
+
+      // restart or disable returns the lane to search
+      assign here_clear = chan_restart[n] || !chan_en[n];
+
+      vimba_clock_gate u_frame_gate (
+        .clk        (clk),
+        .enable     (here_update || here_write || here_clear),
+        .test_enable(test_mode),
+        .clk_gated  (frame_clk)
+      );
+
+      always_ff @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          lane_position <= 8'd0;
+          lane_sync <= 2'd0;
+          lane_expect_w1 <= 1'b0;
+          lane_window <= 16'd0;
+        end else if (here_clear) begin
+          lane_position <= 8'd0;
+          lane_sync <= 2'd0;
+          lane_expect_w1 <= 1'b0;
+          lane_window <= 16'd0;
+        end else if (here_write) begin
+          lane_position <= ring_st_wdata[7:0];
+          lane_sync <= ring_st_wdata[9:8];
+          lane_expect_w1 <= ring_st_wdata[10];
+          lane_window <= ring_st_wdata[31:16];
+        end else begin
+          lane_window <= window_next;
+          lane_position <= position_next;
+          case (lane_sync)
+            2'd0: begin
+              if (window_next == SYNC_W0 || window_next == SYNC_W1) begin
+                lane_sync <= 2'd1;
+                lane_position <= 8'd17;
+                lane_expect_w1 <= (window_next == SYNC_W0);
+              end
+            end
+            default: begin
+              if (row == 8'd16) begin
+                if (window_next == (lane_expect_w1 ? SYNC_W1 : SYNC_W0)) begin
+                  lane_sync <= 2'd2;
+                  lane_expect_w1 <= !lane_expect_w1;
+                end else begin
+                  lane_sync <= 2'd0;
+                end
+              end
+            end
+          endcase
+        end
+      end
+
+      assign position[n*8 +: 8] = lane_position;
+      assign sync[n*2 +: 2] = lane_sync;
+      assign expect_w1[n] = lane_expect_w1;
+      assign window[n*16 +: 16] = lane_window;
+    end
+  endgenerate
+
+  // ring access to the frame state
+  logic state_request_clk;
+  logic state_read_clk;
+
+  vimba_clock_gate u_state_request_gate (
+    .clk        (clk),
+    .enable     (rb_st_req),
+    .test_enable(test_mode),
+    .clk_gated  (state_request_clk)
+  );
+
+  vimba_clock_gate u_state_read_gate (
+    .clk        (clk),
+    .enable     (!update && ring_st_pending),
+    .test_enable(test_mode),
+    .clk_gated  (state_read_clk)
+  );
+
+  always_ff @(posedge state_request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ring_st_we <= 1'b0;
       ring_st_channel <= 3'd0;
       ring_st_wdata <= 32'd0;
+    end else begin
+      ring_st_we <= rb_st_we;
+      ring_st_channel <= rb_st_channel;
+      ring_st_wdata <= rb_st_wdata;
+    end
+  end
+
+  always_ff @(posedge state_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_st_rdata <= 32'd0;
+    end else if (ring_st_we) begin
+      rb_st_rdata <= 32'd0;
+    end else begin
+      rb_st_rdata <= {window[ring_st_channel*16 +: 16], 5'd0, expect_w1[ring_st_channel],
+                      sync[ring_st_channel*2 +: 2], position[ring_st_channel*8 +: 8]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_request <= '0;
+      rb_st_ack <= 1'b0;
+      ring_st_pending <= 1'b0;
       tmcc_done <= 1'b0;
       tmcc_done_channel <= 3'd0;
     end else begin
@@ -163,70 +282,17 @@ module tmcc_demod (
 
       if (rb_st_req) begin
         ring_st_pending <= 1'b1;
-        ring_st_we <= rb_st_we;
-        ring_st_channel <= rb_st_channel;
-        ring_st_wdata <= rb_st_wdata;
       end
 
-      // constant part-selects, because a variable-base write becomes
-      // a negative-base select in the netlist
       if (update) begin
         tmcc_done <= 1'b1;
         tmcc_done_channel <= update_channel;
-        for (int lane = 0; lane < 8; lane++) begin
-          if (update_channel == 3'(lane)) begin
-            window[lane*16 +: 16] <= window_next;
-            position[lane*8 +: 8] <= position_next;
-            case (sync[lane*2 +: 2])
-              2'd0: begin
-                if (window_next == SYNC_W0 || window_next == SYNC_W1) begin
-                  sync[lane*2 +: 2] <= 2'd1;
-                  position[lane*8 +: 8] <= 8'd17;
-                  expect_w1[lane] <= (window_next == SYNC_W0);
-                end
-              end
-              default: begin
-                if (row == 8'd16) begin
-                  if (window_next == (expect_w1[lane] ? SYNC_W1 : SYNC_W0)) begin
-                    sync[lane*2 +: 2] <= 2'd2;
-                    expect_w1[lane] <= !expect_w1[lane];
-                  end else begin
-                    sync[lane*2 +: 2] <= 2'd0;
-                  end
-                end
-              end
-            endcase
-          end
-        end
       end else if (ring_st_pending) begin
         ring_st_pending <= 1'b0;
         rb_st_ack <= 1'b1;
-        rb_st_rdata <= {window[ring_st_channel*16 +: 16], 5'd0, expect_w1[ring_st_channel],
-                        sync[ring_st_channel*2 +: 2], position[ring_st_channel*8 +: 8]};
-        if (ring_st_we) begin
-          for (int lane = 0; lane < 8; lane++) begin
-            if (ring_st_channel == 3'(lane)) begin
-              position[lane*8 +: 8] <= ring_st_wdata[7:0];
-              sync[lane*2 +: 2] <= ring_st_wdata[9:8];
-              expect_w1[lane] <= ring_st_wdata[10];
-              window[lane*16 +: 16] <= ring_st_wdata[31:16];
-            end
-          end
-          rb_st_rdata <= 32'd0;
-        end
       end
 
       decode_request <= (decode_request & ~decode_clear) | decode_set;
-
-      // restart or disable returns the lane to search
-      for (int lane = 0; lane < 8; lane++) begin
-        if (chan_restart[lane] || !chan_en[lane]) begin
-          position[lane*8 +: 8] <= 8'd0;
-          sync[lane*2 +: 2] <= 2'd0;
-          expect_w1[lane] <= 1'b0;
-          window[lane*16 +: 16] <= 16'd0;
-        end
-      end
     end
   end
 
@@ -246,26 +312,66 @@ module tmcc_demod (
   end
 
   // frame store port: soft_byte byte, then ring, then decoder
+  logic store_request_clk;
+  logic decoder_row_clk;
+  logic port_clk;
+  logic port_data_clk;
+  logic store_read_clk;
+  logic decoder_read_clk;
+
+  vimba_clock_gate u_store_request_gate (
+    .clk        (clk),
+    .enable     (rb_fs_req),
+    .test_enable(test_mode),
+    .clk_gated  (store_request_clk)
+  );
+
+  vimba_clock_gate u_decoder_row_gate (
+    .clk        (clk),
+    .enable     (dec_rd_req),
+    .test_enable(test_mode),
+    .clk_gated  (decoder_row_clk)
+  );
+
+  vimba_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (update || issue_ring || issue_dec),
+    .test_enable(test_mode),
+    .clk_gated  (port_clk)
+  );
+
+  vimba_clock_gate u_port_data_gate (
+    .clk        (clk),
+    .enable     (update || issue_ring),
+    .test_enable(test_mode),
+    .clk_gated  (port_data_clk)
+  );
+
+  vimba_clock_gate u_store_read_gate (
+    .clk        (clk),
+    .enable     (ring_read_stage[2]),
+    .test_enable(test_mode),
+    .clk_gated  (store_read_clk)
+  );
+
+  vimba_clock_gate u_decoder_read_gate (
+    .clk        (clk),
+    .enable     (dec_read_stage[2]),
+    .test_enable(test_mode),
+    .clk_gated  (decoder_read_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fs_men <= 1'b0;
       fs_wen <= 1'b0;
-      fs_addr <= 8'd0;
-      fs_din <= 64'd0;
-      fs_bm <= 64'd0;
       ring_fs_pending <= 1'b0;
-      ring_fs_we <= 1'b0;
-      ring_fs_addr <= 9'd0;
-      ring_fs_wdata <= 32'd0;
       dec_pending <= 1'b0;
-      dec_row <= 8'd0;
       ring_read_stage <= 3'd0;
       dec_read_stage <= 3'd0;
       ring_read_half <= 3'd0;
       rb_fs_ack <= 1'b0;
-      rb_fs_rdata <= 32'd0;
       dec_rd_valid <= 1'b0;
-      dec_rd_byte <= 8'd0;
     end else begin
       fs_men <= 1'b0;
       fs_wen <= 1'b0;
@@ -274,13 +380,9 @@ module tmcc_demod (
 
       if (rb_fs_req) begin
         ring_fs_pending <= 1'b1;
-        ring_fs_we <= rb_fs_we;
-        ring_fs_addr <= rb_fs_addr;
-        ring_fs_wdata <= rb_fs_wdata;
       end
       if (dec_rd_req) begin
         dec_pending <= 1'b1;
-        dec_row <= dec_rd_row;
       end
 
       ring_read_stage <= {ring_read_stage[1:0], 1'b0};
@@ -290,16 +392,10 @@ module tmcc_demod (
       if (update) begin
         fs_men <= 1'b1;
         fs_wen <= 1'b1;
-        fs_addr <= row;
-        fs_din <= {8{soft_byte}};
-        fs_bm <= 64'hff << (update_channel * 8);
       end else if (issue_ring) begin
         ring_fs_pending <= 1'b0;
         fs_men <= 1'b1;
         fs_wen <= ring_fs_we;
-        fs_addr <= ring_fs_addr[8:1];
-        fs_din <= {ring_fs_wdata, ring_fs_wdata};
-        fs_bm <= ring_fs_addr[0] ? {32'hffff_ffff, 32'd0} : {32'd0, 32'hffff_ffff};
         if (ring_fs_we) begin
           rb_fs_ack <= 1'b1;
         end else begin
@@ -309,19 +405,77 @@ module tmcc_demod (
         dec_pending <= 1'b0;
         fs_men <= 1'b1;
         fs_wen <= 1'b0;
-        fs_addr <= dec_row;
-        fs_bm <= 64'd0;
         dec_read_stage[0] <= 1'b1;
       end
 
       if (ring_read_stage[2]) begin
         rb_fs_ack <= 1'b1;
-        rb_fs_rdata <= ring_read_half[2] ? fs_dout[63:32] : fs_dout[31:0];
       end
       if (dec_read_stage[2]) begin
         dec_rd_valid <= 1'b1;
-        dec_rd_byte <= fs_dout[dec_lane*8 +: 8];
       end
+    end
+  end
+
+  always_ff @(posedge store_request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_fs_we <= 1'b0;
+      ring_fs_addr <= 9'd0;
+      ring_fs_wdata <= 32'd0;
+    end else begin
+      ring_fs_we <= rb_fs_we;
+      ring_fs_addr <= rb_fs_addr;
+      ring_fs_wdata <= rb_fs_wdata;
+    end
+  end
+
+  always_ff @(posedge decoder_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_row <= 8'd0;
+    end else begin
+      dec_row <= dec_rd_row;
+    end
+  end
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fs_addr <= 8'd0;
+      fs_bm <= 64'd0;
+    end else if (update) begin
+      fs_addr <= row;
+      fs_bm <= 64'hff << (update_channel * 8);
+    end else if (issue_ring) begin
+      fs_addr <= ring_fs_addr[8:1];
+      fs_bm <= ring_fs_addr[0] ? {32'hffff_ffff, 32'd0} : {32'd0, 32'hffff_ffff};
+    end else begin
+      fs_addr <= dec_row;
+      fs_bm <= 64'd0;
+    end
+  end
+
+  always_ff @(posedge port_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fs_din <= 64'd0;
+    end else if (update) begin
+      fs_din <= {8{soft_byte}};
+    end else begin
+      fs_din <= {ring_fs_wdata, ring_fs_wdata};
+    end
+  end
+
+  always_ff @(posedge store_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_fs_rdata <= 32'd0;
+    end else begin
+      rb_fs_rdata <= ring_read_half[2] ? fs_dout[63:32] : fs_dout[31:0];
+    end
+  end
+
+  always_ff @(posedge decoder_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_rd_byte <= 8'd0;
+    end else begin
+      dec_rd_byte <= fs_dout[dec_lane*8 +: 8];
     end
   end
 

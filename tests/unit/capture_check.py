@@ -4,6 +4,7 @@ overruns cycle by cycle with model/capture.py."""
 
 import argparse
 import collections
+import os
 import pathlib
 import random
 import subprocess
@@ -166,16 +167,18 @@ def generate(seed, cycles):
 
 def run_simulator(simulator, build, stim, out, cycles):
     tb = ROOT / "tests/unit/capture_tb.sv"
-    sources = [str(tb), str(ROOT / "rtl/capture.sv")]
+    sources = [str(tb), str(ROOT / "rtl/capture.sv"), str(ROOT / "rtl/vimba_clock_gate.sv")]
     args = [f"+stim={stim}", f"+out={out}", f"+cycles={cycles + 2}"]
     if simulator == "four-state":
-        command = simulator_command("capture_tb", sources, args)
+        cells = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+        libraries = [cells / "sg13g2_stdcell.v", cells / "sg13g2_udp.v"]
+        command = simulator_command("capture_tb", sources, args, libraries=libraries)
         return subprocess.run(command, cwd=build, capture_output=True, text=True)
     obj = build / "obj_capture"
     compile_command = [
         "verilator", "--binary", "--timing", "--assert", "-j", "4", "-Wno-fatal",
         "--top-module", "capture_tb", "--Mdir", str(obj), "-o", "capture_tb",
-    ] + sources
+    ] + sources + [str(ROOT / "tests/full_frame/kit_cells.v")]
     result = subprocess.run(compile_command, cwd=build, capture_output=True, text=True)
     if result.returncode != 0:
         return result

@@ -1,7 +1,13 @@
 module capture_tb;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
+
+  // reset asserts with an edge, so that registers behind a closed clock gate take it
+  logic        rst_n = 1'b1;
+
+  initial #1 rst_n = 1'b0;
+
   logic [7:0]  chan_en = '0;
   logic [15:0] guard = '0;
   logic        fe_valid = 1'b0;
@@ -34,6 +40,7 @@ module capture_tb;
   capture dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .chan_en        (chan_en),
     .guard          (guard),
     .fe_valid       (fe_valid),

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Runs the self-checking ring and MBIST unit benches in the four-state simulator."""
+"""Runs the self-checking ring and MBIST unit benches in the four-state simulator, the ring bench also
+with test_mode high, which opens every clock gate."""
 import os
 import pathlib
 import re
@@ -11,10 +12,11 @@ sys.path.insert(0, str(ROOT / "tools"))
 import simulator  # noqa: E402
 
 SRAM = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+CELLS = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 BUILD = ROOT / "build/unit/control"
 
 RING = ["tests/unit/ring_tb.sv", "rtl/ring_if.sv", "rtl/ring_shift.sv", "rtl/ring_regs.sv", "rtl/ring_crc.sv",
-        "rtl/ring_crossing.sv", "rtl/ring_bridge.sv", "rtl/vimba_sync.sv"]
+        "rtl/ring_crossing.sv", "rtl/ring_bridge.sv", "rtl/vimba_sync.sv", "rtl/vimba_clock_gate.sv"]
 MBIST = ["tests/unit/mbist_tb.sv", "rtl/mbist_ctrl.sv", "rtl/vimba_sram_2p512x32.sv", "rtl/vimba_sram_2p256x32.sv",
          "rtl/vimba_sram_1p64x64.sv", "rtl/vimba_sram_1p256x64.sv"]
 MODELS = ["RM_IHPSG13_2P_512x32_c2_bm_bist.v", "RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
@@ -22,16 +24,17 @@ MODELS = ["RM_IHPSG13_2P_512x32_c2_bm_bist.v", "RM_IHPSG13_2P_256x32_c2_bm_bist.
           "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 
-def run(top, sources, defines=()):
-    command = simulator.command(top, sources, defines=defines)
+def run(top, sources, defines=(), libraries=(), plusargs=(), name=None):
+    name = name or top
+    command = simulator.command(top, sources, plusargs, defines=defines, libraries=libraries)
     result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True, timeout=600)
     log = result.stdout + result.stderr
-    (BUILD / f"{top}.log").write_text(log)
+    (BUILD / f"{name}.log").write_text(log)
     summary = re.search(rf"^{top}: .*?(\d+) passed, (\d+) failed", log, re.M)
     if result.returncode != 0 or not summary or int(summary[2]) != 0 or int(summary[1]) == 0:
-        print(f"FAIL {top} (exit {result.returncode}); see {BUILD / (top + '.log')}")
+        print(f"FAIL {name} (exit {result.returncode}); see {BUILD / (name + '.log')}")
         return False
-    print(f"PASS {summary[0]}")
+    print(f"PASS {summary[0]}" + ("" if name == top else f" ({name})"))
     return True
 
 
@@ -39,7 +42,10 @@ def main():
     BUILD.mkdir(parents=True, exist_ok=True)
     ring = [ROOT / name for name in RING]
     mbist = [ROOT / name for name in MBIST] + [SRAM / name for name in MODELS]
-    results = [run("ring_tb", ring), run("mbist_tb", mbist, defines=["FUNCTIONAL"])]
+    cells = [CELLS / "sg13g2_stdcell.v", CELLS / "sg13g2_udp.v"]
+    results = [run("ring_tb", ring, libraries=cells),
+               run("ring_tb", ring, libraries=cells, plusargs=["+test_mode"], name="ring_tb_test_mode"),
+               run("mbist_tb", mbist, defines=["FUNCTIONAL"])]
     return 0 if all(results) else 1
 
 

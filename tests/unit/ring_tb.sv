@@ -15,6 +15,11 @@ module ring_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
 
+  // +test_mode opens every clock gate, which must not change the results
+  logic test_mode = 1'b0;
+
+  initial if ($test$plusargs("test_mode")) test_mode = 1'b1;
+
   always #(CLK_HALF) clk = ~clk;
   always #(RING_HALF) ring_clk = ~ring_clk;
 
@@ -94,6 +99,7 @@ module ring_tb;
     .ring_in          (ring_in),
     .ring_out         (ring_out),
     .clk              (clk),
+    .test_mode        (test_mode),
     .rst_clk_n        (rst_clk_n),
     .dp_rst_n         (dp_rst_n),
     .dp_soft_reset    (dp_soft_reset),

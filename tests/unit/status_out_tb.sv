@@ -9,7 +9,15 @@ module status_out_tb;
   localparam logic [31:0] STICKY_BITS = 32'h00FF_FF03;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  // reset asserts with an edge, so that registers behind a closed clock gate take it
+  logic rst_n = 1'b1;
+
+  initial #1 rst_n = 1'b0;
+
+  // +test_mode opens every clock gate, which must not change the results
+  logic test_mode = 1'b0;
+
+  initial if ($test$plusargs("test_mode")) test_mode = 1'b1;
 
   always #(CLK_HALF) clk = ~clk;
 
@@ -40,6 +48,7 @@ module status_out_tb;
   status_out dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .chan_en          (chan_en),
     .irq_en           (irq_en),
     .chan_lock        (chan_lock),

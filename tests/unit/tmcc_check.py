@@ -16,6 +16,7 @@ import tmcc  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "backend", "tmcc")
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
 
 OP_END = 0
 OP_DECODE = 1
@@ -139,15 +140,17 @@ def main():
     sources = [os.path.join(ROOT, "tests", "unit", "tmcc_tb.sv"),
                os.path.join(ROOT, "rtl", "tmcc_demod.sv"),
                os.path.join(ROOT, "rtl", "tmcc_decode.sv"),
+               os.path.join(ROOT, "rtl", "vimba_clock_gate.sv"),
                os.path.join(ROOT, "rtl", "vimba_sram_1p256x64.sv"),
                os.path.join(SRAM, "RM_IHPSG13_1P_256x64_c2_bm_bist.v"),
                os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
-    for path in sources:
+    libraries = [os.path.join(CELLS, "sg13g2_stdcell.v"), os.path.join(CELLS, "sg13g2_udp.v")]
+    for path in sources + libraries:
         if not os.path.exists(path):
             print(f"missing {path}")
             return 1
     command = simulator.command("tmcc_tb", sources, [f"+vectors={os.path.join(BUILD, 'vectors.hex')}"],
-                                defines=["FUNCTIONAL"])
+                                defines=["FUNCTIONAL"], libraries=libraries)
     start = time.time()
     try:
         result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True, timeout=900)

@@ -1,8 +1,13 @@
 module tmcc_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
   always #5 clk = ~clk;
+
+  // reset asserts with an edge, so that registers behind a closed clock gate take it
+  logic rst_n = 1'b1;
+
+  initial #1 rst_n = 1'b0;
 
   logic [7:0]  chan_en = 8'hff;
   logic [7:0]  chan_restart = 8'h00;
@@ -46,6 +51,7 @@ module tmcc_tb;
   tmcc_demod u_demod (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .chan_en          (chan_en),
     .chan_restart     (chan_restart),
     .tp_valid         (tp_valid),
@@ -83,6 +89,7 @@ module tmcc_tb;
   tmcc_decode u_decode (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .dec_start        (dec_start),
     .dec_channel      (dec_channel),
     .dec_busy         (dec_busy),
@@ -189,6 +196,10 @@ module tmcc_tb;
     end
   endtask
 
+  function automatic logic [31:0] frame_word(input int lane);
+    return {16'h35ee ^ 16'(lane * 16'h1111), 5'd0, 1'(lane), 2'(lane % 3), 8'(10 + lane * 20)};
+  endfunction
+
   logic [31:0] vectors [0:200000];
   string vector_file;
 
@@ -274,6 +285,16 @@ module tmcc_tb;
         check("FRAME_STATE", rdata, vectors[index + 2]);
         index += 3;
       end
+    end
+
+    // frame state of every lane written through the ring, then read back
+    for (int n = 0; n < 8; n++) begin
+      ring_state(1'b1, 3'(n), frame_word(n), rdata);
+      check("FRAME_STATE write data", rdata, 32'd0);
+    end
+    for (int n = 0; n < 8; n++) begin
+      ring_state(1'b0, 3'(n), 32'd0, rdata);
+      check("FRAME_STATE written", rdata, frame_word(n));
     end
 
     $display("tmcc_tb: decodes %0d, symbols %0d", decodes, symbols);
