@@ -59,6 +59,9 @@ module fft (
   logic tag_last;
 
   logic        trk_rd_bank;
+  logic        capture_next;
+  logic        bank_next;
+  logic        capture_word_clk;
   logic [31:0] capture_word;
   logic [3:0]  write_stage;
   logic        write_last;
@@ -73,10 +76,12 @@ module fft (
   logic signed [30:0] product_sum;
   logic signed [29:0] product_re;
   logic signed [29:0] product_im;
+  logic               corr_1;
 
   fft_scheduler u_scheduler (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .chan_en         (chan_en),
     .guard           (guard),
     .sym_ready       (sym_ready),
@@ -104,6 +109,7 @@ module fft (
   fft_address u_address (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .job_start     (job_start),
     .job_abort     (job_abort),
     .job_corr      (job_corr),
@@ -120,6 +126,8 @@ module fft (
     .rel_valid     (rel_valid),
     .trk_rd_valid  (trk_rd_valid),
     .trk_rd_bank   (trk_rd_bank),
+    .capture_next  (capture_next),
+    .bank_next     (bank_next),
     .tag_hold_first (tag_hold_first),
     .tag_hold_third (tag_hold_third),
     .tag_pair_first(tag_pair_first),
@@ -135,8 +143,15 @@ module fft (
 
   assign trk_rd_data = trk_rd_bank ? bank_b_dout[63:32] : bank_b_dout[31:0];
 
+  vimba_clock_gate u_capture_word_gate (
+    .clk        (clk),
+    .enable     (capture_next),
+    .test_enable(test_mode),
+    .clk_gated  (capture_word_clk)
+  );
+
   fft_read_select u_read_select (
-    .clk      (clk),
+    .clk      (capture_word_clk),
     .channel  (job_channel),
     .capb_dout(capb_dout),
     .word     (capture_word)
@@ -145,6 +160,7 @@ module fft (
   fft_butterfly u_butterfly (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .job_start     (job_start),
     .job_abort     (job_abort),
     .tag_hold_first (tag_hold_first),
@@ -158,6 +174,8 @@ module fft (
     .tag_fft       (tag_fft),
     .tag_eval      (tag_eval),
     .tag_last      (tag_last),
+    .bank_next     (bank_next),
+    .corr_1        (corr_1),
     .capture_word  (capture_word),
     .bank_b_dout   (bank_b_dout),
     .bank_a_men    (bank_a_men),
@@ -180,6 +198,7 @@ module fft (
   fft_guard_corr u_guard_corr (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .job_start  (job_start),
     .job_abort  (job_abort),
     .operand_a       (operand_a),
@@ -191,6 +210,7 @@ module fft (
     .product_sum   (product_sum),
     .product_re    (product_re),
     .product_im    (product_im),
+    .corr_1     (corr_1),
     .acq_done   (acq_done),
     .acq_pos    (acq_pos),
     .acq_corr_re(acq_corr_re),

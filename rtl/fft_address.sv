@@ -1,6 +1,7 @@
 module fft_address (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        job_start,
   input  logic        job_abort,
   input  logic        job_corr,
@@ -17,6 +18,8 @@ module fft_address (
   output logic        rel_valid,
   output logic        trk_rd_valid,
   output logic        trk_rd_bank,
+  output logic        capture_next,
+  output logic        bank_next,
   output logic        tag_hold_first,
   output logic        tag_hold_third,
   output logic        tag_pair_first,
@@ -70,6 +73,11 @@ module fft_address (
 
   logic [1:0] trk_valid_pipe;
   logic [1:0] trk_bank_pipe;
+
+  logic slot_clk;
+  logic capb_addr_clk;
+  logic bank_b_addr_clk;
+  logic tags_clk;
 
   assign half_guard = 8'd8 << job_guard;
   assign four_slots = pair >= half_guard;
@@ -149,7 +157,15 @@ module fft_address (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // slot counters, stepping while a job runs
+  vimba_clock_gate u_slot_gate (
+    .clk        (clk),
+    .enable     (job_abort || job_start || (active && (job_corr || stage == 4'd0 || write_stage == stage))),
+    .test_enable(test_mode),
+    .clk_gated  (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       stage <= 4'd0;
@@ -174,79 +190,119 @@ module fft_address (
       if (slot_last) begin
         active <= 1'b0;
       end
-    end else if (read_capture || read_banks || (active && stage == 4'd0)) begin
-      if (slot_last) begin
-        slot <= 9'd0;
-        stage <= stage + 4'd1;
-        active <= stage != 4'd8;
+    end else if (slot_last) begin
+      slot <= 9'd0;
+      stage <= stage + 4'd1;
+      active <= stage != 4'd8;
+    end else begin
+      slot <= slot + 9'd1;
+    end
+  end
+
+  // read addresses
+  vimba_clock_gate u_capb_addr_gate (
+    .clk        (clk),
+    .enable     (read_capture && !job_abort),
+    .test_enable(test_mode),
+    .clk_gated  (capb_addr_clk)
+  );
+
+  vimba_clock_gate u_bank_b_addr_gate (
+    .clk        (clk),
+    .enable     ((read_banks && !job_abort) || trk_rd_req),
+    .test_enable(test_mode),
+    .clk_gated  (bank_b_addr_clk)
+  );
+
+  always_ff @(posedge capb_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capb_addr <= 9'd0;
+    end else begin
+      capb_addr <= capture_word;
+    end
+  end
+
+  always_ff @(posedge bank_b_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_b_addr <= 16'd0;
+    end else if (read_banks && !job_abort) begin
+      if (lower_bank) begin
+        bank_b_addr <= {lower_index[8:1], upper_index[8:1]};
       end else begin
-        slot <= slot + 9'd1;
+        bank_b_addr <= {upper_index[8:1], lower_index[8:1]};
+      end
+    end else if (^trk_rd_bin) begin
+      // constant part-selects, because a variable-base write becomes
+      // a negative-base select in the netlist
+      bank_b_addr[15:8] <= {<<{trk_rd_bin[7:0]}};
+    end else begin
+      bank_b_addr[7:0] <= {<<{trk_rd_bin[7:0]}};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_b_men <= 2'd0;
+    end else begin
+      bank_b_men <= 2'd0;
+      if (read_banks && !job_abort) begin
+        bank_b_men <= 2'b11;
+      end else if (trk_rd_req) begin
+        bank_b_men[^trk_rd_bin] <= 1'b1;
       end
     end
   end
 
-  // read address registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read strobes and tags follow the read to the butterfly input, and the
+  // gate stays open until the pipeline has drained to zeros
+  vimba_clock_gate u_tags_gate (
+    .clk        (clk),
+    .enable     (active || (|capb_men) || (|tags_0) || (|tags_1) || (|tags_2) || (|tags_3) || read_last_0 || rel_valid),
+    .test_enable(test_mode),
+    .clk_gated  (tags_clk)
+  );
+
+  always_ff @(posedge tags_clk or negedge rst_n) begin
     if (!rst_n) begin
       capb_men <= 8'd0;
-      capb_addr <= 9'd0;
-      bank_b_men <= 2'd0;
-      bank_b_addr <= 16'd0;
       tags_0 <= '0;
+      tags_1 <= '0;
+      tags_2 <= '0;
+      tags_3 <= '0;
       read_last_0 <= 1'b0;
+      rel_valid <= 1'b0;
     end else begin
       capb_men <= 8'd0;
       if (read_capture && !job_abort) begin
         capb_men[job_channel] <= 1'b1;
-        capb_addr <= capture_word;
       end
-
-      bank_b_men <= 2'd0;
-      if (read_banks && !job_abort) begin
-        bank_b_men <= 2'b11;
-        if (lower_bank) begin
-          bank_b_addr <= {lower_index[8:1], upper_index[8:1]};
-        end else begin
-          bank_b_addr <= {upper_index[8:1], lower_index[8:1]};
-        end
-      end else if (trk_rd_req) begin
-        bank_b_men[^trk_rd_bin] <= 1'b1;
-        // constant part-selects, because a variable-base write becomes
-        // a negative-base select in the netlist
-        if (^trk_rd_bin) begin
-          bank_b_addr[15:8] <= {<<{trk_rd_bin[7:0]}};
-        end else begin
-          bank_b_addr[7:0] <= {<<{trk_rd_bin[7:0]}};
-        end
-      end
-
       tags_0 <= job_abort ? '0 : slot_tags;
+      tags_1 <= job_abort ? '0 : tags_0;
+      tags_2 <= job_abort ? '0 : tags_1;
+      tags_3 <= job_abort ? '0 : tags_2;
       read_last_0 <= read_last && !job_abort;
+      rel_valid <= read_last_0 && !job_abort;
     end
   end
 
-  // tags follow the read to the butterfly input
+  // tracking reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tags_1 <= '0;
-      tags_2 <= '0;
-      tags_3 <= '0;
-      rel_valid <= 1'b0;
       trk_valid_pipe <= 2'd0;
       trk_bank_pipe <= 2'd0;
       trk_rd_valid <= 1'b0;
       trk_rd_bank <= 1'b0;
     end else begin
-      tags_1 <= job_abort ? '0 : tags_0;
-      tags_2 <= job_abort ? '0 : tags_1;
-      tags_3 <= job_abort ? '0 : tags_2;
-      rel_valid <= read_last_0 && !job_abort;
       trk_valid_pipe <= {trk_valid_pipe[0], trk_rd_req && !read_banks};
       trk_bank_pipe <= {trk_bank_pipe[0], ^trk_rd_bin};
       trk_rd_valid <= trk_valid_pipe[1];
       trk_rd_bank <= trk_bank_pipe[1];
     end
   end
+
+  // the capture word and bank word registers load one edge ahead of tags_3
+  assign capture_next = tags_2[HOLD_FIRST] | tags_2[HOLD_THIRD] | tags_2[PAIR_FIRST] | tags_2[PAIR_THIRD];
+  assign bank_next = tags_2[BANK];
 
   assign tag_hold_first = tags_3[HOLD_FIRST];
   assign tag_hold_third = tags_3[HOLD_THIRD];

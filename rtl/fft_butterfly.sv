@@ -1,6 +1,7 @@
 module fft_butterfly (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               job_start,
   input  logic               job_abort,
   input  logic               tag_hold_first,
@@ -14,6 +15,8 @@ module fft_butterfly (
   input  logic               tag_fft,
   input  logic               tag_eval,
   input  logic               tag_last,
+  input  logic               bank_next,
+  input  logic               corr_1,
   input  logic [31:0]        capture_word,
   input  logic [63:0]        bank_b_dout,
   output logic [1:0]         bank_a_men,
@@ -100,22 +103,55 @@ module fft_butterfly (
   logic signed [30:0] product_full_im;
   logic [31:0]        product;
 
+  logic bank_word_clk;
+  logic lane_hold_first_clk;
+  logic lane_hold_third_clk;
+  logic operand_clk;
+  logic operand_index_clk;
+  logic difference_clk;
+  logic product_clk;
+  logic write_data_clk;
+  logic write_index_clk;
+
   // bank read register, level with the read selector
-  always_ff @(posedge clk) begin
+  vimba_clock_gate u_bank_word_gate (
+    .clk        (clk),
+    .enable     (bank_next),
+    .test_enable(test_mode),
+    .clk_gated  (bank_word_clk)
+  );
+
+  always_ff @(posedge bank_word_clk) begin
     bank_word <= bank_b_dout;
   end
 
   // lane hold registers
-  always_ff @(posedge clk) begin
+  vimba_clock_gate u_lane_hold_first_gate (
+    .clk        (clk),
+    .enable     (tag_hold_first || tag_pair_first),
+    .test_enable(test_mode),
+    .clk_gated  (lane_hold_first_clk)
+  );
+
+  vimba_clock_gate u_lane_hold_third_gate (
+    .clk        (clk),
+    .enable     (tag_hold_third || tag_pair_third),
+    .test_enable(test_mode),
+    .clk_gated  (lane_hold_third_clk)
+  );
+
+  always_ff @(posedge lane_hold_first_clk) begin
     if (tag_hold_first) begin
       lane_hold_first <= capture_word;
-    end else if (tag_pair_first) begin
+    end else begin
       lane_hold_first <= {capture_word[31:16], lane_hold_first[31:16]};
     end
+  end
 
+  always_ff @(posedge lane_hold_third_clk) begin
     if (tag_hold_third) begin
       lane_hold_third <= capture_word;
-    end else if (tag_pair_third) begin
+    end else begin
       lane_hold_third <= {capture_word[31:16], lane_hold_third[31:16]};
     end
   end
@@ -159,7 +195,21 @@ module fft_butterfly (
     .sine (sine_im)
   );
 
-  always_ff @(posedge clk) begin
+  vimba_clock_gate u_operand_gate (
+    .clk        (clk),
+    .enable     (operand_load),
+    .test_enable(test_mode),
+    .clk_gated  (operand_clk)
+  );
+
+  vimba_clock_gate u_operand_index_gate (
+    .clk        (clk),
+    .enable     (job_start || (operand_load && tag_fft)),
+    .test_enable(test_mode),
+    .clk_gated  (operand_index_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     operand_a <= operand_a_next;
     operand_b <= operand_b_next;
     twiddle_sine_re <= sine_re;
@@ -174,22 +224,26 @@ module fft_butterfly (
       operand_sub <= 1'b0;
       operand_eval <= 1'b0;
       operand_last <= 1'b0;
-      operand_index <= 8'd0;
-      operand_stage <= 4'd0;
     end else begin
       operand_fft <= operand_load && tag_fft && !job_abort;
       operand_corr <= operand_load && !tag_fft && !job_abort;
       operand_sub <= tag_pair_third || tag_odd_third;
       operand_eval <= tag_eval && !job_abort;
       operand_last <= tag_last && !job_abort;
-      if (job_start) begin
-        operand_index <= 8'd0;
-        operand_stage <= 4'd0;
-      end else if (operand_load && tag_fft) begin
-        operand_index <= operand_index + 8'd1;
-        if (operand_index == 8'd255) begin
-          operand_stage <= operand_stage + 4'd1;
-        end
+    end
+  end
+
+  always_ff @(posedge operand_index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_index <= 8'd0;
+      operand_stage <= 4'd0;
+    end else if (job_start) begin
+      operand_index <= 8'd0;
+      operand_stage <= 4'd0;
+    end else begin
+      operand_index <= operand_index + 8'd1;
+      if (operand_index == 8'd255) begin
+        operand_stage <= operand_stage + 4'd1;
       end
     end
   end
@@ -215,7 +269,14 @@ module fft_butterfly (
     end
   end
 
-  always_ff @(posedge clk) begin
+  vimba_clock_gate u_difference_gate (
+    .clk        (clk),
+    .enable     (operand_fft || operand_corr),
+    .test_enable(test_mode),
+    .clk_gated  (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
     sum_1 <= {sum_full_re[16:1], sum_full_im[16:1]};
     d_re <= d_re_next;
     d_im <= d_im_next;
@@ -225,9 +286,16 @@ module fft_butterfly (
     w_sum <= w_re_next + w_im_next;
   end
 
-  // products
-  fft_cmul u_cmul (
+  // products, of a butterfly or of a correlation
+  vimba_clock_gate u_product_gate (
     .clk        (clk),
+    .enable     (fft_1 || corr_1),
+    .test_enable(test_mode),
+    .clk_gated  (product_clk)
+  );
+
+  fft_cmul u_cmul (
+    .clk        (product_clk),
     .d_re       (d_re),
     .d_im       (d_im),
     .d_sum      (d_sum),
@@ -239,7 +307,7 @@ module fft_butterfly (
     .product_im (product_im)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     sum_2 <= sum_1;
   end
 
@@ -261,37 +329,61 @@ module fft_butterfly (
   assign product_full_im = product_sum + 31'(product_re) + 31'sd2048;
   assign product = {product_full_re[27:12], product_full_im[27:12]};
 
+  vimba_clock_gate u_write_data_gate (
+    .clk        (clk),
+    .enable     (fft_2 && !job_abort && !job_start),
+    .test_enable(test_mode),
+    .clk_gated  (write_data_clk)
+  );
+
+  vimba_clock_gate u_write_index_gate (
+    .clk        (clk),
+    .enable     (job_start || (fft_2 && !job_abort)),
+    .test_enable(test_mode),
+    .clk_gated  (write_index_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_a_men <= 2'd0;
       bank_a_wen <= 2'd0;
-      bank_a_addr <= 16'd0;
-      bank_a_din <= 64'd0;
-      write_index <= 8'd0;
-      write_stage <= 4'd0;
       write_last <= 1'b0;
     end else begin
       bank_a_men <= 2'd0;
       bank_a_wen <= 2'd0;
       write_last <= 1'b0;
-      if (job_start) begin
-        write_index <= 8'd0;
-        write_stage <= 4'd0;
-      end else if (fft_2 && !job_abort) begin
+      if (fft_2 && !job_abort && !job_start) begin
         bank_a_men <= 2'b11;
         bank_a_wen <= 2'b11;
-        if (write_bank) begin
-          bank_a_addr <= {write_lower[8:1], write_upper[8:1]};
-          bank_a_din <= {sum_2, product};
-        end else begin
-          bank_a_addr <= {write_upper[8:1], write_lower[8:1]};
-          bank_a_din <= {product, sum_2};
-        end
-        write_index <= write_index + 8'd1;
-        if (write_index == 8'd255) begin
-          write_stage <= write_stage + 4'd1;
-        end
         write_last <= write_stage == 4'd8 && write_index == 8'd255;
+      end
+    end
+  end
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_a_addr <= 16'd0;
+      bank_a_din <= 64'd0;
+    end else if (write_bank) begin
+      bank_a_addr <= {write_lower[8:1], write_upper[8:1]};
+      bank_a_din <= {sum_2, product};
+    end else begin
+      bank_a_addr <= {write_upper[8:1], write_lower[8:1]};
+      bank_a_din <= {product, sum_2};
+    end
+  end
+
+  always_ff @(posedge write_index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= 8'd0;
+      write_stage <= 4'd0;
+    end else if (job_start) begin
+      write_index <= 8'd0;
+      write_stage <= 4'd0;
+    end else begin
+      write_index <= write_index + 8'd1;
+      if (write_index == 8'd255) begin
+        write_stage <= write_stage + 4'd1;
       end
     end
   end

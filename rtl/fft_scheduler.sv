@@ -1,6 +1,7 @@
 module fft_scheduler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [7:0]  chan_en,
   input  logic [15:0] guard,
   input  logic [7:0]  sym_ready,
@@ -27,6 +28,7 @@ module fft_scheduler (
   logic       found;
   logic [2:0] pick;
   logic [2:0] next_channel;
+  logic       job_clk;
 
   // round robin after the channel served last
   always_comb begin
@@ -45,17 +47,36 @@ module fft_scheduler (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // job fields, loaded as a job is granted
+  vimba_clock_gate u_job_gate (
+    .clk        (clk),
+    .enable     (!running && found),
+    .test_enable(test_mode),
+    .clk_gated  (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
-      running <= 1'b0;
-      banks_busy <= 1'b0;
       last_served <= 3'd7;
-      job_start <= 1'b0;
-      job_abort <= 1'b0;
       job_corr <= 1'b0;
       job_channel <= 3'd0;
       job_half <= 1'b0;
       job_guard <= 2'd0;
+    end else begin
+      job_corr <= acq_ready[pick];
+      job_channel <= pick;
+      job_half <= sym_half[pick];
+      job_guard <= guard[pick*2 +: 2];
+      last_served <= pick;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      banks_busy <= 1'b0;
+      job_start <= 1'b0;
+      job_abort <= 1'b0;
       fft_start <= 1'b0;
       fft_done <= 1'b0;
       fft_done_channel <= 3'd0;
@@ -70,12 +91,7 @@ module fft_scheduler (
         if (found) begin
           running <= 1'b1;
           job_start <= 1'b1;
-          job_corr <= acq_ready[pick];
-          job_channel <= pick;
-          job_half <= sym_half[pick];
-          job_guard <= guard[pick*2 +: 2];
           fft_start <= ~acq_ready[pick];
-          last_served <= pick;
         end
       end else if (!chan_en[job_channel]) begin
         running <= 1'b0;

@@ -154,18 +154,23 @@ def build(build_dir, jobs):
     if verilator is None:
         sys.exit("FAIL verilator not found")
     sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+    cells = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
     sources = [os.path.join(sram, name) for name in SRAM_MODELS]
     rtl = os.path.join(ROOT, "rtl")
-    sources += [os.path.join(rtl, name) for name in ("vimba_sram_2p256x32.sv", "vimba_sram_2p512x32.sv")]
+    sources += [os.path.join(rtl, name)
+                for name in ("vimba_sram_2p256x32.sv", "vimba_sram_2p512x32.sv", "vimba_clock_gate.sv")]
     sources += sorted(os.path.join(rtl, name) for name in os.listdir(rtl)
                       if name == "fft.sv" or (name.startswith("fft_") and name.endswith(".sv")))
     sources.append(os.path.join(ROOT, "tests", "unit", "fft_tb.sv"))
-    for path in sources:
+    libraries = [os.path.join(cells, name) for name in ("sg13g2_stdcell.v", "sg13g2_udp.v")]
+    for path in sources + libraries:
         if not os.path.exists(path):
             sys.exit(f"FAIL missing {path}")
     command = [verilator, "--binary", "--timing", "--assert", "-DFUNCTIONAL", "--top-module", "fft_tb",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-j", str(jobs),
                "--Mdir", os.path.join(build_dir, "obj_dir"), "-o", "fft_tb"] + sources
+    for library in libraries:
+        command += ["-v", library]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         sys.stdout.write(result.stdout + result.stderr)

@@ -4,6 +4,7 @@ module fft_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   always #4.3475 clk = ~clk;
 
@@ -49,6 +50,7 @@ module fft_tb;
   fft dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .chan_en          (chan_en),
     .guard            (guard),
     .sym_ready        (sym_ready),
@@ -169,6 +171,44 @@ module fft_tb;
     end
   end
 
+  // gated clocks, all open in test mode and all closed while the unit is idle
+  wire [20:0] gated_clocks = {
+    dut.capture_word_clk,
+    dut.u_scheduler.job_clk,
+    dut.u_address.slot_clk,
+    dut.u_address.capb_addr_clk,
+    dut.u_address.bank_b_addr_clk,
+    dut.u_address.tags_clk,
+    dut.u_butterfly.bank_word_clk,
+    dut.u_butterfly.lane_hold_first_clk,
+    dut.u_butterfly.lane_hold_third_clk,
+    dut.u_butterfly.operand_clk,
+    dut.u_butterfly.operand_index_clk,
+    dut.u_butterfly.difference_clk,
+    dut.u_butterfly.product_clk,
+    dut.u_butterfly.write_data_clk,
+    dut.u_butterfly.write_index_clk,
+    dut.u_guard_corr.energy_1_clk,
+    dut.u_guard_corr.energy_2_clk,
+    dut.u_guard_corr.sum_clk,
+    dut.u_guard_corr.candidate_clk,
+    dut.u_guard_corr.window_clk,
+    dut.u_guard_corr.best_clk
+  };
+
+  task automatic check_gates(input int count);
+    logic [20:0] expected;
+    expected = test_mode ? '1 : '0;
+    repeat (count) begin
+      @(posedge clk);
+      #0.1;
+      if (gated_clocks !== expected) begin
+        $display("ERROR gated clocks %b with test_mode %b at cycle %0d", gated_clocks, test_mode, cycle);
+        errors++;
+      end
+    end
+  endtask
+
   int    stimulus;
   int    results;
   string command;
@@ -255,6 +295,8 @@ module fft_tb;
     if (!$value$plusargs("results=%s", results_name)) begin
       results_name = "results.txt";
     end
+    // +test_mode=1 holds every clock gate open
+    void'($value$plusargs("test_mode=%b", test_mode));
     stimulus = $fopen(stimulus_name, "r");
     results = $fopen(results_name, "w");
     if (stimulus == 0 || results == 0) begin
@@ -265,6 +307,14 @@ module fft_tb;
     repeat (5) @(negedge clk);
     rst_n <= 1'b1;
     repeat (5) @(negedge clk);
+    check_gates(8);
+
+    // a test mode run checks the gates alone, because open gates load every bank
+    if (test_mode) begin
+      $fdisplay(results, "errors %0d", errors);
+      $fclose(results);
+      $finish;
+    end
 
     while ($fscanf(stimulus, "%s", command) == 1) begin
       case (command)
