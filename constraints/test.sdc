@@ -35,10 +35,12 @@ if {!$test_clocking} {
 # tester on clk. The sample bus is the exception: it is double data rate, and
 # its falling-edge flops capture at mid-cycle, so the tester drives it by 20%
 # of the period, which leaves the falling-edge half 12 ns as the rising-edge
-# half has with the 40% of the other inputs
+# half has with the 40% of the other inputs. rst_n also reaches those
+# falling-edge flops, across the die from its pin, so the tester drives it by
+# the same 20%
 if {$test_clocking} {
-  set functional_in [get_ports {ring_in ring_frame rst_n}]
-  set sample_in [get_ports {s_data[*] s_strobe}]
+  set functional_in [get_ports {ring_in ring_frame}]
+  set sample_in [get_ports {s_data[*] s_strobe rst_n}]
   set functional_out [get_ports {ring_out alert[*] irq lock[*]}]
   set_input_delay {*}$core -max $budget(scan_in_max) $functional_in
   set_input_delay {*}$core -min $budget(scan_in_min) $functional_in
