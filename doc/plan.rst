@@ -55,6 +55,8 @@ comes straight from rst_n.
 
 .. include:: plan/resets.rst
 
+.. include:: plan/clock_gates.rst
+
 Signal conventions
 ------------------
 

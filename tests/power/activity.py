@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Register and clock-gate activity of vimba_core over the all-acquiring window of the workload."""
 import argparse
+import hashlib
 import json
 import os
 import pathlib
@@ -57,6 +58,26 @@ def git_show(revision, name):
     if result.returncode != 0:
         raise ActivityError(f'git show {revision}:{name}: {result.stderr.strip()}')
     return result.stdout
+
+
+def rtl_digest(tree, files):
+    digest = hashlib.sha256()
+    for path in files:
+        digest.update(f'{path.relative_to(tree)}\n'.encode() + hashlib.sha256(path.read_bytes()).digest())
+    return digest.hexdigest()[:12]
+
+
+# what the run was made from, for the tables generated from it
+def provenance(revision, tree, files):
+    commit = subprocess.run(['git', 'rev-parse', '--short', revision or 'HEAD'], cwd=ROOT, capture_output=True, text=True)
+    if commit.returncode != 0:
+        raise ActivityError(f'git rev-parse: {commit.stderr.strip()}')
+    changed = False
+    if not revision:
+        changed = subprocess.run(['git', 'diff', '--quiet', 'HEAD', '--'] + [str(path.relative_to(ROOT)) for path in files],
+                                 cwd=ROOT).returncode != 0
+    return {'revision': revision or '', 'commit': commit.stdout.strip(), 'changed': changed,
+            'rtl': rtl_digest(tree, files), 'tree': str(tree), 'files': [str(path.relative_to(tree)) for path in files]}
 
 
 def plan_units(path):
@@ -278,6 +299,7 @@ def main():
         started = time.time()
         units = plan_units(arguments.plan)
         tree, files = sources(out, arguments.revision)
+        record = provenance(arguments.revision, tree, files)
         design = json.load(open(ROOT / 'design.json'))
         models = model_files(arguments.sram_models, design['macros'])
         period = next(clock['period_ns'] for clock in design['clocks'] if clock['port'] == 'clk')
@@ -306,6 +328,8 @@ def main():
         print()
         cycles, unit_changes, register_changes, gate_high = results(text, registers, gates, units)
         report(out, cycles, window, registers, gates, units, unit_changes, register_changes, gate_high)
+        record.update(window=list(window), cycles=cycles)
+        (out / 'run.json').write_text(json.dumps(record, indent=1) + '\n')
     except (ActivityError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
         print(f'power activity: {error}', file=sys.stderr)
         sys.exit(1)
