@@ -36,6 +36,7 @@ foreach port {s_clk ring_clk} {
 }
 
 source [file join [file dirname [info script]] sram_clock.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # port budgets follow the tree
 set ::clock_tree_built 1

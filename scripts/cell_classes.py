@@ -112,6 +112,9 @@ def flatten(modules, top, prefix=''):
 # classes of added cells: name, stage that inserts them, rule on instance name and master
 CLASSES = [
     ('clock tree buffers and inverters', 'cts', lambda name, master: name.startswith('clkbuf_')),
+    ('SRAM clock group buffers', 'cts', lambda name, master: re.fullmatch(r'sram_clock_group_\d+_buffer', name)),
+    ('scan lock-up latches', 'cts', lambda name, master: re.fullmatch(r'scan_lockup_\d+', name)),
+    ('tie cells of the lock-up latches', 'cts', lambda name, master: re.fullmatch(r'scan_lockup_\d+_tie', name)),
     ('port buffers, inputs', 'place_detail', lambda name, master: re.fullmatch(r'input\d+', name)),
     ('port buffers, scan outputs', 'spares', lambda name, master: re.fullmatch(r'scan_out_\d+_buffer\d*', name)),
     ('slew, load and fanout repair buffers', 'place_detail, repair',
@@ -121,7 +124,7 @@ CLASSES = [
     ('setup repair, rebuilt logic', 'place_detail, repair', lambda name, master: re.fullmatch(r'(.*/)?remap\d+', name)),
     ('cloned drivers', 'repair', lambda name, master: re.fullmatch(r'(.*/)?clone_?\d+\w*', name)),
     ('hold buffers', 'by log', lambda name, master: re.fullmatch(r'(.*/)?hold\d+', name)),
-    ('hold chains', 'by log', lambda name, master: re.fullmatch(r'\w+_hold\d*', name) and not name.startswith('eco_')),
+    ('hold chains', 'by log', lambda name, master: re.fullmatch(r'(.*/)?\w+_hold\d*', name) and not name.startswith('eco_')),
     ('hold cells of the electrical ECO', 'eco2', lambda name, master: re.fullmatch(r'eco_(hold|port_delay)\d*', name)),
     ('electrical ECO buffers', 'eco2', lambda name, master: re.fullmatch(r'(.*/)?eco_(strip|drive)\d*', name)),
     ('spare cells', 'spares', lambda name, master: re.fullmatch(r'spare_\d+_\w+', name) and 'tie' not in master),
@@ -157,7 +160,7 @@ def read_logs(paths, default_mode):
     return sessions
 
 
-def split_holds(added, sessions, problems):
+def split_holds(added, sessions, problems, notes):
     # the tool keeps numbering new instances from one session to the next, so
     # the hold buffers in the order of their numbers follow the sessions in
     # the order of the flow
@@ -165,8 +168,14 @@ def split_holds(added, sessions, problems):
     holds = sorted((name for name, cls in added.items() if cls == 'hold buffers'),
                    key=lambda name: int(re.search(r'(\d+)$', name).group(1)))
     logged = sum(session['hold'] for session in sessions)
-    if logged != len(holds):
-        problems.append(f'hold buffers: {len(holds)} in the final netlist, {logged} inserted by the logs')
+    if logged < len(holds):
+        problems.append(f'hold buffers: {len(holds)} in the final netlist, only {logged} inserted by the logs')
+        return parts
+    if logged > len(holds):
+        # a later repair of the same session or of a later one took some out,
+        # so the order of the numbers no longer tells the sessions apart
+        notes.append(f'hold buffers: {len(holds)} in the final netlist of {logged} inserted by the logs; '
+                     'later repairs removed the rest, so their stage and mode are not given')
         return parts
     start = 0
     for session in sessions:
@@ -178,7 +187,7 @@ def split_holds(added, sessions, problems):
     chain_cells = collections.defaultdict(list)
     for name, cls in added.items():
         if cls == 'hold chains':
-            chain_cells[re.sub(r'_hold\d*$', '', name)].append(name)
+            chain_cells[re.sub(r'_hold\d*$', '', name.split('/')[-1])].append(name)
     for session in sessions:
         for prefix, count in session['chains']:
             cells = chain_cells.pop(prefix, [])
@@ -345,7 +354,8 @@ def main():
             unclassified.append(name)
 
     problems = []
-    parts = split_holds(added, sessions, problems)
+    notes = []
+    parts = split_holds(added, sessions, problems, notes)
 
     rows = []
     for cls, stage, rule in CLASSES:
@@ -444,6 +454,8 @@ def main():
     for problem in problems:
         print(f'problem: {problem}')
         failed = True
+    for note in notes:
+        print(f'note: {note}')
     if unclassified:
         print(f'{len(unclassified)} added cells in no class')
     if failed:

@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop is swapped for its scan twin after the floorplan and stitched into four chains after global placement"
 
+# the scan chains' lock-up latches come in with the clock tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chains: each is open while its launching flop's clock is low, so the next clock subtree gets half a cycle of hold in shift"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

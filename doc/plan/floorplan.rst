@@ -278,7 +278,32 @@ level branches into the channels, the T/P channel, the butterfly channel and
 the north band, which are the only places with rows. Every leaf drives at
 most eight sinks (the Liberty fanout limit), and the tree's own skew is held
 to 0.15 ns by the builder, which reports how much of it it keeps back for
-routing. The SRAM clock pins are leaves of the same tree.
+routing.
+
+The SRAMs hold their inputs for 0.36 ns after the clock at the fast corner,
+more than twice a flop's clock-to-output, so on the leaves of the register
+tree every SRAM input needed delay cells. The SRAM clock pins therefore have
+trees of their own. After the register tree is built, the pins move to two
+group nets, one for the west and one for the east column, each driven by a
+buffer beside the root buffer, and the builder gives each group its own
+tree. Each SRAM is then clocked before the flops that launch its inputs.
+Setup into the SRAMs has several ns to spare, and the SRAM read paths gain
+what the inputs lose.
+
+Most register banks are clock gated (the chapter Clock gates lists every
+gate). A bank is gated where it loads on an enable that the design already
+has, with one gate for the bank, and where all its flops load exactly on
+that enable the flops have no hold multiplexer, so the gate carries the
+enable. Each gate is an integrated clock gate (sg13g2_slgcp_1 in
+``vimba_clock_gate``) whose test enable is test_mode. In shift and capture
+every gate is open, so every flop shifts and every flop captures on each
+capture edge, whatever its enable. The capture patterns then need no
+control of the enables, but scan cannot see a fault that holds a gate's
+enable low or high. Where the gate carries the enable, such a fault changes
+the function, which only a functional test can show; where the flops keep
+their hold multiplexer, an enable stuck high costs power alone. Placement
+puts each gate with its bank, and the tree builder builds a subtree below
+it.
 
 A fourth mode, capture, is timed and repaired in the layout flow and at
 sign-off. It is the capture cycle of a scan test: test_mode = 1 and
@@ -292,13 +317,41 @@ Scan
 
 After the floorplan every flip-flop is replaced by its scan twin
 (sg13g2_sdfrbp or sg13g2_sdfrbpq of the same drive), with its scan enable on
-scan_en. After the first global placement the flops are stitched into four
-chains of equal length (within one flop) along a serpentine over the die
-in bands of 50 um. The falling-edge sample flops lead chain 0, so that no
-lock-up latch is needed, and a chain whose last flop would be the first
-stage of a synchronizer ends on the flop before it instead. Each scan_out
-is driven by a buffer beside its pin. The scan enable gets its buffer tree
-from repair.
+scan_en. The four chains are of equal length (within one flop) and are
+ordered by clock subtree. A subtree holds the flops behind one clock gate,
+behind the s_clk or the ring_clk clock mux, or on the bare clk, and its
+flops stand together on the chains, so that the skew between two subtrees
+is met only where one subtree hands over to the next.
+
+After the first global placement the flops are stitched subtree by
+subtree. The flops of a subtree follow a serpentine over their own
+placement in bands of 50 um, and the subtrees follow one another along the
+same serpentine by the middle of their flops. The falling-edge sample flops
+lead chain 0 and hand their last bit to the rising-edge flops at mid-cycle.
+A subtree of a clock mux always follows one of the clk tree, because the
+constraints time no path between s_clk and ring_clk. Chains 1 to 3 start on
+a flop of the clk tree, because in function scan_in is timed into clk alone
+and reaches any other domain only through a crossing's bound of one clk
+period, which the delay cells of its shift hold do not fit. Chain 0 starts on the falling-edge flops, whose hold
+in shift is half a cycle long, so that scan_in[0] needs no delay cells.
+A chain whose last flop would be the first stage of a synchronizer ends on
+the last other flop of the chain instead.
+
+The clock tree stage then orders each run of one subtree by leaf buffer.
+The leaves follow the serpentine by the middle of their flops, and within a
+leaf the nearest flop comes next. Every link from one subtree into another
+on the same clock edge gets a lock-up latch (sg13g2_dllrq_1, its reset on a
+tie-high cell) whose gate is the launching flop's leaf. The latch is open
+while that clock is low, so the next subtree has half a cycle of hold. The
+run before a latch ends on a leaf with room for the latch within the fanout
+limit of 8, and where no leaf has room the latch is clocked from the net
+above the leaf. The latches are added after the tree, so that its builder
+does not give each of them a leaf buffer of its own. Buffers and inverters
+that the new order leaves without loads are removed.
+
+Each scan_out is driven by a buffer beside its pin, behind a gate that
+test_mode holds low in function. The scan enable gets its buffer tree from
+repair.
 
 Timing repair
 ~~~~~~~~~~~~~

@@ -167,7 +167,8 @@ def check_scan(options):
     print(f"netlist {path} (sha256 {digest(path)}): {flops} scan flops")
     for chain in chains:
         falling = sum(1 for flop in chain["flops"] if flop["edge"] == "fall")
-        print(f"  chain {chain['chain']}: {len(chain['flops'])} flops, {falling} on the falling edge")
+        print(f"  chain {chain['chain']}: {len(chain['flops'])} flops, {falling} on the falling edge,"
+              f" {len(chain['latches'])} lock-up latches")
     stitch_log = ROOT / "build/vimba_core/place_global/place_global.log"
     if stitch_log.exists():
         reported = [int(count) for count in re.findall(r"^scan chain \d+: (\d+) flops", stitch_log.read_text(), re.M)]

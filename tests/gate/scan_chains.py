@@ -14,6 +14,7 @@ INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 MUX = re.compile(r"sg13g2_mux2_\d+$")
 AND_GATE = re.compile(r"sg13g2_and2_\d+$")
+LATCH = re.compile(r"sg13g2_dllrq_\d+$")
 
 
 class Graph:
@@ -94,6 +95,19 @@ class Graph:
                 return None
         return None
 
+    def clock_root(self, net):
+        """The first cell above a clock pin net that is no buffer or
+        inverter (a clock gate or clock mux), or the port."""
+        for _ in range(64):
+            if net not in self.driver:
+                return net
+            name, _ = self.driver[net]
+            cell, pins = self.design.instances[name]
+            if not (BUFFER.match(cell) or INVERTER.match(cell)):
+                return name
+            net = pins["A"]
+        return None
+
     def reset_source(self, net):
         """Where a reset pin net comes from in shift mode: rst_n, a tie cell,
         or the first other cell met."""
@@ -127,10 +141,12 @@ def trace(design):
     for chain in range(CHAINS):
         net, inverted = f"scan_in[{chain}]", False
         flops = []
+        latches = []
         while True:
             loads = [load for load in graph.fanout(net, inverted)
                      if (load[0] == "port" and load[1].startswith("scan_out"))
-                     or (load[0] != "port" and SCAN_FLOP.match(design.instances[load[0]][0]) and load[1] == "SCD")]
+                     or (load[0] != "port" and SCAN_FLOP.match(design.instances[load[0]][0]) and load[1] == "SCD")
+                     or (load[0] != "port" and LATCH.match(design.instances[load[0]][0]) and load[1] == "D")]
             ends = [load for load in loads if load[0] == "port"]
             steps = [load for load in loads if load[0] != "port"]
             if ends and steps:
@@ -139,7 +155,7 @@ def trace(design):
             if ends:
                 if len(ends) != 1 or ends[0][1] != f"scan_out[{chain}]":
                     problems.append(f"chain {chain}: ends on {', '.join(end[1] for end in ends)}")
-                chains.append({"chain": chain, "flops": flops, "inverted": ends[0][2]})
+                chains.append({"chain": chain, "flops": flops, "latches": latches, "inverted": ends[0][2]})
                 break
             if len(steps) != 1:
                 problems.append(f"chain {chain}: {net} after {len(flops)} flops feeds {len(steps)} scan data inputs")
@@ -150,6 +166,11 @@ def trace(design):
                 break
             on_chain.add(name)
             cell, pins = design.instances[name]
+            if LATCH.match(cell):
+                # a lock-up latch passes the bit on within the same pulse
+                latches.append({"name": name, "after": flops[-1]["name"] if flops else None})
+                net = pins["Q"]
+                continue
             flops.append({"name": name, "edge": graph.clock_edge(pins["CLK"]), "inverted": inverted})
             net = pins["Q"]
     return graph, chains, problems
@@ -180,6 +201,26 @@ def check(design):
         if chain["flops"] and re.search(r"meta", chain["flops"][-1]["name"]):
             problems.append(f"chain {chain['chain']}: ends on the synchronizer stage {chain['flops'][-1]['name']}")
 
+    # a lock-up latch is open while the launching flop's clock is low, so it
+    # must share that flop's leaf or the net above it; its reset is tied high
+    for chain in chains:
+        for latch in chain["latches"]:
+            pins = design.instances[latch["name"]][1]
+            if latch["after"] is None:
+                problems.append(f"chain {chain['chain']}: lock-up latch {latch['name']} has no launching flop")
+                continue
+            clock = design.instances[latch["after"]][1]["CLK"]
+            leaf = graph.driver.get(clock)
+            above = None
+            if leaf and BUFFER.match(design.instances[leaf[0]][0]):
+                above = design.instances[leaf[0]][1]["A"]
+            if pins["GATE_N"] not in (clock, above):
+                problems.append(f"chain {chain['chain']}: lock-up latch {latch['name']} is not on the clock of"
+                                f" {latch['after']}")
+            reset = graph.driver.get(pins["RESET_B"])
+            if pins["RESET_B"] != "1'b1" and not (reset and design.instances[reset[0]][0].startswith("sg13g2_tiehi")):
+                problems.append(f"chain {chain['chain']}: reset of lock-up latch {latch['name']} is not tied high")
+
     falling = sum(1 for chain in chains for flop in chain["flops"] if flop["edge"] == "fall")
     if chains and chains[0]["leading"] != falling:
         problems.append(f"chain 0 leads with {chains[0]['leading']} of the {falling} falling-edge flops")
@@ -192,6 +233,15 @@ def check(design):
             if source not in ("rst_n", "tie"):
                 problems.append(f"chain {chain['chain']}: reset of {flop['name']} comes from {source}, not rst_n")
     warnings = []
+    for chain in chains:
+        behind_latch = {latch["after"] for latch in chain["latches"]}
+        open_links = [(launch["name"], capture["name"]) for launch, capture in zip(chain["flops"], chain["flops"][1:])
+                      if launch["edge"] == capture["edge"] and launch["name"] not in behind_latch
+                      and graph.clock_root(design.instances[launch["name"]][1]["CLK"])
+                      != graph.clock_root(design.instances[capture["name"]][1]["CLK"])]
+        if open_links:
+            warnings.append(f"chain {chain['chain']}: {len(open_links)} links between clock subtrees without a lock-up"
+                            f" latch, such as {open_links[0][0]} to {open_links[0][1]}")
     lengths = [len(chain["flops"]) for chain in chains]
     if lengths and max(lengths) - min(lengths) > 1:
         warnings.append(f"chain lengths {lengths} differ by more than one flop")
@@ -210,7 +260,7 @@ def main():
     for chain in chains:
         falling = sum(1 for flop in chain["flops"] if flop["edge"] == "fall")
         print(f"chain {chain['chain']}: {len(chain['flops'])} flops, {falling} on the falling edge,"
-              f" {'inverting' if chain['inverted'] else 'not inverting'},"
+              f" {len(chain['latches'])} lock-up latches, {'inverting' if chain['inverted'] else 'not inverting'},"
               f" last {chain['flops'][-1]['name'] if chain['flops'] else '-'}")
     for warning in warnings:
         print(f"WARNING {warning}")
