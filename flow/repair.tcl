@@ -7,9 +7,9 @@ puts "repair in mode $mode"
 
 # setup at the slow corner and hold at both, in each mode; the SRAM inputs
 # need the hold margin at m55C
-# in test mode rst_n reaches every flop through the bypass of its reset
-# synchronizer with a minimum budget of -2.2 ns; its delay goes in front of
-# the bypass, where the functional recovery paths do not pass
+# in test mode rst_n reaches every flop through the pin inputs of the reset
+# synchronizers' muxes; its hold delay goes in front of those inputs, where
+# the functional recovery paths do not pass
 if {$mode eq "shift"} {
   source [file join [file dirname [info script]] hold_chain.tcl]
   foreach pin $::env(RESET_BYPASS_PINS) {

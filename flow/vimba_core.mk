@@ -81,9 +81,12 @@ export CTS_SAMPLE_CHAIN_MARGIN = 0.6
 export REPAIR_MODES = layout mbist shift capture layout
 export HOLD_MARGIN = 0.1
 export HOLD_CHAIN_CELL = sg13g2_dlygate4sd3_1
-# the sample interface's bypass also resets its falling-edge flops, whose
-# recovery in shift leaves no room for a chain
-export RESET_BYPASS_PINS = u_rst_clk.u_bypass/A1 u_rst_ring.u_bypass/A1 u_rst_dp.u_bypass/A1
+# in the test modes rst_n reaches the flops through the pin inputs of each
+# reset synchronizer's two muxes; their hold chains stand there, behind the
+# split from the functional reset, which is bounded to one clk period
+export RESET_BYPASS_PINS = u_rst_clk.u_bypass/A1 u_rst_ring.u_bypass/A1 u_rst_dp.u_bypass/A1 \
+  u_rst_clk.u_flop_reset/A1 u_rst_ring.u_flop_reset/A1 u_rst_dp.u_flop_reset/A1 \
+  u_sample_if/u_s_rst.u_bypass/A1 u_sample_if/u_s_rst.u_flop_reset/A1
 export SAMPLE_RESET_BYPASS = u_sample_if/u_s_rst.u_bypass
 export CHECK_MODES = func shift capture mbist
 
