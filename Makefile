@@ -506,7 +506,7 @@ cell-classes-fails:
 # mode and corner, against the allowances of the port budgets
 CLOCK_TREE_OUT = $(BUILD)/clock_tree
 CLOCK_TREE_STAGE ?= $(FINAL_DIR)/final.odb
-CLOCK_TREE_MODES = func shift
+CLOCK_TREE_MODES = func shift capture mbist
 CLOCK_TREE_CORNERS = slow typ fast
 
 # the sign-off's own parasitics of each corner, so that the check judges what
@@ -532,15 +532,24 @@ clock-tree:
 	  status=$$?; cat $(CLOCK_TREE_OUT)/check.log; exit $$status
 
 # on the logs of the last clock-tree run, the check must reject the bad
-# fixture's clk and ring_clk allowances at every corner: clk in both modes and
-# ring_clk in func, three corners each, make 9 items
+# fixture's clk and ring_clk allowances at every corner: clk in the four modes
+# and ring_clk in func and mbist, three corners each, make 18 items; and on a
+# copy of the logs with one gate's enable check made negative, the gating
+# check must fail
 CLOCK_TREE_BAD = tests/cases/clock_tree_bad
 clock-tree-fails:
 	@$(PYTHON) scripts/clock_tree_check.py --logs $(CLOCK_TREE_OUT) --sdc $(CLOCK_TREE_BAD)/vimba_core.sdc \
 	  > $(CLOCK_TREE_OUT)/check_bad.log; status=$$?; cat $(CLOCK_TREE_OUT)/check_bad.log; \
-	if [ $$status -ne 1 ] || [ $$(grep -cE '^FAIL +(clk|ring_clk) ' $(CLOCK_TREE_OUT)/check_bad.log) -ne 9 ] \
+	if [ $$status -ne 1 ] || [ $$(grep -cE '^FAIL +(clk|ring_clk) ' $(CLOCK_TREE_OUT)/check_bad.log) -ne 18 ] \
 	    || ! grep -q '^parasitics: ' $(CLOCK_TREE_OUT)/check_bad.log; then \
 	  echo "the clock-tree check did not reject the bad allowance at every corner (exit $$status)"; exit 1; \
 	else echo "the clock-tree check rejected the bad allowance at every corner, as it must"; fi
+	@rm -rf $(CLOCK_TREE_OUT)/bad_gating && mkdir -p $(CLOCK_TREE_OUT)/bad_gating && cp $(CLOCK_TREE_OUT)/tree_*.log $(CLOCK_TREE_OUT)/bad_gating/
+	@sed -i -E 's/^(gating func slow gates [0-9]+ setup )[0-9.]+/\1-0.125/' $(CLOCK_TREE_OUT)/bad_gating/tree_func_slow.log
+	@$(PYTHON) scripts/clock_tree_check.py --logs $(CLOCK_TREE_OUT)/bad_gating --sdc $(SDC_FILE) \
+	  > $(CLOCK_TREE_OUT)/check_bad_gating.log; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qE '^FAIL +func +slow .* -0.125 ' $(CLOCK_TREE_OUT)/check_bad_gating.log; then \
+	  cat $(CLOCK_TREE_OUT)/check_bad_gating.log; echo "the clock-tree check did not reject the negative gating slack (exit $$status)"; exit 1; \
+	else echo "the clock-tree check rejected the negative gating slack, as it must"; fi
 
 .PHONY: clock-tree clock-tree-fails

@@ -196,4 +196,18 @@ foreach clock {clk s_clk ring_clk} {
   }
   puts "cells $mode $corner $clock buffers $buffers inverters $inverters others $others"
 }
+# the clock gates' enables, timed like data to the gates' clock pins
+set gate_pins [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "name == GATE"]
+if {![llength $gate_pins]} {
+  error "no clock gate in the layout"
+}
+set gating {}
+foreach check {max min} {
+  set path [lindex [find_timing_paths -path_delay $check -to $gate_pins -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "no $check path reaches a clock gate's enable"
+  }
+  lappend gating [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+puts [format "gating %s %s gates %d setup %.3f %s hold %.3f %s" $mode $corner [llength $gate_pins] {*}$gating]
 puts "end $mode $corner"

@@ -5,11 +5,12 @@ import os
 import re
 import sys
 
-MODES = ['func', 'shift']
+MODES = ['func', 'shift', 'capture', 'mbist']
 CORNERS = ['slow', 'typ', 'fast']
 CLOCKS = ['clk', 's_clk', 'ring_clk']
 # s_clk and ring_clk are no clocks in the test modes, where the muxes pass clk
-MODE_CLOCKS = {'func': {'clk', 's_clk', 'ring_clk'}, 'shift': {'clk'}}
+MODE_CLOCKS = {'func': {'clk', 's_clk', 'ring_clk'}, 'shift': {'clk'}, 'capture': {'clk'},
+               'mbist': {'clk', 's_clk', 'ring_clk'}}
 # names of the corners in the allowances of the core's constraints, and of
 # the sign-off's parasitics files
 ALLOWANCE_CORNER = {'slow': 'slow', 'typ': 'typical', 'fast': 'fast'}
@@ -25,9 +26,10 @@ LINES = {
     'skew': re.compile(rf'^skew (\S+) (\S+) (\S+) spread ({NUMBER}) setup ({NUMBER}) hold ({NUMBER})$'),
     'levels': re.compile(r'^levels (\S+) (\S+) (\S+) min (\d+) max (\d+)$'),
     'cells': re.compile(r'^cells (\S+) (\S+) (\S+) buffers (\d+) inverters (\d+) others (\d+)$'),
+    'gating': re.compile(rf'^gating (\S+) (\S+) gates (\d+) setup ({NUMBER}) (\S+) hold ({NUMBER}) (\S+)$'),
     'end': re.compile(r'^end (\S+) (\S+)$'),
 }
-KEYWORDS = ('session', 'parasitics', 'tree', 'skew', 'levels', 'cells', 'end')
+KEYWORDS = ('session', 'parasitics', 'tree', 'skew', 'levels', 'cells', 'gating', 'end')
 
 
 class Unreadable(Exception):
@@ -73,6 +75,7 @@ def read_log(path, mode, corner):
         raise Unreadable(f'cannot read {path}: {error}')
     clocks = {}
     parasitics = []
+    gating = []
     sessions = ends = 0
     for number, line in enumerate(lines, 1):
         if line.startswith('Error') or line.startswith('[ERROR'):
@@ -96,6 +99,9 @@ def read_log(path, mode, corner):
             continue
         if kind == 'parasitics':
             parasitics.append(fields[2:4])
+            continue
+        if kind == 'gating':
+            gating.append((int(fields[2]), float(fields[3]), fields[4], float(fields[5]), fields[6]))
             continue
         clock = fields[2]
         if clock not in CLOCKS:
@@ -124,6 +130,8 @@ def read_log(path, mode, corner):
         raise Unreadable(f'{path}: {sessions} session and {ends} end lines, expected one of each')
     if len(parasitics) != 1:
         raise Unreadable(f'{path}: {len(parasitics)} parasitics lines, expected one')
+    if len(gating) != 1:
+        raise Unreadable(f'{path}: {len(gating)} gating lines, expected one')
     source, where = parasitics[0]
     if source == 'spef' and os.path.basename(where) != f'{FULL_CORNER[corner]}.spef':
         raise Unreadable(f'{path}: the {corner} session read {where}, not the file of its corner')
@@ -141,7 +149,7 @@ def read_log(path, mode, corner):
             raise Unreadable(f'{path}: {clock} reaches no register')
         if clock in SRAM_CLOCKS and entry['srams'][0] == 0:
             raise Unreadable(f'{path}: {clock} reaches no SRAM clock pin')
-    return clocks, (source, where)
+    return clocks, (source, where), gating[0]
 
 
 def shown(values, index):
@@ -158,10 +166,11 @@ def main():
         allowed = allowances(args.sdc)
         figures = {}
         parasitics = {}
+        gating = {}
         for mode in MODES:
             for corner in CORNERS:
                 path = os.path.join(args.logs, f'tree_{mode}_{corner}.log')
-                figures[mode, corner], parasitics[mode, corner] = read_log(path, mode, corner)
+                figures[mode, corner], parasitics[mode, corner], gating[mode, corner] = read_log(path, mode, corner)
         sources = {source for source, _ in parasitics.values()}
         if len(sources) != 1:
             raise Unreadable(f"the sessions in {args.logs} mix the sign-off's parasitics with the flow's extraction")
@@ -185,7 +194,7 @@ def main():
     print('The mean latency at the registers is compared, since the port budgets count from the mean clock')
     print('arrival at the registers; each corner has its own allowance, and the maximum is shown against it for information.')
     print()
-    header = f'{"result":6}  {"clock":8}  {"mode":5}  {"corner":6}  {"allowed":>7}  {"mean":>6}  {"margin":>7}  {"max":>6}  {"margin":>7}'
+    header = f'{"result":6}  {"clock":8}  {"mode":7}  {"corner":6}  {"allowed":>7}  {"mean":>6}  {"margin":>7}  {"max":>6}  {"margin":>7}'
     print(header)
     print('-' * len(header))
     exceeded = 0
@@ -199,11 +208,11 @@ def main():
                 _, (low, mean, high) = entry['registers']
                 result = 'PASS' if mean <= limit else 'FAIL'
                 exceeded += result == 'FAIL'
-                print(f'{result:6}  {clock:8}  {mode:5}  {corner:6}  {limit:7.3f}  {mean:6.3f}  {limit - mean:+7.3f}'
+                print(f'{result:6}  {clock:8}  {mode:7}  {corner:6}  {limit:7.3f}  {mean:6.3f}  {limit - mean:+7.3f}'
                       f'  {high:6.3f}  {limit - high:+7.3f}')
     print()
 
-    header = (f'{"clock":8}  {"mode":5}  {"corner":6}  {"registers":>9}  {"min":>6}  {"mean":>6}  {"max":>6}  '
+    header = (f'{"clock":8}  {"mode":7}  {"corner":6}  {"registers":>9}  {"min":>6}  {"mean":>6}  {"max":>6}  '
               f'{"srams":>5}  {"min":>6}  {"mean":>6}  {"max":>6}  {"spread":>6}  {"setup":>6}  {"hold":>6}  '
               f'{"levels":>6}  {"buffers":>7}  {"invs":>4}  {"others":>6}')
     print(header)
@@ -219,16 +228,33 @@ def main():
                 spread, setup, hold = entry['skew']
                 low, high = entry['levels']
                 buffers, inverters, others = entry['cells']
-                print(f'{clock:8}  {mode:5}  {corner:6}  {registers:9}  {shown(register_values, 0):>6}  '
+                print(f'{clock:8}  {mode:7}  {corner:6}  {registers:9}  {shown(register_values, 0):>6}  '
                       f'{shown(register_values, 1):>6}  {shown(register_values, 2):>6}  {srams:5}  '
                       f'{shown(sram_values, 0):>6}  {shown(sram_values, 1):>6}  {shown(sram_values, 2):>6}  '
                       f'{spread:6.3f}  {setup:6.3f}  {hold:6.3f}  {f"{low}-{high}":>6}  {buffers:7}  {inverters:4}  {others:6}')
     print()
 
-    if exceeded:
-        print(f'clock-tree check FAILED: {exceeded} mean insertion delays over their allowance')
+    # the clock gates' enable checks
+    header = f'{"result":6}  {"mode":7}  {"corner":6}  {"gates":>5}  {"setup":>7}  {"hold":>7}  worst setup and hold endpoints'
+    print(header)
+    print('-' * len(header))
+    missed = 0
+    for mode in MODES:
+        for corner in CORNERS:
+            count, setup, setup_end, hold, hold_end = gating[mode, corner]
+            result = 'PASS' if setup >= 0 and hold >= 0 else 'FAIL'
+            missed += result == 'FAIL'
+            print(f'{result:6}  {mode:7}  {corner:6}  {count:5}  {setup:7.3f}  {hold:7.3f}  {setup_end}, {hold_end}')
+    print()
+
+    if exceeded or missed:
+        if exceeded:
+            print(f'clock-tree check FAILED: {exceeded} mean insertion delays over their allowance')
+        if missed:
+            print(f'clock-tree check FAILED: the clock gates miss their enable checks in {missed} sessions')
         return 1
-    print('clock-tree check passed: every mean insertion delay is within its allowance')
+    print('clock-tree check passed: every mean insertion delay is within its allowance, '
+          'and every clock gate meets its enable checks')
     return 0
 
 
