@@ -197,52 +197,56 @@ can part by 0.7 ns at most. An output's path adds the clock's input pad
 (0.8 ns at most) and the output pad (4.5 ns at most, 1.4 ns at least). The
 core's port delays count from the mean clock arrival at its registers, so the
 clock's insertion delay in the core, which the pin budgets include, is
-allowed for separately for each clock. Inputs lose the allowance from their
-minimum and outputs add it to their maximum. One allowance serves every
-corner, so it must cover the routed tree at the slow corner, where the
-means are about 2.3 times those at the fast corner.
+allowed for separately for each clock and each corner. Inputs lose the
+allowance of the corner at which they are checked from their minimum, and
+outputs add it to their maximum. The sign-off times one corner in each
+session, and the constraints take that corner's allowance. The layout flow
+times slow and fast in one session, and the timer's port delays have no
+corner, so the flow takes the slow corner's allowance for the maxima and the
+fast corner's for the minima, at which hold binds. Each allowance must cover
+the routed tree as the sign-off extracts it at that corner, which ``make
+clock-tree`` measures from the sign-off's own parasitics.
 
-=========== ========== ================================================
-Clock       Allowance  Mean insertion delay at the registers, slow
-=========== ========== ================================================
-clk         2.0 ns     1.907 ns by the flow's extraction, 2.032 ns by
-                       the sign-off's (core-23)
-ring_clk    1.5 ns     0.953 ns
-s_clk       2.0 ns     1.243 ns
-=========== ========== ================================================
+=========== ===================== ===================================================
+Clock       Allowance (ns)        Mean insertion delay at the registers (ns),
+            slow / typ / fast     sign-off extraction, slow / typ / fast (core-25)
+=========== ===================== ===================================================
+clk         2.0 / 1.4 / 1.0       1.987 / 1.263 / 0.850
+ring_clk    1.5 / 1.0 / 0.7       1.145 / 0.722 / 0.486
+s_clk       2.0 / 1.3 / 0.9       1.628 / 1.049 / 0.706
+=========== ===================== ===================================================
 
+Until release 1.0 one allowance served every corner, so the minimums at the
+fast corner subtracted the slow corner's 2.0 ns from a tree of 0.87 ns, and
+hold repair delayed scan_in and rst_n by 1.1 ns more than the chip needs.
 The tree of clk runs from the south pad up the spine and out to the far
-strips in 10 to 11 levels, and its allowance was raised from 1.5 to 2.0 ns
-after the routed tree of core-20 measured 1.716 ns (``make clock-tree``,
-run record "Clock insertion delay against the port budgets"). The trees of
-s_clk and ring_clk had measured 2.881 and 1.744 ns on core-20, because the
-repair in shift, where these ports are no clocks, had sized the buffers
-between each port and its clock mux down to the smallest buffer. The clock
-tree stage now keeps those buffers. The sample bus keeps its 2.0 ns, which
-it took when the 1.5 ns allowance left s_data[8] 0.085 ns short of hold at
-the chip's pins at the slow corner (core-16).
+strips in 9 to 12 levels, with the clock gates of the units below it. The
+SRAM clock pins hang on trees of their own from the root (Clocking).
 
-=========================== ========= ======================= ======================
-Ports                       Clock     Chip (ns)               Core (ns)
-=========================== ========= ======================= ======================
-s_data[9:0] (both edges),   s_clk     input 2.0 to 28.0       input -0.7 to 28.7
+=========================== ========= ======================= ===========================
+Ports                       Clock     Chip (ns)               Core (ns), slow corner;
+                                                              minimum at fast
+=========================== ========= ======================= ===========================
+s_data[9:0] (both edges),   s_clk     input 2.0 to 28.0       input -0.7 to 28.7; +0.4
 s_strobe
-ring_in, ring_frame         ring_clk  input 0.0 to 50.0       input -2.2 to 50.7
+ring_in, ring_frame         ring_clk  input 0.0 to 50.0       input -2.2 to 50.7; -1.4
 ring_out                    ring_clk  output 0.0 to 50.0      output 1.4 to 56.8
 alert[7:0], irq, lock[7:0]  clk       output 0.0 to 7.0,      output 1.4 to 14.3,
                                       two cycles              two cycles
-scan_in[3:0]                clk       input 0.0 to 16.0       input -2.7 to 16.7
+scan_in[3:0]                clk       input 0.0 to 16.0       input -2.7 to 16.7; -1.7
                             (shift)
 scan_out[3:0]               clk       output 0.0 to 16.0      output 1.4 to 23.3
                             (shift)
-=========================== ========= ======================= ======================
+=========================== ========= ======================= ===========================
 
 In the test modes (shift and capture) every functional port is timed on clk
 at the 40 ns shift period with the scan ports' budget, except the sample bus:
 it is double data rate, and its falling-edge flops capture at mid-cycle, so
 the tester drives s_data and s_strobe by 8.0 ns after the clk edge at the pin
 (20% of the period, 8.7 ns at the core's ports), which leaves the
-falling-edge half the same 12 ns that the rising-edge half has at 40%. In
+falling-edge half the same 12 ns that the rising-edge half has at 40%.
+rst_n reaches those falling-edge flops too, from its pin on the south edge
+across the die, so the tester drives it by the same 20%. In
 those modes s_clk and ring_clk are no clocks, since the muxes pass clk, and
 the tester holds both pins within the scan inputs' budget. The chip's
 constraints hold them at a constant level instead, because the partition's
@@ -364,22 +368,28 @@ capture need, and the rst_n buffers up to the synchronizer bypasses, are kept
 from the later functional round, which would otherwise size them down.
 
 Three kinds of hold padding are placed by the flow rather than by repair.
-The ring inputs (ring_in, ring_frame) have a minimum budget of -2.2 ns and
-rst_n in test mode one of -2.7 ns, which take about 2.3 and 2.8 ns of delay
-at the fast corner. Each ring input gets one chain of delay cells behind its
-pin, and rst_n gets one in front of the test bypass of each reset
-synchronizer, where the functional recovery paths do not pass. The sample
-interface's bypass has no chain, because its falling-edge flops have half a
-shift period for recovery. The sample bus (s_data, s_strobe) runs about
-2,000 um from the west edge to the spine, where the placement's estimate of
-its nets was 0.46 ns slower at the fast corner than their routes (fall_i[8],
-core-22), so repair left them short of hold after routing. Each sample input
-gets a chain behind its pin with a margin of 0.6 ns at the clock tree
-stage.
+The ring inputs (ring_in, ring_frame) and rst_n in the test modes have
+minimum budgets of -1.4 and -1.7 ns at the fast corner, where hold binds.
+Each ring input gets one chain of delay cells behind its pin. rst_n gets one
+in front of the pin input of both muxes of each reset synchronizer (the
+bypass and the synchronizer's own flop reset), the sample interface's
+included, which is where the test path splits from the functional one, so
+that the functional recovery paths, bounded to one clk period, carry none
+of that delay. The sample bus (s_data, s_strobe) runs about 2,000 um from
+the west edge to the spine, where the placement's estimate of its nets was
+0.46 ns slower at the fast corner than their routes (fall_i[8], core-22),
+so repair left them short of hold after routing. Each sample input gets a
+chain behind its pin with a margin of 0.6 ns at the clock tree stage.
 
 Outside the test modes scan_in has a multicycle of two, because its shift
-hold cells (about 7 ns at the slow corner) cannot fit 40% of the functional
-period, and the path carries no data there.
+hold cells cannot fit 40% of the functional period, and the path carries no
+data there. ``make scan-in-proof`` proves this: the final netlist, with
+scan_en held at 0 and scan_in free, equals the RTL, which reads no scan_in,
+at every output and SRAM pin from reset on. ``make scan-in-proof-fails``
+shows the same proof rejecting a copy of the netlist in which scan_in[0] is
+ORed into the data of one functional flop. The proof compares outputs and
+SRAM pins, not registers one by one, so it shows that scan_in is seen at
+no output or SRAM pin.
 
 Spare cells and decap
 ~~~~~~~~~~~~~~~~~~~~~
