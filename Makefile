@@ -104,7 +104,7 @@ place-global: $(GLOBAL_OUT)/place_global.odb
 
 # legal placement with repair, and placed timing at both corners
 DETAIL_SETTINGS = SETUP_MARGIN=$(SETUP_MARGIN) DONT_USE_CELLS=$(DONT_USE_CELLS) TIE_MAX_FANOUT=$(TIE_MAX_FANOUT) \
-  TIE_REACH=$(TIE_REACH) FP_HALO=$(FP_HALO)
+  TIE_REACH=$(TIE_REACH) FP_HALO=$(FP_HALO) CTS_KEPT_INPUTS=$(CTS_KEPT_INPUTS) PORT_BUFFER=$(PORT_BUFFER)
 
 $(BUILD)/place_detail.key: $(BUILD)/place_global.key FORCE
 	$(call content_key,$(BUILD)/place_global.key flow/place_detail.tcl flow/ties.tcl flow/reports.tcl flow/design.tcl,$(DETAIL_SETTINGS))

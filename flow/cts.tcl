@@ -43,11 +43,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# delay chains behind the ring inputs: their minimum budget of -2.2 ns needs
-# about 2.3 ns at the fast corner, and hold repair, left to itself, pads each
-# branch in turn and stacks the chains along the shift register
+# delay chains behind the ring inputs: their minimum budget of -1.4 ns at
+# the fast corner needs about 1.5 ns there, and hold repair, left to itself,
+# pads each branch in turn and stacks the chains along the shift register
 source [file join [file dirname [info script]] hold_chain.tcl]
 estimate_parasitics -placement
+foreach port [get_ports $::env(CTS_KEPT_INPUTS)] {
+  unset_dont_touch [get_nets -of_objects $port]
+}
 foreach port $::env(CTS_HOLD_CHAIN_PORTS) {
   hold_chain $port $port $::env(CTS_HOLD_CHAIN_CELL) [expr {$::env(HOLD_MARGIN) + 0.05}] 12
 }
@@ -58,6 +61,12 @@ foreach port $::env(CTS_HOLD_CHAIN_PORTS) {
 foreach port [get_ports $::env(CTS_SAMPLE_CHAIN_PORTS)] {
   set name [get_full_name $port]
   hold_chain [regsub -all {\W+} $name _] $name $::env(CTS_HOLD_CHAIN_CELL) $::env(CTS_SAMPLE_CHAIN_MARGIN) 12
+}
+
+# the data inputs' chains stand in front of their port buffers, and their
+# nets keep their first cell beside the pin from here on
+foreach port [get_ports $::env(CTS_KEPT_INPUTS)] {
+  set_dont_touch [get_nets -of_objects $port]
 }
 
 detailed_placement

@@ -75,6 +75,7 @@ export CTS_HOLD_CHAIN_PORTS = ring_in ring_frame
 export CTS_HOLD_CHAIN_CELL = $(HOLD_CHAIN_CELL)
 export CTS_SAMPLE_CHAIN_PORTS = s_data[*] s_strobe
 export CTS_SAMPLE_CHAIN_MARGIN = 0.6
+export CTS_KEPT_INPUTS = s_data[*] s_strobe ring_in ring_frame scan_in[*]
 
 # repair after the tree, mode by mode; the functional setup is repaired again
 # after the hold cells of the test modes

@@ -115,7 +115,7 @@ CLASSES = [
     ('SRAM clock group buffers', 'cts', lambda name, master: re.fullmatch(r'sram_clock_group_\d+_buffer', name)),
     ('scan lock-up latches', 'cts', lambda name, master: re.fullmatch(r'scan_lockup_\d+', name)),
     ('tie cells of the lock-up latches', 'cts', lambda name, master: re.fullmatch(r'scan_lockup_\d+_tie', name)),
-    ('port buffers, inputs', 'place_detail', lambda name, master: re.fullmatch(r'input\d+', name)),
+    ('port buffers, inputs', 'place_detail', lambda name, master: re.fullmatch(r'(\w+_)?input\d+', name)),
     ('port buffers, scan outputs', 'spares', lambda name, master: re.fullmatch(r'scan_out_\d+_buffer\d*', name)),
     ('slew, load and fanout repair buffers', 'place_detail, repair',
      lambda name, master: re.fullmatch(r'(.*/)?(load_slew|max_cap|fanout|wire)\d+', name)),
