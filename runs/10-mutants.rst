@@ -183,3 +183,51 @@ chip    97       tracking.sv:654, result_count not reset
 chip    101      tracking_cordic.sv:67, the fits match inverted for y_norm
 chip    103      tracking.sv:822, the pilot loop's match stuck at 1 for tp_re
 ======= ======== ============================================================
+
+Release 1.1
+-----------
+
+The clock gates of release 1.1 changed the RTL, so both draws changed, and
+the testbench was locked for this release. The core's general draw caught
+24 of 30 against the bar of 26 (``signoff run signoff/vimba_core.toml
+--only coverage,mutants -j 4``, 2,191 s, on commit db48c39), and the item
+stands on the pending list. The control draw caught 16 of 20. None of the
+survivors changes a clock gate's enable; one (13) sits on a hold path that
+a gate made redundant outside test_mode.
+
+======= ============================================= ====================================
+Mutant  Place and change, and why the bench misses it A test that would catch it
+======= ============================================= ====================================
+0       tracking.sv:374, bit 1 of the held capture    a run whose second capture's
+        correlation stuck at 1; the strength test     strength lies within two LSBs of
+        compares 4 mag(C) with 3 P over 24 bits, and  the threshold, checked against the
+        no capture of the streams lies within two     model's decision
+        LSBs of the threshold (as in 1.0)
+3       tmcc_demod.sv:212, lane 5's expected sync     a workload in which channel 5
+        word with bit 1 of the W0/W1 choice           reaches frame sync twice, so that
+        inverted; no channel reaches a second frame   the alternating word is checked
+        sync within the bench's runs
+6       status_service.sv:48, the current             a symbol sequence with two TMCC
+        measurement's valid never cleared; each TMCC  updates of one channel between
+        update follows the one FFT that restarted     FFTs, which the streams never give
+        it (as 1.0's survivor 7)
+9       fft_address.sv:195, bit 3 of the stage        none at the pins: the stage register
+        counter stuck at 0 in its increment; the      after stage 8 is reloaded by every
+        stage after stage 8 is never read (as 1.0's   job; a proof of equivalence that
+        survivor 10)                                  finishes would set it aside
+13      ring_bridge.sv:85, bit 1 of the command       a test_mode run that writes a
+        word stuck at 1 on its hold path; the bank    register with bit 1 at 0 through
+        is gated by command_load, so the hold path    the ring and reads it back, with
+        acts only with the gate open in test_mode,    the ring idle for a cycle between
+        and the test_mode run writes no word with     the load and the write
+        bit 1 at 0 across an idle cycle
+29      fft_twiddle.sv:8, bit 6 of one twiddle entry  an exact FFT check of one symbol
+        stuck at 0; the closed loop's unknown phase   against the model, with the loops
+        hides it (as in 1.0)                          held
+======= ============================================= ====================================
+
+The control draw's survivors are 95 (capture.sv:219, channel 4's sample
+condition stuck at 1 in ready_next), 99 (fft_scheduler.sv:43, '!found'
+stuck at 0), 100 (ring_shift.sv:91, answer_seen stuck at 0) and 107
+(tracking.sv:1295, second_strong inverted); the last three are the 1.0
+draw's 101, 102 and 109 at their new lines, and none was analysed further.

@@ -120,10 +120,12 @@ name = "ring_frame"
 modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 
+# rst_n reaches the falling-edge sample flops too, so the tester drives it
+# by the sample bus's 20%
 [[timing.port]]
 name = "rst_n"
 modes = ["shift", "capture"]
-input_ns = [0.0, 16.0]
+input_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = "ring_out"

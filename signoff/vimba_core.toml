@@ -76,6 +76,10 @@ period_ns = 40.0
 
 # core port budgets: the chip's pin budgets less the pad delays and the core's
 # clock insertion allowance, as derived in the plan under "Port budgets"
+# the core's port budgets depend on the corner through the clock insertion
+# allowances (plan, Port budgets); an entry holds one value for every
+# corner, so it gives the least demanding corner's, and flat timing at the
+# chip's pins confirms the chip's budgets at each corner
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -85,125 +89,126 @@ against = "mean"
 [[timing.port]]
 name = "s_data"
 modes = ["func", "mbist"]
-input_ns = [-0.7, 28.7]
+input_ns = [0.4, 28.7]
 both_edges = true
 
 [[timing.port]]
 name = "s_strobe"
 modes = ["func", "mbist"]
-input_ns = [-0.7, 28.7]
+input_ns = [0.4, 28.7]
 
 [[timing.port]]
 name = "ring_in"
 modes = ["func", "mbist"]
-input_ns = [-2.2, 50.7]
+input_ns = [-1.4, 50.7]
 
 [[timing.port]]
 name = "ring_frame"
 modes = ["func", "mbist"]
-input_ns = [-2.2, 50.7]
+input_ns = [-1.4, 50.7]
 
 [[timing.port]]
 name = "ring_out"
 modes = ["func", "mbist"]
-output_ns = [1.4, 56.8]
+output_ns = [1.4, 56.0]
 
 [[timing.port]]
 name = "alert"
 modes = ["func", "mbist"]
-output_ns = [1.4, 14.3]
+output_ns = [1.4, 13.3]
 
 [[timing.port]]
 name = "irq"
 modes = ["func", "mbist"]
-output_ns = [1.4, 14.3]
+output_ns = [1.4, 13.3]
 
 [[timing.port]]
 name = "lock"
 modes = ["func", "mbist"]
-output_ns = [1.4, 14.3]
+output_ns = [1.4, 13.3]
 
 [[timing.port]]
 name = "scan_in"
 modes = ["shift", "capture"]
-input_ns = [-2.7, 16.7]
+input_ns = [-1.7, 16.7]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["shift", "capture"]
-output_ns = [1.4, 23.3]
+output_ns = [1.4, 22.3]
 
 # scan ports outside shift: the layout flow keeps their 40% share of the clk
 # period, so that the chains are timed at the functional clock too
 [[timing.port]]
 name = "scan_in"
 modes = ["func", "mbist"]
-input_ns = [-0.58, 3.63]
+input_ns = [-0.36, 3.63]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["func", "mbist"]
-output_ns = [0.31, 5.06]
+output_ns = [0.31, 4.84]
 
 # functional ports in shift and capture: timed on clk within the scan ports'
-# budget, except the sample bus, whose falling-edge flops capture at mid-cycle:
-# the tester drives it by 20% of the period
+# budget, except the sample bus, whose falling-edge flops capture at mid-cycle,
+# and rst_n, which reaches them too: the tester drives those by 20% of the
+# period
 [[timing.port]]
 name = "s_data"
 modes = ["shift", "capture"]
-input_ns = [-2.7, 8.7]
+input_ns = [-1.7, 8.7]
 
 [[timing.port]]
 name = "s_strobe"
 modes = ["shift", "capture"]
-input_ns = [-2.7, 8.7]
+input_ns = [-1.7, 8.7]
 
 [[timing.port]]
 name = "ring_in"
 modes = ["shift", "capture"]
-input_ns = [-2.7, 16.7]
+input_ns = [-1.7, 16.7]
 
 [[timing.port]]
 name = "ring_frame"
 modes = ["shift", "capture"]
-input_ns = [-2.7, 16.7]
+input_ns = [-1.7, 16.7]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift", "capture"]
-input_ns = [-2.7, 16.7]
+input_ns = [-1.7, 8.7]
 
 [[timing.port]]
 name = "ring_out"
 modes = ["shift", "capture"]
-output_ns = [1.4, 23.3]
+output_ns = [1.4, 22.3]
 
 [[timing.port]]
 name = "alert"
 modes = ["shift", "capture"]
-output_ns = [1.4, 23.3]
+output_ns = [1.4, 22.3]
 
 [[timing.port]]
 name = "irq"
 modes = ["shift", "capture"]
-output_ns = [1.4, 23.3]
+output_ns = [1.4, 22.3]
 
 [[timing.port]]
 name = "lock"
 modes = ["shift", "capture"]
-output_ns = [1.4, 23.3]
+output_ns = [1.4, 22.3]
 
 # s_clk and ring_clk in shift and capture, where the muxes pass clk and the
 # tester holds them
 [[timing.port]]
 name = "s_clk"
 modes = ["shift", "capture"]
-input_ns = [-2.7, 16.7]
+input_ns = [-1.7, 16.7]
 
 [[timing.port]]
 name = "ring_clk"
 modes = ["shift", "capture"]
-input_ns = [-2.7, 16.7]
+input_ns = [-1.7, 16.7]
 
 # crossings between clk, s_clk and ring_clk, and the resets
 [[crossing]]
