@@ -231,3 +231,43 @@ condition stuck at 1 in ready_next), 99 (fft_scheduler.sv:43, '!found'
 stuck at 0), 100 (ring_shift.sv:91, answer_seen stuck at 0) and 107
 (tracking.sv:1295, second_strong inverted); the last three are the 1.0
 draw's 101, 102 and 109 at their new lines, and none was analysed further.
+
+The chip's general draw caught 24 of 30 as well (``signoff run
+signoff/vimba_chip.toml --only mutants -j 4``, 2,377 s, on commit b6f5517),
+and its item stands on the pending list too. Its control draw passed.
+
+======= ============================================= ====================================
+Mutant  Place and change, and why the bench misses it A test that would catch it
+======= ============================================= ====================================
+6       ring_bridge.sv:85, bit 9 of the command       the test_mode ring run of core
+        address inverted on its hold path; the bank   mutant 13, with an address whose
+        is gated by command_load, so the hold path    bit 9 the idle cycle would flip
+        acts only in test_mode
+7       tracking_scale.sv:12, bit 2 of the shift      a run in which the working scale's
+        count stuck at 0; the working-scale exponent  exponent reaches 13, which needs
+        must reach 13 (as 1.0's survivor 6)           more front-end gain than the
+                                                      streams give
+8       tracking_cmult.sv:198, bit 1 of a 25-bit      an exact check of the multiplier's
+        partial sum inverted; the soft values and     products in the tracking unit
+        pilots see bit 7 and up (as 1.0's 9)          bench
+12      fft_guard_corr.sv:241, bit 7 of the best      a run that reads ACQ_POWER against
+        correlation's power inverted; the acquired    the model's exact value
+        position does not depend on it
+27      vimba_core.sv:553, an extra port-B read in    a BIST pattern whose write and read
+        BIST write cycles of capture buffer 0; the    addresses differ in the same cycle
+        read register keeps the word just read (as
+        1.0's 28)
+29      front_end_farrow.sv:25, bit 1 of the          a cycle-exact closed-loop model of
+        interpolator's a stuck at 0 in c2; about one  the front end at a non-zero
+        LSB at a non-zero fractional delay (as 1.0's  fractional delay
+        30)
+======= ============================================= ====================================
+
+The control draw's survivors are 93 (tracking.sv:1283, second_start's load
+stuck at 0) and 94 (tracking_cordic.sv:87, the CORDIC's wide gate enabled
+whenever the CORDIC is idle). Mutant 94 is a gate enable forced on where
+the flops keep no hold multiplexer: the wide registers then follow x_in and
+y_in while the CORDIC is idle and keep halving after the normalization, and
+since every start loads them afresh and the normalized copy is taken before
+they move on, the bench sees no change. A unit-level check that the wide registers hold
+between angles would catch it.
