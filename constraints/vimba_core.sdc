@@ -7,7 +7,7 @@ set against mean
 # names it, while the layout flow times slow and fast in one session, where
 # the maxima take the slow corner's allowance and the minima the fast
 # corner's, at which hold binds (the timer's port delays have no corner)
-set allowance(clk) {slow 2.0 typical 1.4 fast 1.0}
+set allowance(clk) {slow 2.2 typical 1.4 fast 1.0}
 set allowance(ring_clk) {slow 1.5 typical 1.0 fast 0.7}
 set allowance(s_clk) {slow 2.0 typical 1.3 fast 0.9}
 set late slow

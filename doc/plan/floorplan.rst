@@ -211,17 +211,22 @@ clock-tree`` measures from the sign-off's own parasitics.
 Clock       Allowance (ns)        Mean insertion delay at the registers (ns),
             slow / typ / fast     sign-off extraction, slow / typ / fast (core-25)
 =========== ===================== ===================================================
-clk         2.0 / 1.4 / 1.0       1.987 / 1.263 / 0.850
-ring_clk    1.5 / 1.0 / 0.7       1.145 / 0.722 / 0.486
-s_clk       2.0 / 1.3 / 0.9       1.628 / 1.049 / 0.706
+clk         2.2 / 1.4 / 1.0       2.069 / 1.325 / 0.895
+ring_clk    1.5 / 1.0 / 0.7       1.154 / 0.726 / 0.487
+s_clk       2.0 / 1.3 / 0.9       1.604 / 1.045 / 0.715
 =========== ===================== ===================================================
 
 Until release 1.0 one allowance served every corner, so the minimums at the
 fast corner subtracted the slow corner's 2.0 ns from a tree of 0.87 ns, and
 hold repair delayed scan_in and rst_n by 1.1 ns more than the chip needs.
-The tree of clk runs from the south pad up the spine and out to the far
-strips in 9 to 12 levels, with the clock gates of the units below it. The
-SRAM clock pins hang on trees of their own from the root (Clocking).
+The allowance of clk at slow was also set against the flow's extraction
+(1.907 ns on core-23), while the sign-off's, with its capacitance 1.12
+times the nominal, gave 2.032 ns. The clock gates of release 1.1 put a gate
+between the tree and 82% of the flops, and on core-25 the sign-off's
+extraction gave 2.069 ns at slow, so that allowance is 2.2 ns. The tree of
+clk runs from the south pad up the spine and out to the far strips in 9 to
+12 levels, with the clock gates of the units below it. The SRAM clock pins
+hang on trees of their own from the root (Clocking).
 
 =========================== ========= ======================= ===========================
 Ports                       Clock     Chip (ns)               Core (ns), slow corner;
@@ -231,11 +236,11 @@ s_data[9:0] (both edges),   s_clk     input 2.0 to 28.0       input -0.7 to 28.7
 s_strobe
 ring_in, ring_frame         ring_clk  input 0.0 to 50.0       input -2.2 to 50.7; -1.4
 ring_out                    ring_clk  output 0.0 to 50.0      output 1.4 to 56.8
-alert[7:0], irq, lock[7:0]  clk       output 0.0 to 7.0,      output 1.4 to 14.3,
+alert[7:0], irq, lock[7:0]  clk       output 0.0 to 7.0,      output 1.4 to 14.5,
                                       two cycles              two cycles
-scan_in[3:0]                clk       input 0.0 to 16.0       input -2.7 to 16.7; -1.7
+scan_in[3:0]                clk       input 0.0 to 16.0       input -2.9 to 16.7; -1.7
                             (shift)
-scan_out[3:0]               clk       output 0.0 to 16.0      output 1.4 to 23.3
+scan_out[3:0]               clk       output 0.0 to 16.0      output 1.4 to 23.5
                             (shift)
 =========================== ========= ======================= ===========================
 
