@@ -122,9 +122,11 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # hold ECO on the routed database; the margin covers the step from the
-# flow's extraction to sign-off's
+# flow's extraction to sign-off's, whose fast corner takes 0.88 times the
+# nominal capacitance: s_data[0] read +0.052 ns here and -0.002 ns there
+# (core-26)
 export ECO_MODES = shift layout
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.08
 export ECO_WINDOW = 15
 
 # electrical ECO on the routed database; sign-off's extraction reads loads

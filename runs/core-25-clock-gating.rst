@@ -88,7 +88,12 @@ before the port-buffer change it passed clocks (32 of 32) and power, at
 ``make clock-tree`` on the sign-off's SPEF of that build measured clk at
 1.987, 1.263 and 0.850 ns at slow, typ and fast against allowances of 2.0,
 1.4 and 1.0 ns, and the clock gates' enable checks at +0.936 ns setup and
-+0.255 ns hold at worst, in all four modes.
++0.255 ns hold at worst, in all four modes. On the final core-25, after the
+port-buffer change, the whole sign-off run ended SIGNOFF OPEN (28 checks
+passed, the mutant draw open) at 14.45 mW, but ``make clock-tree`` on its
+SPEF found clk at 2.069 ns at slow, over the 2.0 ns allowance in all four
+modes. The allowance at slow became 2.2 ns (plan, Port budgets), and the
+core rebuilt with it is run core-26, on which the release 1.1 figures rest.
 
 Cell classes
 ------------
