@@ -6,9 +6,10 @@ the flops and 12.0 mW in the clock tree, although only the front end had
 clock gates (run record "Power by unit on the release 1.0 layout"). Run
 core-25 is the first layout of the core with every unit's register banks
 gated and with the area classes of the cell budget taken at their causes.
-Its RTL and scripts are those of release 1.1; the figures below come from
-the layout flow and from sign-off runs limited to a few checks on the same
-build. The whole runs are recorded in "Release 1.1".
+Its RTL is that of release 1.1, whose layout core-26 differs only in clk's
+insertion allowance at slow and the hold ECO's margin. The figures below
+come from the layout flow and from sign-off runs limited to a few checks
+on the same build; the whole runs are recorded in "Release 1.1".
 
 Changes
 -------

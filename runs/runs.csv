@@ -31,3 +31,6 @@ core-22-budget-trial,RTL of core-20 with clk allowance 2.0 ns,routed with ECOs (
 core-23-sample-chains,core-22 with hold chains on the sample bus,routed with ECOs,0.004,0.00,0.003,,,,core-21-clock-tree.rst
 chip-12-edge-band,pads and the partition of core-23,detailed route and GDS with fill,1.123,0.00,1.956,0,0,,signoff-03-release.rst
 core-24-repair-buffers,1.0 RTL (befc246) without repair in global placement,detailed placement (not landed),0.916,0.00,,,,,core-24-repair-buffers.rst
+core-25-clock-gating,gated RTL (b6f5517),routed with ECOs; whole run SIGNOFF OPEN (mutants),0.715,0.00,0.066,0,0,847963,core-25-clock-gating.rst
+core-26-allowance,core-25 with clk allowance 2.2 ns at slow and ECO hold margin 0.08 ns (ee3961b),routed with ECOs; whole run SIGNOFF OPEN (mutants),0.239,0.00,0.046,0,0,851456,signoff-04-release-1.1.rst
+chip-13-gated-core,pads and the partition of core-26,detailed route and GDS with fill; whole run SIGNOFF FAIL (gatesim; mutants open),1.452,0.00,1.056,0,0,,signoff-04-release-1.1.rst
