@@ -1,3 +1,122 @@
+Release 1.1
+===========
+
+Release 1.1 of Vimba-EWS keeps the function, the outlines and the pins of
+1.0 and lowers the core's power by gating the clock of most register
+banks. Its layouts are run core-26 (vimba_core) and chip-13 (vimba_chip),
+built from commit ee3961b. Both levels were run through the sign-off
+command as whole runs, the core ending SIGNOFF OPEN and the chip SIGNOFF
+FAIL: the mutant draws catch 24 of 30 at each level against the bar of
+26, with the testbench locked for this release, and the chip's gate-level
+runs fail from two of their three random initial states, because
+registers behind clock gates that stay closed during reset take no reset
+in that simulation of the core's RTL (pending list); every other check
+passed. The release
+bars, under which an open item fails, were not run, and the hand-off views
+of 1.1 were not gathered; release 1.0 below stays the signed-off release.
+
+What changed from 1.0
+---------------------
+
+- Clock gates on the register banks of tracking, the FFT, the TMCC units,
+  capture, the status unit and the ring bridge, 151 in all with the front
+  end's, with 5,926 of the core's 7,198 register bits behind them (plan,
+  Clock gates). Every gate opens in test_mode.
+- The SRAMs' clock pins on trees of their own from the root of clk, the
+  scan chains ordered by clock subtree with lock-up latches, one tie cell
+  per group of SRAM pins, and the data inputs' port buffers kept at their
+  pins (run record "Clock gating and area recovery of the core").
+- The port budgets' insertion allowances by corner, clk's at slow raised
+  to 2.2 ns, rst_n in the test modes at 20% of the shift period, and the
+  reset hold chains behind the split from the functional reset (plan,
+  Port budgets).
+- New checks: ``make clock-tree`` on the sign-off's parasitics with the
+  clock gates' enable checks, ``make scan-in-proof``, ``make power-units``,
+  ``make power-activity`` and ``make clock-gate-table``.
+
+Power
+-----
+
+Power over the all-acquiring window at the typical corner, from ``make
+power-units`` on the sign-off command's power table of each release's
+whole run (run record "Power by unit with the clock gates of release 1.1"):
+
+======================= ========= =========
+Unit                    1.0 (mW)  1.1 (mW)
+======================= ========= =========
+tracking                9.558     0.720
+fft                     7.637     1.692
+tmcc_demod              3.958     0.463
+tmcc_decode             3.325     0.165
+front_end               2.657     2.662
+capture                 2.484     0.413
+ring_if                 1.904     1.680
+status_out              1.286     0.819
+mbist_ctrl              0.577     0.724
+sample_if               0.424     0.447
+top level               3.559     4.928
+no unit                 0.037     0.039
+total                   37.407    14.752
+======================= ========= =========
+
+================= ========= =========
+Class             1.0 (mW)  1.1 (mW)
+================= ========= =========
+clock tree        12.040    6.660
+registers         23.607    6.268
+logic             1.510     1.572
+SRAM              0.213     0.213
+other             0.037     0.038
+================= ========= =========
+
+Cell classes
+------------
+
+``make cell-classes`` against the synthesized netlist, 1.0 (core-23) and
+1.1 (core-26):
+
+================================================ ================ ================
+Class                                            1.0 cells (um2)  1.1 cells (um2)
+================================================ ================ ================
+clock tree buffers                               2,255 (37,217)   2,967 (53,744)
+SRAM clock group buffers                         0                2 (91)
+scan lock-up latches and their ties              0                153 + 103 (5,190)
+port buffers (inputs and scan outputs)           13 (192)         22 (292)
+slew, load and fanout repair                     962 (8,343)      842 (7,813)
+setup repair buffers                             7,418 (53,572)   6,885 (52,030)
+setup repair, rebuilt logic and clones           522 (5,556)      645 (6,596)
+hold buffers and chains                          1,157 (16,194)   218 (2,884)
+electrical ECO buffers                           4 (58)           14 (203)
+spare cells and their ties                       1,298 (13,060)   1,298 (13,060)
+tie cells at the SRAM pins                       1,854 (13,456)   254 (1,843)
+antenna diodes and scan output gates             7 (52)           5 (49)
+added logic cells                                15,490 (147,699) 13,408 (143,795)
+================================================ ================ ================
+
+Known limitations of 1.1
+------------------------
+
+- The general mutant draws catch 24 of 30 at both levels against the bar
+  of 26; the testbench was locked for this release (run record of the
+  mutant runs).
+- The chip's gate-level runs fail in the ring, resets and workload runs
+  from random initial states with seeds 1 and 3: they simulate the core
+  by its RTL, where a register behind a gate that stays closed during
+  reset takes no reset. Opening each gate during reset would remove this;
+  it was not made in 1.1.
+- clk's mean insertion delay leaves 0.041 ns of its allowance at slow and
+  0.025 ns at typ.
+- The bench's seven runs took 177 s at the core, over the 40 s aim.
+- The lock-up latches cost more area than the hold cells they replace.
+- The workload fails in a four-state simulation, where unwritten
+  frame-store bytes read as unknown; it passes in two states.
+- The partition's strap via stacks reach 0.31 um past its north and south
+  edges on Metal5; a router must keep the 0.63 um band that the chip's
+  router keeps.
+- The per-channel state of five units is sized for eight channels.
+
+The tools are those of release 1.0 below, with the same versions.
+
 Release 1.0
 ===========
 
