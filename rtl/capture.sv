@@ -47,6 +47,7 @@ module capture (
   vimba_clock_gate u_sample_gate (
     .clk        (clk),
     .enable     (fe_valid),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (sample_clk)
   );
@@ -274,6 +275,7 @@ module capture (
       vimba_clock_gate u_channel_gate (
         .clk        (clk),
         .enable     (here_sample || here_release || here_align || here_acq || here_slip || !chan_en[n]),
+        .rst_n      (rst_n),
         .test_enable(test_mode),
         .clk_gated  (channel_clk)
       );
@@ -350,6 +352,7 @@ module capture (
   vimba_clock_gate u_port_gate (
     .clk        (clk),
     .enable     (s_write),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (port_clk)
   );

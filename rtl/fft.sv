@@ -146,6 +146,7 @@ module fft (
   vimba_clock_gate u_capture_word_gate (
     .clk        (clk),
     .enable     (capture_next),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (capture_word_clk)
   );

@@ -161,6 +161,7 @@ module fft_address (
   vimba_clock_gate u_slot_gate (
     .clk        (clk),
     .enable     (job_abort || job_start || (active && (job_corr || stage == 4'd0 || write_stage == stage))),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (slot_clk)
   );
@@ -203,6 +204,7 @@ module fft_address (
   vimba_clock_gate u_capb_addr_gate (
     .clk        (clk),
     .enable     (read_capture && !job_abort),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (capb_addr_clk)
   );
@@ -210,6 +212,7 @@ module fft_address (
   vimba_clock_gate u_bank_b_addr_gate (
     .clk        (clk),
     .enable     ((read_banks && !job_abort) || trk_rd_req),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (bank_b_addr_clk)
   );
@@ -258,6 +261,7 @@ module fft_address (
   vimba_clock_gate u_tags_gate (
     .clk        (clk),
     .enable     (active || (|capb_men) || (|tags_0) || (|tags_1) || (|tags_2) || (|tags_3) || read_last_0 || rel_valid),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (tags_clk)
   );

@@ -117,6 +117,7 @@ module fft_butterfly (
   vimba_clock_gate u_bank_word_gate (
     .clk        (clk),
     .enable     (bank_next),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (bank_word_clk)
   );
@@ -129,6 +130,7 @@ module fft_butterfly (
   vimba_clock_gate u_lane_hold_first_gate (
     .clk        (clk),
     .enable     (tag_hold_first || tag_pair_first),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (lane_hold_first_clk)
   );
@@ -136,6 +138,7 @@ module fft_butterfly (
   vimba_clock_gate u_lane_hold_third_gate (
     .clk        (clk),
     .enable     (tag_hold_third || tag_pair_third),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (lane_hold_third_clk)
   );
@@ -198,6 +201,7 @@ module fft_butterfly (
   vimba_clock_gate u_operand_gate (
     .clk        (clk),
     .enable     (operand_load),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (operand_clk)
   );
@@ -205,6 +209,7 @@ module fft_butterfly (
   vimba_clock_gate u_operand_index_gate (
     .clk        (clk),
     .enable     (job_start || (operand_load && tag_fft)),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (operand_index_clk)
   );
@@ -272,6 +277,7 @@ module fft_butterfly (
   vimba_clock_gate u_difference_gate (
     .clk        (clk),
     .enable     (operand_fft || operand_corr),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (difference_clk)
   );
@@ -290,6 +296,7 @@ module fft_butterfly (
   vimba_clock_gate u_product_gate (
     .clk        (clk),
     .enable     (fft_1 || corr_1),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (product_clk)
   );
@@ -332,6 +339,7 @@ module fft_butterfly (
   vimba_clock_gate u_write_data_gate (
     .clk        (clk),
     .enable     (fft_2 && !job_abort && !job_start),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (write_data_clk)
   );
@@ -339,6 +347,7 @@ module fft_butterfly (
   vimba_clock_gate u_write_index_gate (
     .clk        (clk),
     .enable     (job_start || (fft_2 && !job_abort)),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (write_index_clk)
   );

@@ -77,6 +77,7 @@ module fft_guard_corr (
   vimba_clock_gate u_energy_1_gate (
     .clk        (clk),
     .enable     (operand_corr),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (energy_1_clk)
   );
@@ -84,6 +85,7 @@ module fft_guard_corr (
   vimba_clock_gate u_energy_2_gate (
     .clk        (clk),
     .enable     (corr_pipe[0]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (energy_2_clk)
   );
@@ -127,6 +129,7 @@ module fft_guard_corr (
   vimba_clock_gate u_sum_gate (
     .clk        (clk),
     .enable     (job_start || corr_pipe[1]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (sum_clk)
   );
@@ -167,6 +170,7 @@ module fft_guard_corr (
   vimba_clock_gate u_candidate_gate (
     .clk        (clk),
     .enable     (sum_eval && !job_start),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (candidate_clk)
   );
@@ -174,6 +178,7 @@ module fft_guard_corr (
   vimba_clock_gate u_window_gate (
     .clk        (clk),
     .enable     (job_start || sum_eval),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (window_clk)
   );
@@ -220,6 +225,7 @@ module fft_guard_corr (
   vimba_clock_gate u_best_gate (
     .clk        (clk),
     .enable     (best_load),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (best_clk)
   );

@@ -51,6 +51,7 @@ module fft_scheduler (
   vimba_clock_gate u_job_gate (
     .clk        (clk),
     .enable     (!running && found),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (job_clk)
   );

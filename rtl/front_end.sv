@@ -41,6 +41,7 @@ module front_end (
   vimba_clock_gate u_input_gate (
     .clk        (clk),
     .enable     (smp_valid),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (input_clk)
   );
@@ -103,6 +104,7 @@ module front_end (
       vimba_clock_gate u_phase_gate (
         .clk        (clk),
         .enable     (phase_en),
+        .rst_n      (rst_n),
         .test_enable(test_mode),
         .clk_gated  (phase_clk)
       );
@@ -110,6 +112,7 @@ module front_end (
       vimba_clock_gate u_hist_gate (
         .clk        (clk),
         .enable     (hist_en),
+        .rst_n      (rst_n),
         .test_enable(test_mode),
         .clk_gated  (hist_clk)
       );
@@ -117,6 +120,7 @@ module front_end (
       vimba_clock_gate u_hb_i_gate (
         .clk        (clk),
         .enable     (hb_i_en),
+        .rst_n      (rst_n),
         .test_enable(test_mode),
         .clk_gated  (hb_i_clk)
       );
@@ -124,6 +128,7 @@ module front_end (
       vimba_clock_gate u_hb_q_gate (
         .clk        (clk),
         .enable     (hb_q_en),
+        .rst_n      (rst_n),
         .test_enable(test_mode),
         .clk_gated  (hb_q_clk)
       );
@@ -192,6 +197,7 @@ module front_end (
   vimba_clock_gate u_sine_gate (
     .clk        (clk),
     .enable     (step[1]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (sine_clk)
   );
@@ -257,6 +263,7 @@ module front_end (
   vimba_clock_gate u_acc_gate (
     .clk        (clk),
     .enable     (step[3] || step[5]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (acc_clk)
   );
@@ -264,6 +271,7 @@ module front_end (
   vimba_clock_gate u_mix_i_gate (
     .clk        (clk),
     .enable     (step[4]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (mix_i_clk)
   );
@@ -326,6 +334,7 @@ module front_end (
   vimba_clock_gate u_coef_i_gate (
     .clk        (clk),
     .enable     (step[6]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (coef_i_clk)
   );
@@ -333,6 +342,7 @@ module front_end (
   vimba_clock_gate u_coef_q_gate (
     .clk        (clk),
     .enable     (step[7]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (coef_q_clk)
   );
@@ -401,6 +411,7 @@ module front_end (
   vimba_clock_gate u_horner_gate (
     .clk        (clk),
     .enable     (step[8] || step[9] || step[10] || step[11]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (horner_clk)
   );
@@ -408,6 +419,7 @@ module front_end (
   vimba_clock_gate u_z_i_gate (
     .clk        (clk),
     .enable     (step[12]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (z_i_clk)
   );
@@ -415,6 +427,7 @@ module front_end (
   vimba_clock_gate u_z_q_gate (
     .clk        (clk),
     .enable     (step[13]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (z_q_clk)
   );
@@ -475,6 +488,7 @@ module front_end (
   vimba_clock_gate u_result_i_gate (
     .clk        (clk),
     .enable     (step[13]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (result_i_clk)
   );
@@ -482,6 +496,7 @@ module front_end (
   vimba_clock_gate u_result_q_gate (
     .clk        (clk),
     .enable     (step[14]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (result_q_clk)
   );
@@ -533,6 +548,7 @@ module front_end (
   vimba_clock_gate u_output_gate (
     .clk        (clk),
     .enable     (result_valid),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (output_clk)
   );

@@ -73,6 +73,7 @@ module ring_bridge (
   vimba_clock_gate u_command_gate (
     .clk        (clk),
     .enable     (command_load),
+    .rst_n      (rst_clk_n),
     .test_enable(test_mode),
     .clk_gated  (command_clk)
   );
@@ -169,6 +170,7 @@ module ring_bridge (
   vimba_clock_gate u_answer_gate (
     .clk        (clk),
     .enable     (answer_ready),
+    .rst_n      (rst_clk_n),
     .test_enable(test_mode),
     .clk_gated  (answer_clk)
   );

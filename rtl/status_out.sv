@@ -51,6 +51,7 @@ module status_out (
   vimba_clock_gate u_sticky_gate (
     .clk        (clk),
     .enable     (sticky_event),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (sticky_clk)
   );
@@ -104,6 +105,7 @@ module status_out (
   vimba_clock_gate u_pins_gate (
     .clk        (clk),
     .enable     (phase),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (pins_clk)
   );

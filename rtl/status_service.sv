@@ -73,6 +73,7 @@ module status_service (
   vimba_clock_gate u_maximum_gate (
     .clk        (clk),
     .enable     (clear | finished),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (maximum_clk)
   );

@@ -36,6 +36,7 @@ module status_watchdog (
   vimba_clock_gate u_ticks_gate (
     .clk        (clk),
     .enable     (tick | (|clearing)),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (ticks_clk)
   );

@@ -145,6 +145,7 @@ module tmcc_decode (
   vimba_clock_gate u_word_gate (
     .clk        (clk),
     .enable     (start || (state == LOAD && dec_rd_valid) || state == PAD || state == VOTE),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (word_clk)
   );
@@ -152,6 +153,7 @@ module tmcc_decode (
   vimba_clock_gate u_row_gate (
     .clk        (clk),
     .enable     (start || (state == LOAD && dec_rd_valid && row != 8'd203)),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (row_clk)
   );
@@ -159,6 +161,7 @@ module tmcc_decode (
   vimba_clock_gate u_position_gate (
     .clk        (clk),
     .enable     (state == PAD || (state == VOTE && position != 9'd0)),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (position_clk)
   );
@@ -166,6 +169,7 @@ module tmcc_decode (
   vimba_clock_gate u_checks_gate (
     .clk        (clk),
     .enable     (state == CHECK),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (checks_clk)
   );
@@ -173,6 +177,7 @@ module tmcc_decode (
   vimba_clock_gate u_syndrome_gate (
     .clk        (clk),
     .enable     (start || state == VOTE),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (syndrome_clk)
   );
@@ -180,6 +185,7 @@ module tmcc_decode (
   vimba_clock_gate u_status_gate (
     .clk        (clk),
     .enable     (state == DONE),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (status_clk)
   );

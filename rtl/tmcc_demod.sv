@@ -132,6 +132,7 @@ module tmcc_demod (
   vimba_clock_gate u_soft_gate (
     .clk        (clk),
     .enable     (tp_valid),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (soft_clk)
   );
@@ -176,6 +177,7 @@ module tmcc_demod (
       vimba_clock_gate u_frame_gate (
         .clk        (clk),
         .enable     (here_update || here_write || here_clear),
+        .rst_n      (rst_n),
         .test_enable(test_mode),
         .clk_gated  (frame_clk)
       );
@@ -235,6 +237,7 @@ module tmcc_demod (
   vimba_clock_gate u_state_request_gate (
     .clk        (clk),
     .enable     (rb_st_req),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (state_request_clk)
   );
@@ -242,6 +245,7 @@ module tmcc_demod (
   vimba_clock_gate u_state_read_gate (
     .clk        (clk),
     .enable     (!update && ring_st_pending),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (state_read_clk)
   );
@@ -322,6 +326,7 @@ module tmcc_demod (
   vimba_clock_gate u_store_request_gate (
     .clk        (clk),
     .enable     (rb_fs_req),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (store_request_clk)
   );
@@ -329,6 +334,7 @@ module tmcc_demod (
   vimba_clock_gate u_decoder_row_gate (
     .clk        (clk),
     .enable     (dec_rd_req),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (decoder_row_clk)
   );
@@ -336,6 +342,7 @@ module tmcc_demod (
   vimba_clock_gate u_port_gate (
     .clk        (clk),
     .enable     (update || issue_ring || issue_dec),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (port_clk)
   );
@@ -343,6 +350,7 @@ module tmcc_demod (
   vimba_clock_gate u_port_data_gate (
     .clk        (clk),
     .enable     (update || issue_ring),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (port_data_clk)
   );
@@ -350,6 +358,7 @@ module tmcc_demod (
   vimba_clock_gate u_store_read_gate (
     .clk        (clk),
     .enable     (ring_read_stage[2]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (store_read_clk)
   );
@@ -357,6 +366,7 @@ module tmcc_demod (
   vimba_clock_gate u_decoder_read_gate (
     .clk        (clk),
     .enable     (dec_read_stage[2]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (decoder_read_clk)
   );

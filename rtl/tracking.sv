@@ -590,6 +590,7 @@ module tracking (
   vimba_clock_gate u_request_gate (
     .clk        (clk),
     .enable     (request_found),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (request_clk)
   );
@@ -626,6 +627,7 @@ module tracking (
   vimba_clock_gate u_state_gate (
     .clk        (clk),
     .enable     (state_enable),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (state_clk)
   );
@@ -682,6 +684,7 @@ module tracking (
     vimba_clock_gate u_nco_gate (
       .clk        (clk),
       .enable     (clear[k] || nco_take[k]),
+      .rst_n      (rst_n),
       .test_enable(test_mode),
       .clk_gated  (nco_clk)
     );
@@ -689,6 +692,7 @@ module tracking (
     vimba_clock_gate u_timing_gate (
       .clk        (clk),
       .enable     (clear[k] || timing_take[k]),
+      .rst_n      (rst_n),
       .test_enable(test_mode),
       .clk_gated  (timing_clk)
     );
@@ -742,6 +746,7 @@ module tracking (
   vimba_clock_gate u_acq_gate (
     .clk        (clk),
     .enable     (acq_done),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (acq_clk)
   );
@@ -830,6 +835,7 @@ module tracking (
   vimba_clock_gate u_control_gate (
     .clk        (clk),
     .enable     (control_enable),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (control_clk)
   );
@@ -1197,6 +1203,7 @@ module tracking (
   vimba_clock_gate u_read_gate (
     .clk        (clk),
     .enable     (read_issue),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (read_clk)
   );
@@ -1218,6 +1225,7 @@ module tracking (
   vimba_clock_gate u_store_upper_gate (
     .clk        (clk),
     .enable     (upper_load),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (store_upper_clk)
   );
@@ -1225,6 +1233,7 @@ module tracking (
   vimba_clock_gate u_store_lower_gate (
     .clk        (clk),
     .enable     (lower_load),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (store_lower_clk)
   );
@@ -1254,6 +1263,7 @@ module tracking (
   vimba_clock_gate u_capture_gate (
     .clk        (clk),
     .enable     (phase == ACQ_COMPARE || phase == ACQ_ANGLE),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (capture_clk)
   );
@@ -1304,6 +1314,7 @@ module tracking (
   vimba_clock_gate u_align_gate (
     .clk        (clk),
     .enable     (phase == ACQ_END),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (align_clk)
   );
@@ -1329,6 +1340,7 @@ module tracking (
   vimba_clock_gate u_magnitude_gate (
     .clk        (clk),
     .enable     (search_next || spread_next),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (magnitude_clk)
   );
@@ -1336,6 +1348,7 @@ module tracking (
   vimba_clock_gate u_search_gate (
     .clk        (clk),
     .enable     (search_valid),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (search_clk)
   );
@@ -1377,6 +1390,7 @@ module tracking (
   vimba_clock_gate u_lock_gate (
     .clk        (clk),
     .enable     (phase == SCALE && ps_stage[2]),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (lock_clk)
   );
@@ -1399,6 +1413,7 @@ module tracking (
   vimba_clock_gate u_accumulator_re_gate (
     .clk        (clk),
     .enable     (product_sum || phase == ACQ_LOAD6 || compare_step || scale_end || tp_end),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (accumulator_re_clk)
   );
@@ -1406,6 +1421,7 @@ module tracking (
   vimba_clock_gate u_accumulator_im_gate (
     .clk        (clk),
     .enable     (product_sum || power_load || scale_end || tp_end),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (accumulator_im_clk)
   );
@@ -1442,6 +1458,7 @@ module tracking (
   vimba_clock_gate u_spread_gate (
     .clk        (clk),
     .enable     (spread_valid || scale_end),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (spread_clk)
   );
@@ -1449,6 +1466,7 @@ module tracking (
   vimba_clock_gate u_presence_gate (
     .clk        (clk),
     .enable     (phase == ANGLE),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (presence_clk)
   );
@@ -1456,6 +1474,7 @@ module tracking (
   vimba_clock_gate u_theta_gate (
     .clk        (clk),
     .enable     (phase == ANGLE && cordic_done),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (theta_clk)
   );
@@ -1497,6 +1516,7 @@ module tracking (
   vimba_clock_gate u_differential_gate (
     .clk        (clk),
     .enable     (cmult_valid && cmult_result_tag == TAG_DIFF && result_count < 6'd4),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (differential_clk)
   );
@@ -1504,6 +1524,7 @@ module tracking (
   vimba_clock_gate u_square_gate (
     .clk        (clk),
     .enable     (cmult_valid && cmult_result_tag == TAG_SQUARE),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (square_clk)
   );
@@ -1542,6 +1563,7 @@ module tracking (
     vimba_clock_gate u_soft_gate (
       .clk        (clk),
       .enable     (cmult_valid && cmult_result_tag == TAG_TP && result_count[1:0] == 2'(lane)),
+      .rst_n      (rst_n),
       .test_enable(test_mode),
       .clk_gated  (soft_clk)
     );

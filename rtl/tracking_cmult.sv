@@ -118,6 +118,7 @@ module tracking_cmult (
   vimba_clock_gate u_operand_gate (
     .clk        (clk),
     .enable     (issue),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (operand_clk)
   );
@@ -147,6 +148,7 @@ module tracking_cmult (
   vimba_clock_gate u_factor_gate (
     .clk        (clk),
     .enable     (busy),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (factor_clk)
   );
@@ -154,6 +156,7 @@ module tracking_cmult (
   vimba_clock_gate u_product_gate (
     .clk        (clk),
     .enable     (factor_valid),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (product_clk)
   );
@@ -214,6 +217,7 @@ module tracking_cmult (
   vimba_clock_gate u_result_re_gate (
     .clk        (clk),
     .enable     (product_valid && (product_step == STEP_RR || product_step == STEP_II)),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (result_re_clk)
   );
@@ -221,6 +225,7 @@ module tracking_cmult (
   vimba_clock_gate u_result_im_gate (
     .clk        (clk),
     .enable     (product_valid && (product_step == STEP_IR || product_step == STEP_RI)),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (result_im_clk)
   );

@@ -85,6 +85,7 @@ module tracking_cordic (
   vimba_clock_gate u_wide_gate (
     .clk        (clk),
     .enable     ((state == IDLE && start) || (state == NORMALIZE && !fits)),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (wide_clk)
   );
@@ -92,6 +93,7 @@ module tracking_cordic (
   vimba_clock_gate u_normalized_gate (
     .clk        (clk),
     .enable     (state == NORMALIZE && fits),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (normalized_clk)
   );
@@ -99,6 +101,7 @@ module tracking_cordic (
   vimba_clock_gate u_rotate_gate (
     .clk        (clk),
     .enable     ((state == NORMALIZE && fits) || state == ROTATE),
+    .rst_n      (rst_n),
     .test_enable(test_mode),
     .clk_gated  (rotate_clk)
   );

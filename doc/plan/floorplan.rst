@@ -314,6 +314,18 @@ their hold multiplexer, an enable stuck high costs power alone. Placement
 puts each gate with its bank, and the tree builder builds a subtree below
 it.
 
+Each gate is also open while the reset of its bank is asserted (the
+wrapper ORs the inverted reset into the enable), so that the bank is
+clocked during reset as a free-running bank is. The asynchronous reset
+already clears the flops in silicon; the open gate matters in simulation,
+where an RTL flop takes its reset only on the reset's falling edge or a
+clock edge, and a reset that is low from time zero has no falling edge. A
+bank behind a gate that stays closed during reset, such as the decoder's
+status register, otherwise keeps its random initial value in the chip's
+gate-level runs, which simulate the core by its RTL. The reset reaches the
+gates' enable pins as a timed path from the reset synchronizers (from
+rst_n in the test modes).
+
 A fourth mode, capture, is timed and repaired in the layout flow and at
 sign-off. It is the capture cycle of a scan test: test_mode = 1 and
 scan_en = 0, with the 40 ns clk on every flop through the clock muxes and no
