@@ -34,3 +34,5 @@ core-24-repair-buffers,1.0 RTL (befc246) without repair in global placement,deta
 core-25-clock-gating,gated RTL (b6f5517),routed with ECOs; whole run SIGNOFF OPEN (mutants),0.715,0.00,0.066,0,0,847963,core-25-clock-gating.rst
 core-26-allowance,core-25 with clk allowance 2.2 ns at slow and ECO hold margin 0.08 ns (ee3961b),routed with ECOs; whole run SIGNOFF OPEN (mutants),0.239,0.00,0.046,0,0,851456,signoff-04-release-1.1.rst
 chip-13-gated-core,pads and the partition of core-26,detailed route and GDS with fill; whole run SIGNOFF FAIL (gatesim; mutants open),1.452,0.00,1.056,0,0,,signoff-04-release-1.1.rst
+core-27-reset-opened-gates,1.1 RTL with every clock gate open during reset (71e6a6c; built on 7f0787c),routed with ECOs; whole run SIGNOFF OPEN (mutants),0.417,0.00,0.101,0,0,854766,signoff-05-reset-opened-gates.rst
+chip-14-reset-opened-gates,pads and the partition of core-27,detailed route and GDS with fill; whole run SIGNOFF OPEN (mutants; levels),1.298,0.00,1.022,0,0,,signoff-05-reset-opened-gates.rst
