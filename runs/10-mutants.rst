@@ -271,3 +271,12 @@ y_in while the CORDIC is idle and keep halving after the normalization, and
 since every start loads them afresh and the normalized copy is taken before
 they move on, the bench sees no change. A unit-level check that the wide registers hold
 between angles would catch it.
+
+The whole runs of core-27 and chip-14 (run record "Release 1.1 with the
+reset-opened clock gates"), on the RTL whose clock gates open during
+reset, drew the same mutants at lines moved by one or two: the core's
+general draw again caught 24 of 30 (survivors 0, 3, 6, 9, 13 and 29) and
+its control draw 16 of 20 (95, 99, 100 and 107); the chip's general draw
+caught 24 of 30 (6, 7, 8, 12, 27 and 29) and its control draw 18 of 20
+(93 and 94). Each survivor's reason and the test that would catch it are
+those in the tables above; none was analysed again.
