@@ -149,6 +149,7 @@ module ring_tb;
   logic [31:0] frame_state [0:7];
   int          fs_requests = 0;
   int          st_requests = 0;
+  int          access_wait = 0;
 
   initial begin
     for (int i = 0; i < 512; i++) frame_store[i] = 32'h1000_0000 + i;
@@ -158,7 +159,7 @@ module ring_tb;
   always @(posedge clk) begin
     if (rb_fs_req) begin
       fs_requests++;
-      repeat (3) @(posedge clk);
+      repeat (3 + access_wait) @(posedge clk);
       if (rb_fs_we) frame_store[rb_fs_addr] <= rb_fs_wdata;
       rb_fs_rdata <= frame_store[rb_fs_addr];
       rb_fs_ack <= 1'b1;
@@ -170,7 +171,7 @@ module ring_tb;
   always @(posedge clk) begin
     if (rb_st_req) begin
       st_requests++;
-      repeat (2) @(posedge clk);
+      repeat (2 + access_wait) @(posedge clk);
       if (rb_st_we) frame_state[rb_st_channel] <= rb_st_wdata;
       rb_st_rdata <= frame_state[rb_st_channel];
       rb_st_ack <= 1'b1;
@@ -454,6 +455,24 @@ module ring_tb;
     check("sample_soft_reset", sample_soft_reset, 1'b1);
     check("dp_soft_reset low", dp_soft_reset, 1'b0);
     write(12'h001, 32'h0000_0000);
+
+    // command held through slow accesses; test mode clocks the command bank on every held cycle,
+    // and the two delays give an even and an odd count of them
+    for (int extra = 0; extra < 2; extra++) begin
+      logic [31:0] value;
+
+      access_wait = extra;
+      value = 32'h5AC3_0F7C ^ (32'(extra) << 8);
+      write(12'h2C6 + 12'(extra), value);
+      check($sformatf("held command to frame store, delay %0d", extra), frame_store[9'h0C6 + 9'(extra)], value);
+      read(12'h2C6 + 12'(extra), value);
+
+      value = 32'h00C5_0E48 ^ (32'(extra) << 8);
+      write(12'h033 + 12'(extra), value);
+      check($sformatf("held command to frame state, delay %0d", extra), frame_state[3 + extra], value);
+      read(12'h033 + 12'(extra), value);
+    end
+    access_wait = 0;
 
     // pin reset in the middle of a frame; the host goes on, so the tail is discarded
     fork

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Runs tracking_tb against the tracking model on synthetic FFT results."""
 
+import argparse
 import cmath
 import copy
 import math
@@ -164,8 +165,15 @@ def expect(condition, what):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default=BUILD)
+    parser.add_argument("--rtl", action="append", default=[], metavar="FILE",
+                        help="simulate FILE in place of the source of the same name")
+    options = parser.parse_args()
+    build = os.path.abspath(options.build)
+
     rng = random.Random(int(os.environ.get("SEED", "11")))
-    os.makedirs(BUILD, exist_ok=True)
+    os.makedirs(build, exist_ok=True)
     words = []
     # a restart inside a tracked symbol: in the pilots (cycle 250) and in the scale reads (cycle 6)
     ch, counts = scenario(rng, words, 3, 2, 900.0, 30, 0.05, 2.0, -9, {17: 250})
@@ -210,7 +218,7 @@ def main():
     print(f"channel 2 guard 0, zero input: {counts}")
     expect(counts["lock"] == 0 and counts["compared"] >= 12 and counts["present"] == 0, "zero input on channel 2")
     words.append(OP_END)
-    with open(os.path.join(BUILD, "vectors.hex"), "w") as handle:
+    with open(os.path.join(build, "vectors.hex"), "w") as handle:
         for word in words:
             handle.write(f"{word:08x}\n")
 
@@ -221,20 +229,26 @@ def main():
     sources += [os.path.join(SRAM, "RM_IHPSG13_1P_64x64_c2_bm_bist.v"),
                 os.path.join(SRAM, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
     libraries = [os.path.join(CELLS, "sg13g2_stdcell.v"), os.path.join(CELLS, "sg13g2_udp.v")]
+    replacements = {os.path.basename(path): os.path.abspath(path) for path in options.rtl}
+    for name, path in replacements.items():
+        if name not in {os.path.basename(source) for source in sources} or not os.path.isfile(path):
+            parser.error(f"{path} replaces no source of this bench")
+        print(f"using {path} in place of {name}")
+    sources = [replacements.get(os.path.basename(path), path) for path in sources]
     for path in sources + libraries:
         if not os.path.exists(path):
             print(f"missing {path}")
             return 1
-    command = simulator.command("tracking_tb", sources, [f"+vectors={os.path.join(BUILD, 'vectors.hex')}"],
+    command = simulator.command("tracking_tb", sources, [f"+vectors={os.path.join(build, 'vectors.hex')}"],
                                 defines=["FUNCTIONAL"], libraries=libraries)
     start = time.time()
     try:
-        result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True, timeout=900)
+        result = subprocess.run(command, cwd=build, capture_output=True, text=True, timeout=900)
     except (OSError, subprocess.TimeoutExpired) as error:
         print(f"simulator did not run: {error}")
         return 1
     output = result.stdout + result.stderr
-    with open(os.path.join(BUILD, "tracking_tb.log"), "w") as handle:
+    with open(os.path.join(build, "tracking_tb.log"), "w") as handle:
         handle.write(output)
     summary = [line for line in output.splitlines() if line.startswith("tracking_tb:")]
     shown = 0

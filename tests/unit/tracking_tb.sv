@@ -151,6 +151,24 @@ module tracking_tb;
     end
   end
 
+  // cordic wide registers between angles, sampled on falling edges one cycle apart
+  logic        cordic_waited = 1'b0;
+  logic [59:0] cordic_wide;
+  int          cordic_new_inputs = 0;
+  int          cordic_wide_moves = 0;
+
+  always @(negedge clk) begin
+    if (cordic_waited && rst_n && {u_tracking.u_cordic.x_wide, u_tracking.u_cordic.y_wide} !== cordic_wide) begin
+      cordic_wide_moves++;
+    end
+    cordic_waited = rst_n && !test_mode && u_tracking.u_cordic.state == u_tracking.u_cordic.IDLE &&
+                    !u_tracking.u_cordic.start;
+    cordic_wide = {u_tracking.u_cordic.x_wide, u_tracking.u_cordic.y_wide};
+    if (cordic_waited && {u_tracking.u_cordic.x_in, u_tracking.u_cordic.y_in} !== cordic_wide) begin
+      cordic_new_inputs++;
+    end
+  end
+
   int passed = 0;
   int failed = 0;
   int service_max = 0;
@@ -359,6 +377,10 @@ module tracking_tb;
       end
     end
 
+    check("cordic inputs moved while idle", cordic_new_inputs != 0, 1'b1);
+    check("cordic wide registers held while idle", cordic_wide_moves, 0);
+    $display("tracking_tb: cordic idle with new inputs for %0d cycles, wide registers moved %0d times",
+             cordic_new_inputs, cordic_wide_moves);
     $display("tracking_tb: symbols %0d, longest service %0d cycles, longest tracked symbol %0d cycles",
              symbols, service_max, tracked_max);
     $display("tracking_tb: longest second acquisition step %0d cycles", align_max);
