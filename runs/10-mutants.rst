@@ -280,3 +280,31 @@ its control draw 16 of 20 (95, 99, 100 and 107); the chip's general draw
 caught 24 of 30 (6, 7, 8, 12, 27 and 29) and its control draw 18 of 20
 (93 and 94). Each survivor's reason and the test that would catch it are
 those in the tables above; none was analysed again.
+
+Unit checks for three survivors
+-------------------------------
+
+The unit benches are not locked, so three survivors of release 1.1 got unit
+checks, each seen to fail on a copy of the RTL with the mutation planted
+(``--rtl FILE`` simulates the copy in place of the source of that name):
+
+============================ ============================================ ===================================
+Survivor                     Check                                        On the planted copy
+============================ ============================================ ===================================
+core 13, ring_bridge.sv,     ring_tb in test_mode holds a frame-store and fails: the held writes read back
+command_data[1] stuck at 1   a frame-state command through idle cycles    0x5ac30f7e for 0x5ac30f7c, and
+on the hold path             (ack delays 0 and 1) with data bit 1 at 0    three older checks of 0x3fe fail
+chip 6, ring_bridge.sv,      the same writes, whose addresses decode bit  fails: read 034 word and read 2c6
+command_addr[9] inverted on  9 (frame store at addr[11:9] = 1)            word return another register
+the hold path
+chip control 94, the CORDIC  tracking_tb counts the cycles in which the   fails: the wide registers moved in
+wide gate's enable stuck at  CORDIC is idle, its inputs differ from the   all 5,184 idle cycles with new
+1 while idle                 wide registers, and those registers move     inputs
+============================ ============================================ ===================================
+
+On the RTL, ``python3 tests/unit/control_check.py`` passes 109 of 109 in
+each ring run and ``python3 tests/unit/tracking_check.py`` 1,564 of 1,564,
+with 42,014 idle cycles with new inputs and no move. The ring bench's older
+test_mode run already failed on both bridge mutants, by the data and the
+ack timing it happened to use. These checks do not count in the sign-off
+command's draws, which run the locked system bench only.
