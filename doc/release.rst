@@ -3,17 +3,58 @@ Release 1.1
 
 Release 1.1 of Vimba-EWS keeps the function, the outlines and the pins of
 1.0 and lowers the core's power by gating the clock of most register
-banks. Its layouts are run core-26 (vimba_core) and chip-13 (vimba_chip),
-built from commit ee3961b. Both levels were run through the sign-off
-command as whole runs, the core ending SIGNOFF OPEN and the chip SIGNOFF
-FAIL: the mutant draws catch 24 of 30 at each level against the bar of
-26, with the testbench locked for this release, and the chip's gate-level
-runs fail from two of their three random initial states, because
-registers behind clock gates that stay closed during reset take no reset
-in that simulation of the core's RTL (pending list); every other check
-passed. The release
-bars, under which an open item fails, were not run, and the hand-off views
-of 1.1 were not gathered; release 1.0 below stays the signed-off release.
+banks. Its layouts are run core-27 (vimba_core) and chip-14 (vimba_chip),
+built from commit 7f0787c. Both levels were run through the sign-off
+command as whole runs with ``--record`` and ended SIGNOFF OPEN: every
+check passed but the general mutant draw, which catches 24 of 30 at each
+level against the bar of 26 with the testbench locked for this release
+(pending list), and the chip's levels item, which follows the core's
+report. Under the release bars, from a clean clone of
+commit 36e7533 with an empty build folder, both levels matched every
+recorded figure and ended SIGNOFF FAIL on the same open items, so 1.1 is
+not signed off. ``make handoff`` gathered the views below from that build
+anyway, and its manifest records both verdicts as FAIL.
+Release 1.0 below stays the signed-off release.
+
+Views of 1.1
+------------
+
+The table is written by ``scripts/handoff_manifest.py table`` from the
+manifest of commit 36e75330fd8b, 24 files and 393,978,488 bytes.
+
+==================================== =========== ================================================================
+File                                 Bytes       SHA-256
+==================================== =========== ================================================================
+gds/vimba_chip.gds                   131,254,236 0da9f6afd16d052df47654b24ce9bacf96e9d5129a5a8969b8821160fb46f186
+gds/vimba_core.gds                   65,627,084  3745fb24c77f91428f3474ac371daf2d3f3072ee7bb58d76ba4b5fb13812d895
+lef/vimba_core.lef                   50,031      50819808e7f1f84b89ee4bcfe796ea89c3129f1c0447848a5c59c0fd2fda1b00
+lib/vimba_core_fast.lib              184,615     396328e861eff5d68480177ce05989e02465c626b76e415ad4684fe4335a4995
+lib/vimba_core_slow.lib              183,949     988b49db76b4a27a4d994dd08f947cb37affde76b41939749aa48a4d97d041db
+lib/vimba_core_typ.lib               182,528     fc5e129ec9d6ac4886472169e8bcf5da6ca84ebd0c6af291382dcb5575df48bb
+sdc/vimba_chip_capture.sdc           13,984      7c2c9109bf677e19b052d10a5426948c21aa7f02a97e91c2205178f7556dc6e9
+sdc/vimba_chip_func.sdc              18,936      f9e51351182199ee3a26a2995a8c15f33df0d049ec911589f044002e0b73113b
+sdc/vimba_chip_mbist.sdc             18,936      f9e51351182199ee3a26a2995a8c15f33df0d049ec911589f044002e0b73113b
+sdc/vimba_chip_shift.sdc             13,984      e0bc02aac423f314826042681fc99c61be9a416b1c443f28ef25dd7280c5c97d
+sdc/vimba_core_capture.sdc           20,747      57b62e2fa58a6092b7491cdf1438a43b50c530e9bae7be168bfacfae8ccb73bd
+sdc/vimba_core_func.sdc              510,165     5591bcdeb34279b5481339aab08d77232d86ddb96191c62dff0ff1b8b86b2f44
+sdc/vimba_core_mbist.sdc             510,233     db7ce198f397a2b2299cc856d45faa16e11196b148da25c642953a5559934292
+sdc/vimba_core_shift.sdc             20,747      a2f61f83ba206446af242c278930889a6e8ee9c6c6fe48fc0ae3f30510e417e5
+spef/vimba_chip_fast_1p32V_m40C.spef 224,667     3d2687f8077e0b450fe264cc97bede4e12bd629e262fac17da6a9632f8eebebd
+spef/vimba_chip_slow_1p08V_125C.spef 224,667     00d98a3db1f173cd38ec6974d1e595abfbd113984c3b27484e4cfb62f3d397ad
+spef/vimba_chip_typ_1p20V_25C.spef   224,664     2e2edca6e888b1f1891f0344307e9989d450ee8b025ef8364211753db849c2a0
+spef/vimba_core_fast_1p32V_m40C.spef 56,500,548  9a67fab3727c2f8dd6ab0b716540b3decac68a8c169950f8edd9da22ce7d3968
+spef/vimba_core_slow_1p08V_125C.spef 56,500,548  f86bbb7c69dce28fae1e2c990a3f1a5a05b0d800422390326a178f8b2db2ec6a
+spef/vimba_core_typ_1p20V_25C.spef   56,500,545  0b5e1c8ff7f3c1d78c08058cd96cc89477141605d2101a4ed4085211f2abd516
+verilog/vimba_chip.v                 319,608     a609088ef6e9cad23970345b33410e5e01ebd2e53dc98dd91cdaf5a3b89ed507
+verilog/vimba_chip_pg.v              553,000     1621e150b82d84bc0045e46a567b39b005bb9267c8ce922d99c40993f567a374
+verilog/vimba_core.v                 10,506,238  9a6ef023e3035072501cd2bc432e3949b3c1f09eea345822927326337f85e8e7
+verilog/vimba_core_pg.v              13,813,828  b2aeec5e988b31e6b34eedd05134255c9cb8d8675b00714f90679fbf10deb670
+==================================== =========== ================================================================
+
+The manifest names the two sign-off reports that judged these views, with
+verdict FAIL for vimba_core and vimba_chip, and 0 of their 50 and 55
+inputs changed since. ``make handoff``'s own check found 24 files listed
+and 0 problems.
 
 What changed from 1.0
 ---------------------
@@ -30,6 +71,8 @@ What changed from 1.0
   to 2.2 ns, rst_n in the test modes at 20% of the shift period, and the
   reset hold chains behind the split from the functional reset (plan,
   Port budgets).
+- Every clock gate opens while its bank's reset is asserted, so that each
+  gated register takes its reset as in 1.0 (plan, Clocking).
 - New checks: ``make clock-tree`` on the sign-off's parasitics with the
   clock gates' enable checks, ``make scan-in-proof``, ``make power-units``,
   ``make power-activity`` and ``make clock-gate-table``.
@@ -39,32 +82,34 @@ Power
 
 Power over the all-acquiring window at the typical corner, from ``make
 power-units`` on the sign-off command's power table of each release's
-whole run (run record "Power by unit with the clock gates of release 1.1"):
+whole run (1.0: run record "Power by unit on the release 1.0 layout";
+1.1: core-27, run record "Release 1.1 with the reset-opened clock
+gates"):
 
 ======================= ========= =========
 Unit                    1.0 (mW)  1.1 (mW)
 ======================= ========= =========
-tracking                9.558     0.720
-fft                     7.637     1.692
-tmcc_demod              3.958     0.463
-tmcc_decode             3.325     0.165
-front_end               2.657     2.662
-capture                 2.484     0.413
-ring_if                 1.904     1.680
-status_out              1.286     0.819
-mbist_ctrl              0.577     0.724
-sample_if               0.424     0.447
-top level               3.559     4.928
+tracking                9.558     0.671
+fft                     7.637     1.635
+tmcc_demod              3.958     0.553
+tmcc_decode             3.325     0.185
+front_end               2.657     2.746
+capture                 2.484     0.429
+ring_if                 1.904     1.616
+status_out              1.286     0.794
+mbist_ctrl              0.577     0.717
+sample_if               0.424     0.471
+top level               3.559     4.951
 no unit                 0.037     0.039
-total                   37.407    14.752
+total                   37.407    14.807
 ======================= ========= =========
 
 ================= ========= =========
 Class             1.0 (mW)  1.1 (mW)
 ================= ========= =========
-clock tree        12.040    6.660
+clock tree        12.040    6.722
 registers         23.607    6.268
-logic             1.510     1.572
+logic             1.510     1.566
 SRAM              0.213     0.213
 other             0.037     0.038
 ================= ========= =========
@@ -73,24 +118,24 @@ Cell classes
 ------------
 
 ``make cell-classes`` against the synthesized netlist, 1.0 (core-23) and
-1.1 (core-26):
+1.1 (core-27):
 
 ================================================ ================ ================
 Class                                            1.0 cells (um2)  1.1 cells (um2)
 ================================================ ================ ================
-clock tree buffers                               2,255 (37,217)   2,967 (53,744)
+clock tree buffers                               2,255 (37,217)   2,967 (53,405)
 SRAM clock group buffers                         0                2 (91)
-scan lock-up latches and their ties              0                153 + 103 (5,190)
-port buffers (inputs and scan outputs)           13 (192)         22 (292)
-slew, load and fanout repair                     962 (8,343)      842 (7,813)
-setup repair buffers                             7,418 (53,572)   6,885 (52,030)
-setup repair, rebuilt logic and clones           522 (5,556)      645 (6,596)
-hold buffers and chains                          1,157 (16,194)   218 (2,884)
-electrical ECO buffers                           4 (58)           14 (203)
+scan lock-up latches and their ties              0                153 + 109 (5,233)
+port buffers (inputs and scan outputs)           13 (192)         22 (299)
+slew, load and fanout repair                     962 (8,343)      738 (6,506)
+setup repair buffers                             7,418 (53,572)   7,164 (53,496)
+setup repair, rebuilt logic and clones           522 (5,556)      658 (6,899)
+hold buffers and chains                          1,157 (16,194)   289 (3,596)
+electrical ECO buffers                           4 (58)           2 (29)
 spare cells and their ties                       1,298 (13,060)   1,298 (13,060)
 tie cells at the SRAM pins                       1,854 (13,456)   254 (1,843)
 antenna diodes and scan output gates             7 (52)           5 (49)
-added logic cells                                15,490 (147,699) 13,408 (143,795)
+added logic cells                                15,490 (147,699) 13,661 (144,506)
 ================================================ ================ ================
 
 Known limitations of 1.1
@@ -99,14 +144,12 @@ Known limitations of 1.1
 - The general mutant draws catch 24 of 30 at both levels against the bar
   of 26; the testbench was locked for this release (run record of the
   mutant runs).
-- The chip's gate-level runs fail in the ring, resets and workload runs
-  from random initial states with seeds 1 and 3: they simulate the core
-  by its RTL, where a register behind a gate that stays closed during
-  reset takes no reset. Opening each gate during reset would remove this;
-  it was not made in 1.1.
 - clk's mean insertion delay leaves 0.041 ns of its allowance at slow and
-  0.025 ns at typ.
-- The bench's seven runs took 177 s at the core, over the 40 s aim.
+  0.009 ns at typ (core-27).
+- The bench's seven runs took 233 s at the core (core-27, on a loaded
+  machine), over the 40 s aim.
+- The setup repair buffers came back to 7,164 in core-27, within 254 of
+  1.0's count, with the same repair settings.
 - The lock-up latches cost more area than the hold cells they replace.
 - The workload fails in a four-state simulation, where unwritten
   frame-store bytes read as unknown; it passes in two states.

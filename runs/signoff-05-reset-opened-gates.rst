@@ -22,7 +22,7 @@ Step    What ran                                     Result                     
                                                      the one failure was the
                                                      pending row that nothing
                                                      failed under any more
-2       ``make gds views core-picture``, then        core-27 and chip-14 built;     21 min
+2       ``make gds views core-picture``, then        core-27 and chip-14 built;     23 min
         ``make chip``, on an empty build folder      flow: func slow setup +0.702
                                                      ns, fast hold +0.083 ns
 3       ``signoff run signoff/vimba_core.toml        SIGNOFF OPEN, 28 passed,       96 min
@@ -171,3 +171,33 @@ Other figures of the same runs
   with 0 mismatches, MBIST passes, every output is known in the window,
   and each planted fault is found.
 - ``make pad-list``: 65 pads, 0 mismatches against the pad plan.
+
+Release run
+-----------
+
+A clean clone of main with an empty build folder and an empty HOME built
+both levels at commit 7f0787c (``make gds core-picture views chip
+PYTHON=/usr/bin/python3``, 30 min, beside step 3), reproducing the
+committed pictures byte for byte and the same final DEF of the chip. It
+was then moved to commit 36e7533, which adds only the records of steps 3
+and 4, and ran ``make signoff SIGNOFF_FLAGS="--release -j 8"
+PYTHON=/usr/bin/python3``. Make rebuilt nothing. The sign-off command
+matched every figure recorded in runs/signoff.csv (record, 19 of 19 at
+each level), and the release bars failed the open mutant items:
+
+::
+
+    SIGNOFF FAIL vimba_core (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL vimba_chip (not signed off): 28 passed; failed: mutants, levels; not applicable: lock, frozen, rebuilt, faults
+
+The core's run took 72 minutes and the chip's 56. The lock check did not
+apply in the clone, which has no lock folder beside it; it passed (3 of 3)
+in steps 3 and 4. The project's checks that follow in ``make signoff``
+all passed, each -fails target rejecting its bad input, with the same
+figures as step 5, and ``make pad-list`` rewrote the clone's pad list to
+the content of commit 0dd73d2. The command exited 2 for the two sign-off
+verdicts alone.
+
+``make handoff`` on the same build wrote 24 files of 393,978,488 bytes
+with a manifest of commit 36e75330fd8b that records both reports' verdicts
+as FAIL and 0 of their inputs changed, and its check found 0 problems.
