@@ -2,9 +2,10 @@
 
 // A second bench at the chip's pins, for cases that the system bench in tb/
 // leaves out: frame-store and frame-state access over the ring in test mode,
-// where every clock gate is open, and the loss of a frame candidate on every
-// TMCC lane. It shares the ring host of tb/ and the sample streams of
-// tests/cases, and runs with +test=test_mode_access or +test=frame_loss.
+// where every clock gate is open, the loss of a frame candidate on every
+// TMCC lane, and the acquisition of a weak constant input. It shares the
+// ring host of tb/ and the sample streams of tests/cases, and runs with
+// +test=test_mode_access, +test=frame_loss or +test=constant_input.
 
 module vimba_system_tb;
 
@@ -107,8 +108,9 @@ module vimba_system_tb;
   endtask
 
   // samples: the G = 16 stream of tests/cases, each channel from its own
-  // start, with no frequency offset; I after the rising s_clk edge, Q after
-  // the falling one, the strobe with channel 0
+  // start, with no frequency offset, or a constant word for each channel;
+  // I after the rising s_clk edge, Q after the falling one, the strobe with
+  // channel 0
   localparam int STREAM_DEPTH = 16384;
   localparam real BUS_DELAY_NS = 12.0;
 
@@ -118,6 +120,8 @@ module vimba_system_tb;
   int stream_symbol;
   int chan_start[8];
   longint bus_sample = 0;
+  bit chan_constant = 1'b0;
+  logic [19:0] constant_word[8];
 
   initial begin
     $readmemh("tests/cases/stream_g16.hex", stream);
@@ -132,7 +136,8 @@ module vimba_system_tb;
       for (int slot = 0; slot < 8; slot++) begin
         @(posedge s_clk);
         #(BUS_DELAY_NS);
-        word = stream[(bus_sample + longint'(chan_start[slot])) % longint'(stream_length)];
+        if (chan_constant) word = constant_word[slot];
+        else word = stream[(bus_sample + longint'(chan_start[slot])) % longint'(stream_length)];
         s_data = word[19:10];
         s_strobe = slot == 0;
         @(negedge s_clk);
@@ -258,12 +263,74 @@ module vimba_system_tb;
     check(lock == 8'hFF, $sformatf("frame loss: lock %b at the end", lock));
   endtask
 
+  // A constant input repeats with any period, so the guard correlation C of
+  // either capture equals the power of its window, and 4 mag(C) > 3 power
+  // holds whatever the refutation of the plan's acquisition step 3: no
+  // channel may restart acquisition, so its state never falls back before it
+  // reaches the integer-offset search (SRCH), which the RTL does 4.7 ms after
+  // the enable. The level, 4 + 2j turned by a multiple of 90 degrees, is
+  // about the least that the front end passes as a non-zero word, so that the
+  // power is small and a few of its low bits decide the test. A constant
+  // carries no pilots, so no channel may lock.
+  localparam int STATE_SRCH = 5;
+  localparam real CONSTANT_SEARCH_US = 6000.0;
+  localparam real CONSTANT_END_US = 7000.0;
+
+  logic [7:0] lock_seen = 8'd0;
+
+  always @(lock) lock_seen = lock_seen | lock;
+
+  task automatic run_constant_input();
+    logic [11:0] addrs[$];
+    logic [31:0] states[$];
+    int highest[8];
+    logic [7:0] searched;
+    realtime start;
+    for (int channel = 0; channel < 8; channel++) begin
+      case (channel % 4)
+        0: constant_word[channel] = {10'sd4, 10'sd2};
+        1: constant_word[channel] = {-10'sd2, 10'sd4};
+        2: constant_word[channel] = {-10'sd4, -10'sd2};
+        default: constant_word[channel] = {10'sd2, -10'sd4};
+      endcase
+      addrs.push_back(REG_CHAN_STATUS + 12'(channel));
+      highest[channel] = 0;
+    end
+    chan_constant = 1'b1;
+    s_clk_running = 1'b1;
+    power_on(1000.0);
+    reg_write(REG_CHAN_EN, 32'hFF);
+    start = $realtime;
+    searched = 8'd0;
+    while ($realtime - start < CONSTANT_END_US * 1000.0) begin
+      reg_read_burst(addrs, states);
+      foreach (states[channel]) begin
+        if (searched[channel]) continue;
+        check(states[channel] >= highest[channel],
+              $sformatf("constant input: channel %0d fell back from state %0d to %0d after %0.0f us", channel,
+                        highest[channel], states[channel], ($realtime - start) / 1000.0));
+        highest[channel] = states[channel];
+        if (states[channel] >= STATE_SRCH) begin
+          searched[channel] = 1'b1;
+          $display("%0t ns: constant input: channel %0d in state %0d after %0.0f us", $time, channel,
+                   states[channel], ($realtime - start) / 1000.0);
+          check($realtime - start <= CONSTANT_SEARCH_US * 1000.0,
+                $sformatf("constant input: channel %0d reached the search only after %0.0f us", channel,
+                          ($realtime - start) / 1000.0));
+        end
+      end
+    end
+    check(searched == 8'hFF, $sformatf("constant input: channels %b never reached the search", ~searched));
+    check(lock_seen == 8'd0, $sformatf("constant input: lock pins %b rose", lock_seen));
+  endtask
+
   initial begin
     real watchdog_us;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
       "test_mode_access": watchdog_us = 3000.0;
       "frame_loss": watchdog_us = 40000.0;
+      "constant_input": watchdog_us = 9000.0;
       default: watchdog_us = 1.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -276,6 +343,7 @@ module vimba_system_tb;
     case (test_name)
       "test_mode_access": run_test_mode_access();
       "frame_loss": run_frame_loss();
+      "constant_input": run_constant_input();
       default: check(1'b0, $sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();
