@@ -276,6 +276,7 @@ module vimba_system_tb;
   localparam real CONSTANT_SEARCH_US = 6000.0;
   localparam real CONSTANT_END_US = 7000.0;
 
+  // lock pins seen high since the run cleared it after reset
   logic [7:0] lock_seen = 8'd0;
 
   always @(lock) lock_seen = lock_seen | lock;
@@ -299,6 +300,7 @@ module vimba_system_tb;
     chan_constant = 1'b1;
     s_clk_running = 1'b1;
     power_on(1000.0);
+    lock_seen = 8'd0;
     reg_write(REG_CHAN_EN, 32'hFF);
     start = $realtime;
     searched = 8'd0;
