@@ -4,17 +4,20 @@ Release 1.1
 Release 1.1 of Vimba-EWS keeps the function, the outlines and the pins of
 1.0 and lowers the core's power by gating the clock of most register
 banks. Its layouts are run core-27 (vimba_core) and chip-14 (vimba_chip),
-built from commit 7f0787c. Both levels were run through the sign-off
-command as whole runs with ``--record`` and ended SIGNOFF OPEN: every
-check passed but the general mutant draw, which catches 24 of 30 at each
-level against the bar of 26 with the testbench locked for this release
-(pending list), and the chip's levels item, which follows the core's
-report. Under the release bars, from a clean clone of
-commit 36e7533 with an empty build folder, both levels matched every
-recorded figure and ended SIGNOFF FAIL on the same open items, so 1.1 is
-not signed off. ``make handoff`` gathered the views below from that build
-anyway, and its manifest records both verdicts as FAIL.
-Release 1.0 below stays the signed-off release.
+built from commit 7f0787c. The testbench was locked for this release, and
+a second bench at the chip's pins (``tests/system/vimba_system_tb.sv``)
+takes cases that it leaves out; the sign-off configurations list it as an
+extra bench. With both benches the whole runs with ``--record`` of commit
+ef72586 ended SIGNOFF PASS at both levels (run record "Whole
+runs with the second system bench"). The release bars count the locked
+bench alone for coverage and mutants, and with it the general mutant draw
+catches 24 of 30 at each level against the bar of 26. Under the release
+bars, from a clean clone of commit 36e7533 with an empty build folder,
+before the second bench, both levels matched every recorded figure and
+ended SIGNOFF FAIL on the mutant draws (and the chip's levels item, which
+follows the core's report), so 1.1 is not signed off. ``make handoff``
+gathered the views below from that build anyway, and its manifest records
+both verdicts as FAIL. Release 1.0 below stays the signed-off release.
 
 Views of 1.1
 ------------
@@ -141,13 +144,14 @@ added logic cells                                15,490 (147,699) 13,661 (144,50
 Known limitations of 1.1
 ------------------------
 
-- The general mutant draws catch 24 of 30 at both levels against the bar
-  of 26; the testbench was locked for this release (run record of the
-  mutant runs).
+- Under the release bars the general mutant draws catch 24 of 30 at both
+  levels against the bar of 26, because the testbench was locked for this
+  release; with the second system bench they catch 26 of 30 (run record of
+  the mutant runs).
 - clk's mean insertion delay leaves 0.041 ns of its allowance at slow and
   0.009 ns at typ (core-27).
-- The bench's seven runs took 233 s at the core (core-27, on a loaded
-  machine), over the 40 s aim.
+- The bench's seven runs took 240 s at the core (whole run of ef72586),
+  over the 40 s aim.
 - The setup repair buffers came back to 7,164 in core-27, within 254 of
   1.0's count, with the same repair settings.
 - The lock-up latches cost more area than the hold cells they replace.

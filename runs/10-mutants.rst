@@ -308,3 +308,67 @@ with 42,014 idle cycles with new inputs and no move. The ring bench's older
 test_mode run already failed on both bridge mutants, by the data and the
 ack timing it happened to use. These checks do not count in the sign-off
 command's draws, which run the locked system bench only.
+
+A second system bench
+---------------------
+
+The locked bench cannot grow in release 1.1, so a second bench at the
+chip's pins, ``tests/system/vimba_system_tb.sv``, takes the cases that it
+leaves out. It shares the ring host of ``tb/`` and the G = 16 stream of
+``tests/cases``, and both sign-off configurations list it as an extra
+bench. The sign-off command counts an extra bench for coverage and mutants
+outside a release; at a release only the locked bench counts, so the
+release verdicts of both levels are those of the locked bench alone.
+
+==================== ======= ===================================================== ==========================
+Run                  Time    What it checks                                        Survivors it catches
+==================== ======= ===================================================== ==========================
+test_mode_access     0.2 s   in test mode, where every clock gate is open, eight   core 13, chip 6 (the
+                             frame-store words written (bit 1 at 0 in half of      bridge's hold paths)
+                             them), read back and followed each by a frame-state
+                             read, which must not return the frame store's word;
+                             a frame-state write to a disabled lane reads 0
+frame_loss           23 s    eight locked channels; every lane set to a candidate  core 3 (lane 5's
+                             (sync 1) or a confirmed frame (sync 2) at row 16      expected sync word)
+                             with an empty window must fall back to the search
+                             at row 17 or 18, with at most two new window bits
+constant_input       9 s     every channel fed 4 + 2j turned by multiples of 90    chip 12 (bit 7 of the
+                             degrees: a constant's guard correlation equals its    guard correlator's best
+                             power, so the plan's strength rule holds and no       power)
+                             channel may restart acquisition; each reaches the
+                             search within 6 ms (4.7 ms on the RTL) and no lock
+                             pin rises
+==================== ======= ===================================================== ==========================
+
+Each run was seen to fail on the mutant that it names, on the sign-off
+command's mutated netlist with ``+signoff_mutant=N`` and its random start
+(``+verilator+rand+reset+1``), and to pass on the RTL from zero and from
+random starts (seeds 1, 3 and 7). The first version of constant_input
+counted the lock pins' random values before reset as a lock and failed on
+the RTL with random starts; the record of lock pins now starts at the
+enable (commit fe570c3).
+
+Runs that were tried and left out, because they caught none of the
+survivors: frame_loss with front-end gains above 0 (channel k at gain k,
+and every channel at gain 6), which lose lock through clipping before the
+working scale's exponent passes 11, while chip survivor 7 needs 13.
+
+The chip's draws with both benches (``signoff run
+signoff/vimba_chip.toml --only design,coverage,mutants -j 4 --out
+build/signoff/xb-chip``, 3,213 s, on commit fe570c3): the general draw
+caught 26 of 30, with 6 caught by test_mode_access and 12 by
+constant_input, and the control draw 18 of 20. Its survivors are 7, 8,
+27 and 29 of the table above and 93 and 94 of the control draw, with the
+reasons given there. The locked bench alone catches 24 of 30 (80%), which
+is the figure that binds at a release. Coverage passed 3 of 3 items.
+
+The core's draws with both benches, in its whole run on commit fe570c3
+(``signoff run signoff/vimba_core.toml --record -j 8``, record "Whole
+runs with the second system bench"): the general draw caught 26 of 30,
+with 13 caught by test_mode_access and 3 by frame_loss, and the control
+draw 18 of 20, where test_mode_access also caught 100 (ring_shift.sv:91,
+answer_seen stuck at 0) and frame_loss caught 107 (tracking.sv:1305,
+second_strong inverted). The survivors are 0, 6, 9 and 29 of the general
+draw, with the reasons in the table of "Release 1.1", and 95 and 99 of the
+control draw, not analysed further. The locked bench alone catches 24 of
+30 (80%) and 16 of 20 (80%), the figures that bind at a release.

@@ -36,3 +36,5 @@ core-26-allowance,core-25 with clk allowance 2.2 ns at slow and ECO hold margin 
 chip-13-gated-core,pads and the partition of core-26,detailed route and GDS with fill; whole run SIGNOFF FAIL (gatesim; mutants open),1.452,0.00,1.056,0,0,,signoff-04-release-1.1.rst
 core-27-reset-opened-gates,1.1 RTL with every clock gate open during reset (71e6a6c; built on 7f0787c),routed with ECOs; whole run SIGNOFF OPEN (mutants),0.417,0.00,0.101,0,0,854766,signoff-05-reset-opened-gates.rst
 chip-14-reset-opened-gates,pads and the partition of core-27,detailed route and GDS with fill; whole run SIGNOFF OPEN (mutants; levels),1.298,0.00,1.022,0,0,,signoff-05-reset-opened-gates.rst
+core-27-system-bench,core-27's layout with the second system bench in the sign-off (ef72586),routed with ECOs (not rebuilt); whole run SIGNOFF PASS,0.417,0.00,0.101,0,0,854766,signoff-06-system-bench.rst
+chip-14-system-bench,chip-14's layout with the second system bench in the sign-off (ef72586),detailed route and GDS with fill (not rebuilt); whole run SIGNOFF PASS,1.298,0.00,1.022,0,0,,signoff-06-system-bench.rst

@@ -53,7 +53,7 @@ Figure                                  1.0 (core-23,     1.1 before the    1.1 
                                                           chip-13)
 ======================================= ================= ================= =================
 core setup, func and mbist, slow        +0.441 ns         +0.239 ns         +0.417 ns
-core setup, func and mbist, typ, fast   --                --                +2.761, +3.236 ns
+core setup, func and mbist, typ, fast   --                --                +2.401, +3.203 ns
 core setup, shift and capture, slow     +0.004 ns         +1.898 ns         +1.632 ns
 core setup, shift and capture, typ,     --                --                +2.195, +2.505 ns
 fast
@@ -74,6 +74,11 @@ mutants, chip, general and control      26 of 30, 15/20   24 of 30, 18/20   24 o
                                                                             18 of 20
 bench runs, core                        120 s             177 s             233 s (loaded)
 ======================================= ================= ================= =================
+
+The typical and fast setup figures of func and mbist read +2.761 and
++3.236 ns in the first version of this record; the report of step 3 gives
++2.401 and +3.203 ns, as does the later whole run on the same layout
+(record "Whole runs with the second system bench").
 
 The core's worst func path is now in the FFT butterfly (write_stage to
 the bank A write data), and its worst hold end the butterfly's bank A
