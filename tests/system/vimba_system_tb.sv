@@ -269,9 +269,8 @@ module vimba_system_tb;
   // channel may restart acquisition, so its state never falls back before it
   // reaches the integer-offset search (SRCH), which the RTL does 4.7 ms after
   // the enable. The level, 4 + 2j turned by a multiple of 90 degrees, is
-  // about the least that the front end passes as a non-zero word, so that the
-  // power is small and a few of its low bits decide the test. A constant
-  // carries no pilots, so no channel may lock.
+  // small, so that the power is small and a few of its low bits decide the
+  // test. A constant carries no pilots, so no channel may lock.
   localparam int STATE_SRCH = 5;
   localparam real CONSTANT_SEARCH_US = 6000.0;
   localparam real CONSTANT_END_US = 7000.0;
