@@ -88,7 +88,10 @@
       "+test=ring",
       "+test=decoder",
       "+test=estimate",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=test_mode_access",
+      "+test=frame_loss",
+      "+test=constant_input"
     ]
   },
   "spec": "doc/plan.rst",

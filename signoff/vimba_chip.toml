@@ -50,16 +50,6 @@ lef = "build/vimba_chip/core/vimba_core.lef"
 gds = "build/vimba_core/final.gds"
 lib = { slow = "$core_views/vimba_core_slow.lib", typical = "$core_views/vimba_core_typ.lib", fast = "$core_views/vimba_core_fast.lib" }
 
-# a second bench at the chip's pins for cases that the system bench leaves
-# out: ring access to the frame store and frame state in test mode, the
-# loss of a frame candidate on every TMCC lane, and the acquisition of a weak
-# constant input; it counts for coverage and mutants outside a release
-[[extra_bench]]
-top = "vimba_system_tb"
-files = ["tests/system/vimba_system_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=test_mode_access", "+test=frame_loss", "+test=constant_input"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/vimba_chip.sdc"]

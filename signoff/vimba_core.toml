@@ -38,16 +38,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches of the scan chains: each is open while its launching flop's clock is low, so the next clock subtree gets half a cycle of hold in shift"
 
-# a second bench at the chip's pins for cases that the system bench leaves
-# out: ring access to the frame store and frame state in test mode, the
-# loss of a frame candidate on every TMCC lane, and the acquisition of a weak
-# constant input; it counts for coverage and mutants outside a release
-[[extra_bench]]
-top = "vimba_system_tb"
-files = ["rtl/vimba_chip.sv", "tests/system/vimba_system_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=test_mode_access", "+test=frame_loss", "+test=constant_input"]
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -1170,3 +1170,169 @@ task automatic check_mbist_timing();
   reg_write(REG_MBIST, 32'h2);
   reg_expect(REG_MBIST, 32'hFFFF_FFFF, 32'h1000, "test mode: MBIST after RELEASE");
 endtask
+
+// Test mode with scan_en low, where the ring runs on clk and every clock
+// gate is open, so that a bank's hold path acts in every cycle between its
+// loads. The bridge must hold a command's address and data through the
+// idle cycles of its access, and a frame-state read must not return the
+// frame store's last word. The lanes are disabled, so every frame state
+// reads 0.
+
+task automatic run_test_mode_access();
+  logic [55:0] response;
+  logic [31:0] data;
+  logic [31:0] values[8];
+  logic [11:0] addrs[8];
+  s_clk_running = 1'b0;
+  test_mode = 1'b1;
+  power_on(500.0);
+  ring_xfer(ring_word(OP_READ, REG_ID, 32'd0), response);
+  check(response == 56'd0, $sformatf("test mode access: first response after reset %014h", response));
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_ID, "test mode access: ID");
+  check(response[39:8] == ID_VALUE, $sformatf("test mode access: ID reads %08h", response[39:8]));
+
+  // half of the words with bit 1 low
+  for (int index = 0; index < 8; index++) begin
+    addrs[index] = REG_FRAME_STORE + 12'(67 * index + 5);
+    values[index] = 32'h9E37_79B9 * 32'(index + 1);
+    values[index][1] = index % 2 == 1;
+    reg_write(addrs[index], values[index]);
+  end
+  for (int index = 0; index < 8; index++) begin
+    reg_expect(addrs[index], 32'hFFFF_FFFF, values[index], $sformatf("test mode access: frame store word %0d", index));
+    reg_expect(REG_FRAME_STATE + 12'(index), 32'hFFFF_FFFF, 32'd0,
+               $sformatf("test mode access: frame state %0d after a frame-store read", index));
+  end
+
+  // a frame-state write to a disabled lane is cleared at once
+  reg_write(REG_FRAME_STATE + 12'd5, frame_state(16, 1, 0, 1'b0, 16'h1234));
+  reg_expect(REG_FRAME_STATE + 12'd5, 32'hFFFF_FFFF, 32'd0, "test mode access: frame state of a disabled lane");
+  for (int index = 0; index < 8; index++) begin
+    reg_read(addrs[index], data);
+    check(data == values[index], $sformatf("test mode access: frame store word %0d reads %08h, written %08h",
+                                           index, data, values[index]));
+  end
+endtask
+
+// Every lane of a locked channel is set to a frame candidate (sync 1) or a
+// confirmed frame (sync 2) at row 16 with an empty window, so that the next
+// symbol cannot complete a sync word: the lane must fall back to the search
+// at row 17. A lane whose write met its own symbol is set again in the next
+// round.
+
+task automatic run_frame_loss();
+  logic [31:0] data;
+  logic [31:0] written[8];
+  logic [11:0] addrs[$];
+  logic [31:0] values[$];
+  logic [31:0] states[$];
+  logic [7:0] armed;
+  logic [7:0] checked;
+  realtime start;
+  for (int channel = 0; channel < 8; channel++) tune(channel, SOURCE_G16, 0, 311 + 1189 * channel);
+  power_on(1000.0);
+  reg_read(REG_ID, data);
+  check(data == ID_VALUE, $sformatf("ID reads %08h", data));
+  reg_write(REG_GUARD, 32'd0);
+  reg_write(REG_GAIN, 32'd0);
+  reg_write(REG_CHAN_EN, 32'hFF);
+  start = $realtime;
+  while (lock != 8'hFF && $realtime - start < 20_000_000.0) #1000.0;
+  check(lock == 8'hFF, $sformatf("frame loss: lock %b after %0.0f us", lock, ($realtime - start) / 1000.0));
+  if (lock != 8'hFF) return;
+  $display("%0t ns: frame loss: all channels locked after %0.0f us", $time, ($realtime - start) / 1000.0);
+
+  checked = 8'd0;
+  for (int round = 0; round < 4 && checked != 8'hFF; round++) begin
+    addrs = {};
+    values = {};
+    for (int lane = 0; lane < 8; lane++) begin
+      if (checked[lane]) continue;
+      written[lane] = frame_state(16, 1 + lane % 2, int'(lane[1]), 1'b0, 16'h0000);
+      addrs.push_back(REG_FRAME_STATE + 12'(lane));
+      values.push_back(written[lane]);
+    end
+    reg_write_burst(addrs, values);
+    reg_read_burst(addrs, states);
+    armed = 8'd0;
+    foreach (addrs[index]) begin
+      int lane;
+      lane = addrs[index] - REG_FRAME_STATE;
+      armed[lane] = states[index] == written[lane];
+    end
+
+    // one symbol of every channel, and a little more
+    wait_us(1.25 * real'(stream_symbol[SOURCE_G16]) * 8.0 * s_clk_period / 1000.0);
+    reg_read_burst(addrs, states);
+    foreach (addrs[index]) begin
+      int lane;
+      lane = addrs[index] - REG_FRAME_STATE;
+      if (!armed[lane]) continue;
+      checked[lane] = 1'b1;
+      $display("%0t ns: frame loss: lane %0d frame state %08h after %08h", $time, lane, states[index],
+               written[lane]);
+      check(states[index][9:8] == 2'd0 && states[index][7:0] >= 8'd17 && states[index][7:0] <= 8'd18,
+            $sformatf("frame loss: lane %0d frame state %08h after a broken sync word, expected search at row 17",
+                      lane, states[index]));
+      check(states[index][31:18] == 14'd0,
+            $sformatf("frame loss: lane %0d window %04h, expected at most two new bits", lane, states[index][31:16]));
+    end
+  end
+  check(checked == 8'hFF, $sformatf("frame loss: lanes %b could not be set between two symbols", ~checked));
+  check(lock == 8'hFF, $sformatf("frame loss: lock %b at the end", lock));
+endtask
+
+// A constant input repeats with any period, so the guard correlation C of
+// either capture equals the power of its window, and 4 mag(C) > 3 power
+// holds: no channel may restart acquisition, so its state never falls back
+// before it reaches the integer-offset search, which the RTL does 4.7 ms
+// after the enable. The level, 4 + 2j turned by a multiple of 90 degrees,
+// keeps the power small, so that a few of its low bits decide the test. A
+// constant carries no pilots, so no channel may lock.
+localparam real CONSTANT_SEARCH_US = 6000.0;
+localparam real CONSTANT_END_US = 7000.0;
+
+task automatic run_constant_input();
+  logic [11:0] addrs[$];
+  logic [31:0] states[$];
+  int highest[8];
+  logic [7:0] searched;
+  realtime start;
+  for (int channel = 0; channel < 8; channel++) begin
+    case (channel % 4)
+      0: constant_word[channel] = {10'sd4, 10'sd2};
+      1: constant_word[channel] = {-10'sd2, 10'sd4};
+      2: constant_word[channel] = {-10'sd4, -10'sd2};
+      default: constant_word[channel] = {10'sd2, -10'sd4};
+    endcase
+    tune(channel, SOURCE_CONSTANT, 0, 0);
+    addrs.push_back(REG_CHAN_STATUS + 12'(channel));
+    highest[channel] = 0;
+  end
+  power_on(1000.0);
+  lock_seen = 8'd0;
+  reg_write(REG_CHAN_EN, 32'hFF);
+  start = $realtime;
+  searched = 8'd0;
+  while ($realtime - start < CONSTANT_END_US * 1000.0) begin
+    reg_read_burst(addrs, states);
+    foreach (states[channel]) begin
+      if (searched[channel]) continue;
+      check(states[channel] >= highest[channel],
+            $sformatf("constant input: channel %0d fell back from state %0d to %0d after %0.0f us", channel,
+                      highest[channel], states[channel], ($realtime - start) / 1000.0));
+      highest[channel] = states[channel];
+      if (states[channel] >= STATE_SRCH) begin
+        searched[channel] = 1'b1;
+        $display("%0t ns: constant input: channel %0d in state %0d after %0.0f us", $time, channel,
+                 states[channel], ($realtime - start) / 1000.0);
+        check($realtime - start <= CONSTANT_SEARCH_US * 1000.0,
+              $sformatf("constant input: channel %0d reached the search only after %0.0f us", channel,
+                        ($realtime - start) / 1000.0));
+      end
+    end
+  end
+  check(searched == 8'hFF, $sformatf("constant input: channels %b never reached the search", ~searched));
+  check(lock_seen == 8'd0, $sformatf("constant input: lock pins %b rose", lock_seen));
+endtask

@@ -138,6 +138,7 @@ module vimba_tb;
   localparam int SOURCE_G16 = 0;
   localparam int SOURCE_G128 = 1;
   localparam int SOURCE_PERIODIC = 2;
+  localparam int SOURCE_CONSTANT = 3;
   localparam int PERIODIC_DEPTH = 2048;
 
   logic [19:0] stream_g16[STREAM_DEPTH];
@@ -145,10 +146,11 @@ module vimba_tb;
   logic [19:0] stream_periodic[PERIODIC_DEPTH];
   logic [31:0] periodic_expect[3];
   logic [31:0] stream_info[8];
-  int stream_length[3];
-  int stream_symbol[3];
-  int stream_symbols[3];
-  logic [7:0] stream_tmcc[3];
+  int stream_length[4];
+  int stream_symbol[4];
+  int stream_symbols[4];
+  logic [7:0] stream_tmcc[4];
+  logic [19:0] constant_word[8];
 
   initial begin
     $readmemh("tests/cases/stream_g16.hex", stream_g16);
@@ -166,6 +168,10 @@ module vimba_tb;
     stream_symbol[SOURCE_PERIODIC] = periodic_expect[0];
     stream_symbols[SOURCE_PERIODIC] = 1;
     stream_tmcc[SOURCE_PERIODIC] = 8'd0;
+    stream_length[SOURCE_CONSTANT] = 1;
+    stream_symbol[SOURCE_CONSTANT] = 1;
+    stream_symbols[SOURCE_CONSTANT] = 1;
+    stream_tmcc[SOURCE_CONSTANT] = 8'd0;
   end
 
   // tuner settings of each channel: source, start in the stream, offset word,
@@ -204,6 +210,7 @@ module vimba_tb;
     case (source)
       SOURCE_G16: word = stream_g16[position];
       SOURCE_G128: word = stream_g128[position];
+      SOURCE_CONSTANT: word = constant_word[channel];
       default: word = stream_periodic[position];
     endcase
     i_in = real'(sample_10(word[19:10]));
@@ -280,6 +287,11 @@ module vimba_tb;
   bit status_phase_known = 1'b0;
   logic [7:0] lock_fell = 8'd0;
   realtime lock_rose[8];
+
+  // lock pins seen high since a run last cleared it
+  logic [7:0] lock_seen = 8'd0;
+
+  always @(lock) lock_seen = lock_seen | lock;
 
   // woken by the pins rather than by every clk edge; pins that settle in
   // several steps of one edge count as one change
@@ -459,6 +471,9 @@ module vimba_tb;
       "decoder": watchdog_us = 10000.0;
       "estimate": watchdog_us = 12000.0;
       "test_mode": watchdog_us = 2000.0;
+      "test_mode_access": watchdog_us = 3000.0;
+      "frame_loss": watchdog_us = 40000.0;
+      "constant_input": watchdog_us = 9000.0;
       default: watchdog_us = 1000.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -478,7 +493,8 @@ module vimba_tb;
     #0.5;
     $display("test %s, clk %0.3f ns, s_clk %0.1f ns, ring_clk %0.1f ns", test_name, clk_period, s_clk_period,
              RING_PERIOD_NS);
-    if (!(test_name inside {"workload", "resets", "ring", "mbist", "decoder", "estimate", "test_mode"})) begin
+    if (!(test_name inside {"workload", "resets", "ring", "mbist", "decoder", "estimate", "test_mode",
+                            "test_mode_access", "frame_loss", "constant_input"})) begin
       check(1'b0, $sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -536,6 +552,30 @@ module vimba_tb;
     #1.0;
     if (test_name == "test_mode") begin
       run_test_mode();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1.0;
+    if (test_name == "test_mode_access") begin
+      run_test_mode_access();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1.0;
+    if (test_name == "frame_loss") begin
+      run_frame_loss();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1.0;
+    if (test_name == "constant_input") begin
+      run_constant_input();
       finish_bench();
     end
   end
