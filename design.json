@@ -91,7 +91,8 @@
       "+test=test_mode",
       "+test=test_mode_access",
       "+test=frame_loss",
-      "+test=constant_input"
+      "+test=constant_input",
+      "+test=capture_threshold"
     ]
   },
   "spec": "doc/plan.rst",

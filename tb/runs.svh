@@ -1336,3 +1336,70 @@ task automatic run_constant_input();
   check(searched == 8'hFF, $sformatf("constant input: channels %b never reached the search", ~searched));
   check(lock_seen == 8'd0, $sformatf("constant input: lock pins %b rose", lock_seen));
 endtask
+
+// A capture whose strength lies five below the threshold of 4 mag(C)
+// against 3 power. Channel 0 gets a constant of 16 plus a tone of 63/2048
+// cycles per sample, which turns by an odd number of half turns over the
+// 512 samples of the guard distance, so C falls below the power. The tone
+// drops from 11 to 6 between the captures, so that capture 2 has the
+// stronger normalized peak. Its guard start disagrees with capture 1's,
+// which would hold that guard in full, so the result rests on capture 2's
+// strength alone: C = 337 - 20j and power 463 give 1,384 against 1,389,
+// and the channel must restart acquisition without reaching the search.
+// With bit 1 of C's real part set, 1,392 would pass.
+localparam int THRESHOLD_CONSTANT = 16;
+localparam int THRESHOLD_TONE_FIRST = 11;
+localparam int THRESHOLD_TONE_SECOND = 6;
+localparam int THRESHOLD_TONE_STEP = 63;
+localparam real THRESHOLD_END_US = 5000.0;
+localparam int STATE_WAIT2 = 4;
+
+// the enable reaches the channel at sample 7, capture 1 takes samples 7 to
+// 2,054 and capture 2 starts at 2,647; the front-end model gives the same
+// C and power for an enable anywhere in samples 0 to 199
+localparam longint THRESHOLD_SWITCH = 2350;
+
+function automatic logic [19:0] threshold_sample(input int channel, input longint n);
+  real angle;
+  int amplitude;
+  int i;
+  int q;
+  if (channel != 0) return 20'd0;
+  amplitude = n < THRESHOLD_SWITCH ? THRESHOLD_TONE_FIRST : THRESHOLD_TONE_SECOND;
+  angle = 2.0 * 3.141592653589793 * real'((longint'(THRESHOLD_TONE_STEP) * n) % 2048) / 2048.0;
+  i = THRESHOLD_CONSTANT + $rtoi($floor(real'(amplitude) * $cos(angle) + 0.5));
+  q = $rtoi($floor(real'(amplitude) * $sin(angle) + 0.5));
+  return {10'(i), 10'(q)};
+endfunction
+
+task automatic run_capture_threshold();
+  logic [31:0] state;
+  int highest;
+  bit restarted;
+  realtime start;
+  for (int channel = 0; channel < 8; channel++) tune(channel, SOURCE_THRESHOLD, 0, 0);
+  power_on(1000.0);
+  reg_write(REG_CHAN_EN, 32'h1);
+  start = $realtime;
+  highest = 0;
+  restarted = 1'b0;
+
+  // channel state until the restart
+  while (!restarted && $realtime - start < THRESHOLD_END_US * 1000.0) begin
+    reg_read(REG_CHAN_STATUS, state);
+    if (state >= STATE_SRCH) begin
+      check(1'b0, $sformatf("capture threshold: channel 0 took a weak capture 2, state %0d after %0.0f us", state,
+                            ($realtime - start) / 1000.0));
+      return;
+    end
+    restarted = highest == STATE_WAIT2 && state < STATE_WAIT2;
+    if (state > highest) highest = state;
+    wait_us(20.0);
+  end
+  check(restarted, $sformatf("capture threshold: channel 0 in state %0d after %0.0f us, expected a restart",
+                             state, ($realtime - start) / 1000.0));
+  if (restarted) begin
+    $display("%0t ns: capture threshold: channel 0 restarted acquisition after %0.0f us", $time,
+             ($realtime - start) / 1000.0);
+  end
+endtask

@@ -139,6 +139,7 @@ module vimba_tb;
   localparam int SOURCE_G128 = 1;
   localparam int SOURCE_PERIODIC = 2;
   localparam int SOURCE_CONSTANT = 3;
+  localparam int SOURCE_THRESHOLD = 4;
   localparam int PERIODIC_DEPTH = 2048;
 
   logic [19:0] stream_g16[STREAM_DEPTH];
@@ -146,10 +147,10 @@ module vimba_tb;
   logic [19:0] stream_periodic[PERIODIC_DEPTH];
   logic [31:0] periodic_expect[3];
   logic [31:0] stream_info[8];
-  int stream_length[4];
-  int stream_symbol[4];
-  int stream_symbols[4];
-  logic [7:0] stream_tmcc[4];
+  int stream_length[5];
+  int stream_symbol[5];
+  int stream_symbols[5];
+  logic [7:0] stream_tmcc[5];
   logic [19:0] constant_word[8];
 
   initial begin
@@ -172,6 +173,10 @@ module vimba_tb;
     stream_symbol[SOURCE_CONSTANT] = 1;
     stream_symbols[SOURCE_CONSTANT] = 1;
     stream_tmcc[SOURCE_CONSTANT] = 8'd0;
+    stream_length[SOURCE_THRESHOLD] = 1;
+    stream_symbol[SOURCE_THRESHOLD] = 1;
+    stream_symbols[SOURCE_THRESHOLD] = 1;
+    stream_tmcc[SOURCE_THRESHOLD] = 8'd0;
   end
 
   // tuner settings of each channel: source, start in the stream, offset word,
@@ -211,6 +216,7 @@ module vimba_tb;
       SOURCE_G16: word = stream_g16[position];
       SOURCE_G128: word = stream_g128[position];
       SOURCE_CONSTANT: word = constant_word[channel];
+      SOURCE_THRESHOLD: word = threshold_sample(channel, n);
       default: word = stream_periodic[position];
     endcase
     i_in = real'(sample_10(word[19:10]));
@@ -474,6 +480,7 @@ module vimba_tb;
       "test_mode_access": watchdog_us = 3000.0;
       "frame_loss": watchdog_us = 40000.0;
       "constant_input": watchdog_us = 9000.0;
+      "capture_threshold": watchdog_us = 6000.0;
       default: watchdog_us = 1000.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -494,7 +501,7 @@ module vimba_tb;
     $display("test %s, clk %0.3f ns, s_clk %0.1f ns, ring_clk %0.1f ns", test_name, clk_period, s_clk_period,
              RING_PERIOD_NS);
     if (!(test_name inside {"workload", "resets", "ring", "mbist", "decoder", "estimate", "test_mode",
-                            "test_mode_access", "frame_loss", "constant_input"})) begin
+                            "test_mode_access", "frame_loss", "constant_input", "capture_threshold"})) begin
       check(1'b0, $sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -576,6 +583,14 @@ module vimba_tb;
     #1.0;
     if (test_name == "constant_input") begin
       run_constant_input();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1.0;
+    if (test_name == "capture_threshold") begin
+      run_capture_threshold();
       finish_bench();
     end
   end
