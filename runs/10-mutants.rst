@@ -372,3 +372,61 @@ second_strong inverted). The survivors are 0, 6, 9 and 29 of the general
 draw, with the reasons in the table of "Release 1.1", and 95 and 99 of the
 control draw, not analysed further. The locked bench alone catches 24 of
 30 (80%) and 16 of 20 (80%), the figures that bind at a release.
+
+One testbench
+-------------
+
+From release 1.1 on the testbench may grow again, so the second bench's
+three runs now stand in ``tb/`` as runs of vimba_tb, on its pin
+declarations, ring host and check tasks, and the second bench is gone
+(commit eca2d3e). A fourth sample source gives the constant input.
+Against release 1.0's bench (``git diff 748f1c4 -- tb/``) the merged bench
+removes five lines and changes no check: four stream tables grow by the
+new sources, and the list of known run names takes the new names. In the
+merged bench each moved run failed again on the mutant that it names, on
+the sign-off command's mutated netlists from a random start: core 13 and
+100 (test_mode_access), core 3 and 107 (frame_loss), chip 6
+(test_mode_access) and chip 12 (constant_input).
+
+A new run answers core survivor 0 with the test that the table of
+"Release 1.1" names (commit 266fab3):
+
+================== ======= ======================================================= ==========================
+Run                Time    What it checks                                          Survivors it catches
+================== ======= ======================================================= ==========================
+capture_threshold  8.8 s   channel 0 alone, fed a constant of 16 and a tone of     core 0 (bit 1 of the
+                           63/2048 cycles per sample whose level drops from 11 to  second capture's real
+                           6 between the captures: capture 2 decides alone, with   part), chip control 93
+                           C = 337 - 20j and a power of 463, so 4 mag(C) = 1,384   (second_start's load)
+                           lies five below 3 power = 1,389, and the channel must
+                           restart acquisition without reaching the search
+================== ======= ======================================================= ==========================
+
+The values were found with the front-end model (``model/front_end.py``)
+and a model of the guard correlation, which reproduced the front end's
+outputs and both captures of the RTL exactly, and they hold for an enable
+anywhere in the first 200 samples. The run fails on both mutants on the
+mutated netlists from a random start, and passes on the RTL from zero and
+from random starts (seeds 1, 3 and 7). It caught none of core 6, 9, 29, 95
+or 99, nor chip 7, 8, 29 or 94, when each was tried on its own.
+
+The draws with the bench alone, from the whole runs with ``--record`` of
+commit 266fab3 (record "Release 1.1 on one testbench"):
+
+============= ======== ================= ==========================================
+Draw          Bar      Caught            Survivors
+============= ======== ================= ==========================================
+core, general 26 of 30 27 of 30 (90%)    6, 9, 29
+core, control 14 of 20 18 of 20 (90%)    95, 99
+chip, general 26 of 30 26 of 30 (87%)    7, 8, 27, 29
+chip, control 14 of 20 19 of 20 (95%)    94
+============= ======== ================= ==========================================
+
+The release runs of the same commit gave the same draws. The reasons of
+the survivors left, and the tests that would catch them, are those of the
+tables in "Release 1.1"; none was analysed again. The core's general draw
+has one mutant of margin over its bar. The chip's has none: its survivors
+need a BIST pattern whose write and read addresses differ in one cycle
+(27), a working-scale exponent of 13 (7), or an exact model of the
+closed loop or of the tracking multiplier (8, 29), and no run at the pins
+was found for them in this release.

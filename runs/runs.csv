@@ -38,3 +38,5 @@ core-27-reset-opened-gates,1.1 RTL with every clock gate open during reset (71e6
 chip-14-reset-opened-gates,pads and the partition of core-27,detailed route and GDS with fill; whole run SIGNOFF OPEN (mutants; levels),1.298,0.00,1.022,0,0,,signoff-05-reset-opened-gates.rst
 core-27-system-bench,core-27's layout with the second system bench in the sign-off (ef72586),routed with ECOs (not rebuilt); whole run SIGNOFF PASS,0.417,0.00,0.101,0,0,854766,signoff-06-system-bench.rst
 chip-14-system-bench,chip-14's layout with the second system bench in the sign-off (ef72586),detailed route and GDS with fill (not rebuilt); whole run SIGNOFF PASS,1.298,0.00,1.022,0,0,,signoff-06-system-bench.rst
+core-27-one-bench,core-27's layout with the testbench of 266fab3 (eleven runs),routed with ECOs (not rebuilt); whole run and release run SIGNOFF PASS,0.417,0.00,0.101,0,0,854766,signoff-07-release-1.1.rst
+chip-14-one-bench,chip-14's layout with the testbench of 266fab3 (eleven runs),detailed route and GDS with fill (not rebuilt); whole run and release run SIGNOFF PASS,1.298,0.00,1.022,0,0,,signoff-07-release-1.1.rst
