@@ -175,7 +175,9 @@ and shifts 56 N bits for a chain of N chips.
 ========== ====== =====================================================
 Signal     Dir    Timing at the pad, against the rising edge of ring_clk
 ========== ====== =====================================================
-ring_clk   in     10 MHz (100 ns), may run continuously
+ring_clk   in     10 MHz (100 ns), may run continuously or stop at
+                  either level between or within frames, cycles
+                  counted in rising edges
 ring_frame in     changes 0 to 50 ns after the edge
 ring_in    in     changes 0 to 50 ns after the edge
 ring_out   out    changes at most 50 ns after the edge, into 10 pF
@@ -219,11 +221,11 @@ scan      1          1 while shifting
 In function both pins must be tied low on the board. In scan the four
 chains shift on clk at 25 MHz (40 ns). scan_in[3:0] change 0 to 16 ns
 after the rising edge of clk. scan_out[3:0] leave 16 ns of the cycle to
-the tester, so they are valid into 10 pF within 24 ns of the edge. In the
-capture cycle the other inputs change 0 to 16 ns after the edge, except
-s_data[9:0] and s_strobe, which must be stable by 8 ns because the sample
-interface also captures on the falling edge of clk. s_clk and ring_clk are
-not used in scan and may be held at either level.
+the tester, so they are valid into 10 pF within 24 ns of the edge. In shift
+and in capture the other inputs change 0 to 16 ns after the edge, except
+rst_n, s_data[9:0] and s_strobe, which change 0 to 8 ns after the edge
+because they reach flops that capture on the falling edge of clk. s_clk
+and ring_clk are not used in scan and may be held at either level.
 
 The partition's Liberty views describe its functional clocking. In scan its
 sample and ring domains run on clk through the clock muxes, which a single

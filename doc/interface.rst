@@ -92,7 +92,9 @@ be shifted out during the next frame.
 
 The host must hold ring_frame low for at least three ring_clk cycles after
 rst_n is released before its first frame, and for at least 16 ring_clk
-cycles between frames. ring_clk may run continuously.
+cycles between frames. ring_clk may run continuously, and it may also
+stop at either level, between frames or within a frame. The ring_clk cycle
+counts in this chapter are of its rising edges.
 
 Command word
 ~~~~~~~~~~~~
@@ -144,8 +146,10 @@ again when a datapath reset ends.
 ======== ============== ====== ============ ==========================================
 Address  Name           Access Reset        Fields
 ======== ============== ====== ============ ==========================================
-0x000    ID             RO     0x5645_0108  identification: 0x5645, version 1,
-                                            channel count in bits 7:0
+0x000    ID             RO     0x5645_0100  identification: 0x5645, version 1,
+                               + CHANNELS   channel count (the parameter CHANNELS
+                                            of vimba_core) in bits 7:0, so
+                                            0x5645_0108 at eight channels
 0x001    CONTROL        RW     0x0000_0000  bit 0 DP_RESET: 1 holds the datapath in
                                             reset. bit 1 SAMPLE_RESET: 1 holds the
                                             sample interface in reset
@@ -153,7 +157,10 @@ Address  Name           Access Reset        Fields
                                             channel is held at its reset state
 0x003    GUARD          RW     0x0000_0000  2 bits per channel (channel n in bits
                                             2n+1:2n): 0 G=16, 1 G=32, 2 G=64,
-                                            3 G=128 samples
+                                            3 G=128 samples. A change acts at the
+                                            next sample and does not restart the
+                                            channel. Restart it through CHAN_EN
+                                            after a change
 0x004    GAIN           RW     0x0000_0000  3 bits per channel (channel n in bits
                                             3n+2:3n): front-end output shift
 0x005    IRQ_EN         RW     0x0000_0000  bits 7:0: alert interrupt enable per

@@ -106,7 +106,8 @@ slip. A slip replaces a pending slip.
 chan_en[n] = 0 holds channel n at reset: cnt = 0, no slip pending, no
 acquisition, not aligned and not armed, both halves free. Its samples and
 commands have no effect. A change of a channel's guard takes
-effect at the next sample and breaks the symbol in progress.
+effect at the next sample and breaks the symbol in progress, but does not
+restart the channel, whose tracking goes on from the window it had.
 
 The model in model/capture.py gives the writes, flags and overrun pulses
 of a channel for a sequence of commands and samples in this order.

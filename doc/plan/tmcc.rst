@@ -50,8 +50,10 @@ issued, or with the data two cycles after the read is issued.
 A FRAME_STATE write replaces POSITION, SYNC, EXPECT and WINDOW. When it
 meets a TMCC update of any channel it is executed one cycle later. Bit 11 of
 a write also queues a decode of the lane. Decode requests are kept per lane
-and started lowest lane first whenever the decoder is idle. A FRAME_STATE
-read returns bit 11 as 0.
+and started lowest lane first whenever the decoder is idle. A decode request
+of a disabled channel, or of a channel at or above CHANNELS, still runs and
+updates its CHAN_DECODE, but does not set its alert, because a low chan_en
+wins over alert_set. A FRAME_STATE read returns bit 11 as 0.
 
 Decoder
 ^^^^^^^

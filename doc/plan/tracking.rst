@@ -191,9 +191,11 @@ removal folds every product into the right half plane, noise alone gives
 about 0.68 on average. It passes this test in about 28 % of symbols and
 both tests in about 16 %, so four good symbols in a row come from noise
 about once in 1,500 tries. An all-zero input never passes. A channel locks after 4 good symbols in a row and loses lock after 8 symbols
-in a row that are not good. A channel that has tracked 16 symbols without
-lock, since the end of acquisition or since it lost lock, restarts
-acquisition. A restart also follows a rising chan_en, sample_restart (every
+in a row that are not good. A channel restarts acquisition when it has
+tracked 16 symbols without lock since the end of acquisition or since it
+lost lock, counted over the symbols tracked in TRACK, so the symbol whose
+update loses lock is not one of them.
+A restart also follows a rising chan_en, sample_restart (every
 enabled channel) and wd_restart[n]. While chan_en[n] is low the channel is
 held in state 0.
 
