@@ -89,7 +89,6 @@
       "+test=decoder",
       "+test=estimate",
       "+test=test_mode",
-      "+test=test_mode_access",
       "+test=frame_loss",
       "+test=constant_input",
       "+test=capture_threshold"

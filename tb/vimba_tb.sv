@@ -476,8 +476,7 @@ module vimba_tb;
       "ring": watchdog_us = 5000.0;
       "decoder": watchdog_us = 10000.0;
       "estimate": watchdog_us = 12000.0;
-      "test_mode": watchdog_us = 2000.0;
-      "test_mode_access": watchdog_us = 3000.0;
+      "test_mode": watchdog_us = 5000.0;
       "frame_loss": watchdog_us = 40000.0;
       "constant_input": watchdog_us = 9000.0;
       "capture_threshold": watchdog_us = 6000.0;
@@ -501,7 +500,7 @@ module vimba_tb;
     $display("test %s, clk %0.3f ns, s_clk %0.1f ns, ring_clk %0.1f ns", test_name, clk_period, s_clk_period,
              RING_PERIOD_NS);
     if (!(test_name inside {"workload", "resets", "ring", "mbist", "decoder", "estimate", "test_mode",
-                            "test_mode_access", "frame_loss", "constant_input", "capture_threshold"})) begin
+                            "frame_loss", "constant_input", "capture_threshold"})) begin
       check(1'b0, $sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -559,13 +558,6 @@ module vimba_tb;
     #1.0;
     if (test_name == "test_mode") begin
       run_test_mode();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    #1.0;
-    if (test_name == "test_mode_access") begin
       run_test_mode_access();
       finish_bench();
     end
