@@ -91,7 +91,8 @@
       "+test=test_mode",
       "+test=frame_loss",
       "+test=constant_input",
-      "+test=capture_threshold"
+      "+test=capture_threshold",
+      "+test=zero_dropout"
     ]
   },
   "spec": "doc/plan.rst",

@@ -82,8 +82,11 @@ def normalize(x, y):
 
 
 def cordic(x, y):
-    """Returns (angle, xn, yn): angle in 65,536 units a turn, (xn, yn) the 12-bit normalized input."""
+    """Returns (angle, xn, yn): angle in 65,536 units a turn, (xn, yn) the 12-bit normalized input.
+    The zero vector has no angle and gives 0."""
     xn, yn = normalize(x, y)
+    if xn == 0 and yn == 0:
+        return 0, xn, yn
     x, y = xn << 6, yn << 6
     z = 0
     if x < 0:

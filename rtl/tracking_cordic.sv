@@ -27,6 +27,7 @@ module tracking_cordic (
   logic signed [20:0] x;
   logic signed [20:0] y;
   logic [3:0]         step;
+  logic               zero;
 
   logic               fits;
   logic signed [20:0] x_start;
@@ -130,23 +131,29 @@ module tracking_cordic (
     end
   end
 
-  // start in the right half plane, then one rotation a cycle
+  // start in the right half plane, then one rotation a cycle. The zero
+  // vector has no angle, and it gives 0 instead of the sum of the steps.
   always_ff @(posedge rotate_clk or negedge rst_n) begin
     if (!rst_n) begin
       x <= '0;
       y <= '0;
+      zero <= 1'b0;
       angle <= '0;
     end else if (state == ROTATE) begin
       x <= x + (y_shifted ^ {21{y[20]}}) + 21'(y[20]);
       y <= y + (x_shifted ^ {21{!y[20]}}) + 21'(!y[20]);
-      angle <= angle + (ATAN[step] ^ {16{y[20]}}) + 16'(y[20]);
+      if (!zero) begin
+        angle <= angle + (ATAN[step] ^ {16{y[20]}}) + 16'(y[20]);
+      end
     end else if (x_wide[11]) begin
       x <= -x_start;
       y <= -y_start;
+      zero <= 1'b0;
       angle <= 16'h8000;
     end else begin
       x <= x_start;
       y <= y_start;
+      zero <= (x_wide[11:0] == 12'd0) && (y_wide[11:0] == 12'd0);
       angle <= 16'd0;
     end
   end

@@ -1403,3 +1403,73 @@ task automatic run_capture_threshold();
              ($realtime - start) / 1000.0);
   end
 endtask
+
+// Every locked channel gets six whole symbols of all-zero samples at its own
+// symbol timing, and then the segment again. The six updates and the first
+// one after them, whose previous copy is zero, have all-zero products, so
+// seven symbols are not good and lock holds. A zero vector has no angle, and
+// neither loop may move on it. Each channel is read half a symbol after its
+// first symbol back, before an eighth update can drop its lock, and a channel
+// in LOCK must then lie within a quarter carrier spacing of its offset. Near
+// half a spacing the phase turns by half a turn per symbol, which the sign
+// removal cannot tell from none, and every differential bit is inverted.
+//
+// The filters carry a few samples of the first symbol back into the last
+// zero window, so the first update after the window sees a small previous
+// copy and can move the word by a few hundredths of a spacing on a correct
+// design.
+
+localparam int DROPOUT_SYMBOLS = 6;
+// 2^24 / 1,024, since a useful part spans 1,024 input samples
+localparam int CARRIER_SPACING = 16384;
+
+task automatic check_after_dropout(input int channel);
+  logic [11:0] addrs[$];
+  logic [31:0] data[$];
+  int error;
+  addrs = '{REG_CHAN_STATUS + 12'(channel), REG_CHAN_FREQ + 12'(channel)};
+  reg_read_burst(addrs, data);
+  error = signed_24(data[1]) - chan_offset[channel];
+  $display("%0t ns: zero dropout: channel %0d state %0d, frequency word %0d, tuner %0d, error %0d (%0.3f spacings)",
+           $time, channel, data[0], signed_24(data[1]), chan_offset[channel], error,
+           real'(error) / real'(CARRIER_SPACING));
+  check(data[0] != STATE_LOCK || (4 * error <= CARRIER_SPACING && 4 * error >= -CARRIER_SPACING),
+        $sformatf("zero dropout: channel %0d in LOCK with frequency word %0d, tuner offset %0d", channel,
+                  signed_24(data[1]), chan_offset[channel]));
+endtask
+
+task automatic run_zero_dropout();
+  logic [7:0] checked;
+  longint length;
+  bit locked;
+  s_clk_base = FAST_S_CLK_NS;
+  s_clk_period = s_clk_base;
+  tune_all(SOURCE_G16, 1733, 57);
+  start_all(8'hFF, 8'h00);
+  wait_lock(8'hFF, 30000.0, "zero dropout", locked);
+  if (!locked) return;
+  check_locked_channels(8'hFF, 0, "zero dropout: before");
+
+  // windows from the next symbol start of each channel
+  length = longint'(stream_symbol[SOURCE_G16]);
+  for (int channel = 0; channel < 8; channel++) begin
+    longint first;
+    first = bus_sample + 1;
+    first += (length - (first + longint'(chan_delay[channel])) % length) % length;
+    chan_zero_from[channel] = first;
+    chan_zero_to[channel] = first + DROPOUT_SYMBOLS * length;
+  end
+
+  // channels in the order of their windows
+  checked = 8'd0;
+  while (checked != 8'hFF) begin
+    int next;
+    next = -1;
+    for (int channel = 0; channel < 8; channel++) begin
+      if (!checked[channel] && (next < 0 || chan_zero_to[channel] < chan_zero_to[next])) next = channel;
+    end
+    while (bus_sample < chan_zero_to[next] + length + length / 2) @(posedge s_clk);
+    check_after_dropout(next);
+    checked[next] = 1'b1;
+  end
+endtask

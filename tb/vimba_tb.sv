@@ -186,6 +186,9 @@ module vimba_tb;
   int chan_offset[8];
   int chan_step[8];
   longint chan_step_from[8];
+  // samples chan_zero_from to chan_zero_to - 1 of a channel are all zero
+  longint chan_zero_from[8] = '{default: 0};
+  longint chan_zero_to[8] = '{default: 0};
 
   function automatic int sample_10(input logic [9:0] value);
     return int'(signed'(value));
@@ -210,6 +213,7 @@ module vimba_tb;
     real i_in;
     real q_in;
     int source;
+    if (n >= chan_zero_from[channel] && n < chan_zero_to[channel]) return 20'd0;
     source = chan_source[channel];
     position = (n + longint'(chan_delay[channel])) % longint'(stream_length[source]);
     case (source)
@@ -480,6 +484,7 @@ module vimba_tb;
       "frame_loss": watchdog_us = 40000.0;
       "constant_input": watchdog_us = 9000.0;
       "capture_threshold": watchdog_us = 6000.0;
+      "zero_dropout": watchdog_us = 42000.0;
       default: watchdog_us = 1000.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -500,7 +505,7 @@ module vimba_tb;
     $display("test %s, clk %0.3f ns, s_clk %0.1f ns, ring_clk %0.1f ns", test_name, clk_period, s_clk_period,
              RING_PERIOD_NS);
     if (!(test_name inside {"workload", "resets", "ring", "mbist", "decoder", "estimate", "test_mode",
-                            "frame_loss", "constant_input", "capture_threshold"})) begin
+                            "frame_loss", "constant_input", "capture_threshold", "zero_dropout"})) begin
       check(1'b0, $sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -583,6 +588,14 @@ module vimba_tb;
     #1.0;
     if (test_name == "capture_threshold") begin
       run_capture_threshold();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1.0;
+    if (test_name == "zero_dropout") begin
+      run_zero_dropout();
       finish_bench();
     end
   end

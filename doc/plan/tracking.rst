@@ -47,7 +47,10 @@ z = -32,768 when xn < 0 (else z = 0), and then runs 14 vectoring steps
 i = 0 to 13: with y >= 0 it sets x += y >>> i, y -= x >>> i, z += a_i, and
 otherwise the opposite. The step angles a_i are 8192, 4836, 2555, 1297, 651,
 326, 163, 81, 41, 20, 10, 5, 3 and 1. z is the angle. The registers are 21
-bits wide, so no step overflows.
+bits wide, so no step overflows. The zero vector (xn = yn = 0) has no
+angle, and the CORDIC gives z = 0 for it. The carrier loop, the timing loop
+and the fractional step of acquisition therefore hold when their vector is
+zero, for example over symbols of an all-zero input.
 
 The magnitude estimate used by the search is
 mag(v) = max(abs(I), abs(Q)) + (min(abs(I), abs(Q)) >> 1), with abs(v) = ~v for negative
