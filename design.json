@@ -92,7 +92,8 @@
       "+test=frame_loss",
       "+test=constant_input",
       "+test=capture_threshold",
-      "+test=zero_dropout"
+      "+test=zero_dropout",
+      "+test=restart_capture"
     ]
   },
   "spec": "doc/plan.rst",

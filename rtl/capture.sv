@@ -3,6 +3,7 @@ module capture (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic [7:0]  chan_en,
+  input  logic [7:0]  chan_restart,
   input  logic [15:0] guard,
   input  logic        fe_valid,
   input  logic [2:0]  fe_channel,
@@ -251,6 +252,11 @@ module capture (
           filling_next = 1'b0;
         end
 
+        // a restart drops the capture in hand before its new request comes
+        if (chan_restart[n]) begin
+          acq_next = ACQ_IDLE;
+        end
+
         if (here_acq) begin
           if (acq_req_restart) begin
             cnt_next       = '0;
@@ -274,7 +280,8 @@ module capture (
       // the state holds between the channel's own events
       vimba_clock_gate u_channel_gate (
         .clk        (clk),
-        .enable     (here_sample || here_release || here_align || here_acq || here_slip || !chan_en[n]),
+        .enable     (here_sample || here_release || here_align || here_acq || here_slip || chan_restart[n]
+                     || !chan_en[n]),
         .rst_n      (rst_n),
         .test_enable(test_mode),
         .clk_gated  (channel_clk)

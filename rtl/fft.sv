@@ -3,6 +3,7 @@ module fft (
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic [7:0]   chan_en,
+  input  logic [7:0]   chan_restart,
   input  logic [15:0]  guard,
   input  logic [7:0]   sym_ready,
   input  logic [7:0]   sym_half,
@@ -41,6 +42,8 @@ module fft (
   logic       job_start;
   logic       job_abort;
   logic       job_corr;
+  logic       corr_drop;
+  logic       corr_done;
   logic [2:0] job_channel;
   logic       job_half;
   logic [1:0] job_guard;
@@ -83,16 +86,18 @@ module fft (
     .rst_n           (rst_n),
     .test_mode       (test_mode),
     .chan_en         (chan_en),
+    .chan_restart    (chan_restart),
     .guard           (guard),
     .sym_ready       (sym_ready),
     .sym_half        (sym_half),
     .acq_ready       (acq_ready),
     .trk_release     (trk_release),
     .write_last      (write_last),
-    .corr_last       (acq_done),
+    .corr_last       (corr_done),
     .job_start       (job_start),
     .job_abort       (job_abort),
     .job_corr        (job_corr),
+    .corr_drop       (corr_drop),
     .job_channel     (job_channel),
     .job_half        (job_half),
     .job_guard       (job_guard),
@@ -105,6 +110,7 @@ module fft (
   assign rel_channel = job_channel;
   assign rel_acq = job_corr;
   assign acq_done_channel = job_channel;
+  assign acq_done = corr_done && !corr_drop;
 
   fft_address u_address (
     .clk           (clk),
@@ -212,7 +218,7 @@ module fft (
     .product_re    (product_re),
     .product_im    (product_im),
     .corr_1     (corr_1),
-    .acq_done   (acq_done),
+    .acq_done   (corr_done),
     .acq_pos    (acq_pos),
     .acq_corr_re(acq_corr_re),
     .acq_corr_im(acq_corr_im),

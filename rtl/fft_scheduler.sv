@@ -3,6 +3,7 @@ module fft_scheduler (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic [7:0]  chan_en,
+  input  logic [7:0]  chan_restart,
   input  logic [15:0] guard,
   input  logic [7:0]  sym_ready,
   input  logic [7:0]  sym_half,
@@ -13,6 +14,7 @@ module fft_scheduler (
   output logic        job_start,
   output logic        job_abort,
   output logic        job_corr,
+  output logic        corr_drop,
   output logic [2:0]  job_channel,
   output logic        job_half,
   output logic [1:0]  job_guard,
@@ -29,11 +31,12 @@ module fft_scheduler (
   logic [2:0] pick;
   logic [2:0] next_channel;
   logic       job_clk;
+  logic       corr_restarted;
 
   // round robin after the channel served last
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      candidate[n] = chan_en[n] & (acq_ready[n] | (sym_ready[n] & ~banks_busy));
+      candidate[n] = chan_en[n] & ~chan_restart[n] & (acq_ready[n] | (sym_ready[n] & ~banks_busy));
     end
 
     found = 1'b0;
@@ -81,6 +84,7 @@ module fft_scheduler (
       fft_start <= 1'b0;
       fft_done <= 1'b0;
       fft_done_channel <= 3'd0;
+      corr_restarted <= 1'b0;
     end else begin
       job_start <= 1'b0;
       job_abort <= 1'b0;
@@ -94,7 +98,7 @@ module fft_scheduler (
           job_start <= 1'b1;
           fft_start <= ~acq_ready[pick];
         end
-      end else if (!chan_en[job_channel]) begin
+      end else if (!chan_en[job_channel] || (job_corr && chan_restart[job_channel])) begin
         running <= 1'b0;
         job_abort <= 1'b1;
       end else if (write_last) begin
@@ -105,6 +109,12 @@ module fft_scheduler (
         running <= 1'b0;
       end
 
+      if (job_start) begin
+        corr_restarted <= 1'b0;
+      end else if (running && job_corr && chan_restart[job_channel]) begin
+        corr_restarted <= 1'b1;
+      end
+
       // bank ownership between fft_done and trk_release
       if (running && chan_en[job_channel] && write_last) begin
         banks_busy <= 1'b1;
@@ -113,5 +123,9 @@ module fft_scheduler (
       end
     end
   end
+
+  // the correlator's pipeline can still end an abandoned job in the two
+  // cycles after the abort, and that result belongs to the old capture
+  assign corr_drop = job_corr && (chan_restart[job_channel] || corr_restarted);
 
 endmodule

@@ -734,7 +734,7 @@ module tracking (
         fft_pending <= 1'b0;
       end
       if (acq_done) begin
-        acq_pending <= 1'b1;
+        acq_pending <= !restart[acq_done_channel];
       end else if (phase == IDLE || restart[acq_channel]) begin
         acq_pending <= 1'b0;
       end

@@ -1473,3 +1473,138 @@ task automatic run_zero_dropout();
     checked[next] = 1'b1;
   end
 endtask
+
+// A restart while the correlation of a capture runs must drop that capture,
+// so that capture 1 of the new acquisition holds only samples taken after
+// the restart. Channel 0 is enabled alone at G = 16 on the clean stream, and
+// each case restarts it from the pins: SAMPLE_RESET in the correlation of
+// capture 1, SAMPLE_RESET in the correlation of capture 2, and a stop of
+// s_clk, whose gap the sample interface takes as a restart, in the
+// correlation of capture 1. The channel must stay in ACQ1 or WAIT1 until a
+// whole capture of new samples has come in, and then go on to capture 2.
+
+// Bus samples from the end of the enable frame (sample E) to the start of
+// the restart frame, or to the s_clk stop. The enable reaches the channel
+// in sample E, capture 1 takes E + 1 to E + 2,048 and capture 2 E + 2,641
+// to E + 4,688, and each correlation ends about nine samples after the last
+// sample of its capture. The restart frame then ends about 4.5 us before
+// that end, and the gap of the stop is taken 3.9 us into the correlation.
+// These hold only for this run's stream, delay and s_clk, and must be found
+// again from a simulation that shows acq_done if any of them changes.
+localparam longint RESTART_FIRST_SAMPLE = 2047;
+localparam longint RESTART_SECOND_SAMPLE = 4687;
+localparam longint RESTART_STOP_SAMPLE = 2052;
+localparam real RESTART_STOP_US = 2.0;
+
+// a capture of 1,024 samples after the decimation by two, and a limit
+// that leaves room for its correlation and the state reads
+localparam longint RESTART_CAPTURE_SAMPLES = 2048;
+localparam longint RESTART_LATE_SAMPLES = 2300;
+
+// power-on and enable of channel 0 at one phase of the sample bus, so
+// that every case sees the same capture timing
+task automatic enable_alone(output longint enabled);
+  logic [55:0] response;
+  do @(posedge s_clk);
+  while (bus_slot != 4);
+  power_on(1000.0);
+  ring_xfer(ring_word(OP_WRITE, REG_CHAN_EN, 32'h1), response);
+  enabled = bus_sample;
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_CHAN_EN, "restart capture: enable");
+endtask
+
+task automatic wait_bus_sample(input longint sample);
+  do @(posedge s_clk);
+  while (bus_sample < sample || bus_slot != 0);
+endtask
+
+// The channel may leave capture 1 only once a whole capture of samples has
+// come in since resumed, and it must then be in capture 2. A state read
+// counts the samples up to the end of its response frame, which lies after
+// the read was taken.
+task automatic check_new_capture(input longint resumed, input string what);
+  logic [31:0] state;
+  longint samples;
+  do begin
+    reg_read(REG_CHAN_STATUS, state);
+    samples = bus_sample - resumed;
+  end while ((state == STATE_ACQ1 || state == STATE_WAIT1) && samples < RESTART_LATE_SAMPLES);
+  $display("%0t ns: %s: channel 0 in state %0d after %0d new samples", $time, what, state, samples);
+  check(samples >= RESTART_CAPTURE_SAMPLES,
+        $sformatf("%s: channel 0 left capture 1 for state %0d after only %0d new samples", what, state, samples));
+  check(state > STATE_WAIT1 && state <= STATE_WAIT2,
+        $sformatf("%s: channel 0 in state %0d after %0d new samples, expected capture 2", what, state, samples));
+endtask
+
+task automatic restart_by_sample_reset(input longint offset, input int waiting, input string what);
+  logic [55:0] response;
+  longint enabled;
+  longint resumed;
+  enable_alone(enabled);
+  wait_bus_sample(enabled + offset - 20);
+  reg_expect(REG_CHAN_STATUS, 32'hFFFF_FFFF, waiting, $sformatf("%s: state before the restart", what));
+
+  // SAMPLE_RESET for about 20 us, with the state and STICKY read in it
+  wait_bus_sample(enabled + offset);
+  ring_xfer(ring_word(OP_WRITE, REG_CONTROL, 32'h2), response);
+  ring_xfer(ring_word(OP_READ, REG_CHAN_STATUS, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_CONTROL, what);
+  ring_xfer(ring_word(OP_READ, REG_STICKY, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_CHAN_STATUS, what);
+  check(response[39:8] == STATE_ACQ1 || response[39:8] == STATE_WAIT1,
+        $sformatf("%s: channel 0 in state %0d in the sample reset", what, response[39:8]));
+  ring_xfer(ring_word(OP_WRITE, REG_CONTROL, 32'h0), response);
+  resumed = bus_sample;
+  ring_expect_response(response, STATUS_DONE, REG_STICKY, what);
+  check(response[39:8] == 32'h1, $sformatf("%s: STICKY reads %08h in the sample reset", what, response[39:8]));
+  ring_xfer(ring_word(OP_NOP, 12'h000, 32'd0), response);
+  ring_expect_response(response, STATUS_DONE, REG_CONTROL, what);
+
+  // SAMPLE_LOSS from the gap
+  check(irq == 1'b1, $sformatf("%s: irq low after the sample reset", what));
+  reg_write(REG_STICKY, 32'h1);
+  wait_us(2.0);
+  check(irq == 1'b0, $sformatf("%s: irq high after SAMPLE_LOSS was cleared", what));
+
+  check_new_capture(resumed, what);
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, $sformatf("%s: STICKY at the end", what));
+endtask
+
+task automatic restart_by_stop(input longint offset, input string what);
+  logic [31:0] data;
+  longint enabled;
+  longint resumed;
+  longint stopped;
+  enable_alone(enabled);
+  wait_bus_sample(enabled + offset - 20);
+  reg_expect(REG_CHAN_STATUS, 32'hFFFF_FFFF, STATE_WAIT1, $sformatf("%s: state before the stop", what));
+
+  // the real time of the stop is skipped in the stream
+  wait_bus_sample(enabled + offset);
+  @(negedge s_clk);
+  s_clk_running = 1'b0;
+  stopped = clk_cycles();
+  wait_us(RESTART_STOP_US);
+  bus_sample += longint'(real'(clk_cycles() - stopped) * clk_step / (8.0 * s_clk_period));
+  resumed = bus_sample;
+  s_clk_running = 1'b1;
+  reg_read(REG_CHAN_STATUS, data);
+  check(data == STATE_ACQ1 || data == STATE_WAIT1,
+        $sformatf("%s: channel 0 in state %0d after the stop", what, data));
+
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'h1, $sformatf("%s: STICKY after the stop", what));
+  reg_write(REG_STICKY, 32'h1);
+  wait_us(2.0);
+  check(irq == 1'b0, $sformatf("%s: irq high after SAMPLE_LOSS was cleared", what));
+
+  check_new_capture(resumed, what);
+  reg_expect(REG_STICKY, 32'hFFFF_FFFF, 32'd0, $sformatf("%s: STICKY at the end", what));
+endtask
+
+task automatic run_restart_capture();
+  tune(0, SOURCE_G16, 0, 0);
+  restart_by_sample_reset(RESTART_FIRST_SAMPLE, STATE_WAIT1, "restart capture: sample reset in capture 1");
+  restart_by_sample_reset(RESTART_SECOND_SAMPLE, STATE_WAIT2, "restart capture: sample reset in capture 2");
+  restart_by_stop(RESTART_STOP_SAMPLE, "restart capture: s_clk stop");
+endtask

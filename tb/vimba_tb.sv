@@ -485,6 +485,7 @@ module vimba_tb;
       "constant_input": watchdog_us = 9000.0;
       "capture_threshold": watchdog_us = 6000.0;
       "zero_dropout": watchdog_us = 42000.0;
+      "restart_capture": watchdog_us = 30000.0;
       default: watchdog_us = 1000.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -505,7 +506,8 @@ module vimba_tb;
     $display("test %s, clk %0.3f ns, s_clk %0.1f ns, ring_clk %0.1f ns", test_name, clk_period, s_clk_period,
              RING_PERIOD_NS);
     if (!(test_name inside {"workload", "resets", "ring", "mbist", "decoder", "estimate", "test_mode",
-                            "frame_loss", "constant_input", "capture_threshold", "zero_dropout"})) begin
+                            "frame_loss", "constant_input", "capture_threshold", "zero_dropout",
+                            "restart_capture"})) begin
       check(1'b0, $sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -596,6 +598,14 @@ module vimba_tb;
     #1.0;
     if (test_name == "zero_dropout") begin
       run_zero_dropout();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1.0;
+    if (test_name == "restart_capture") begin
+      run_restart_capture();
       finish_bench();
     end
   end

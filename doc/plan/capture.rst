@@ -13,6 +13,7 @@ Port                  Dir   Function
 ===================== ===== ===============================================
 clk, rst_n            in    core clock, datapath reset
 chan_en[7:0]          in    channel enable
+chan_restart[7:0]     in    pulse, the channel restarts acquisition
 guard[15:0]           in    2 bits per channel, G = 16, 32, 64 or 128
 fe_valid              in    front-end sample, with fe_channel, fe_i, fe_q
 acq_req_valid         in    acquisition request, with channel, restart, phase
@@ -49,7 +50,9 @@ the capture with the first sample whose c equals acq_req_phase. Sample
 index k goes to word k / 2, in the low lane for even k and the high lane
 for odd k. After index 1,023 acq_ready rises. It falls when the FFT
 releases with rel_acq = 1. A new request restarts the capture at any
-point, and acq_ready then falls.
+point, and acq_ready then falls. chan_restart[n] drops the capture in hand
+before the restart's request arrives, so acq_ready[n] falls in the next
+cycle and no correlation of the old capture can start.
 
 While an acquisition is pending, running or complete, no symbol capture
 is done. A request frees both halves, aborts a half being written and

@@ -15,6 +15,7 @@ Port                        Dir   Function
 =========================== ===== ===============================================
 clk, rst_n                  in    core clock, datapath reset
 chan_en[7:0]                in    channel enable
+chan_restart[7:0]           in    pulse, the channel restarts acquisition
 guard[15:0]                 in    2 bits per channel, G = 16 << guard
 sym_ready[7:0], sym_half    in    a symbol half is complete, and its index
 acq_ready[7:0]              in    an acquisition buffer is complete
@@ -37,9 +38,10 @@ acq_done                    out   correlation result, with acq_done_channel,
 Scheduler
 ^^^^^^^^^
 
-A channel n is a candidate when chan_en[n] is 1 and either acq_ready[n] is
-1 (a correlation job) or sym_ready[n] is 1 and the banks are free (an FFT
-job). When both flags are set, the correlation is taken. The idle scheduler
+A channel n is a candidate when chan_en[n] is 1, chan_restart[n] is 0 and
+either acq_ready[n] is 1 (a correlation job) or sym_ready[n] is 1 and the
+banks are free (an FFT job). When both flags are set, the correlation is
+taken. The idle scheduler
 takes the first candidate after the channel it served last, in the order
 n + 1, n + 2 and so on modulo 8, and registers the job at the next edge.
 fft_start pulses with the channel in the cycle after that edge, and the
@@ -228,3 +230,9 @@ the running job is disabled, the job is abandoned at once: no further read
 is issued, the valid bits in the pipeline are cleared and neither rel_valid,
 fft_done nor acq_done is given for it. When the channel whose result holds
 the banks is disabled, the banks become free without trk_release.
+
+A restart of an enabled channel (chan_restart[n]) abandons a running
+correlation job of channel n as above, because the capture that it reads is
+being replaced. An acq_done of that job, which the correlator's pipeline can
+still give in the cycle of chan_restart[n] and the two after it, is
+suppressed. An FFT job of a restarted channel runs to its end as usual.

@@ -61,7 +61,10 @@ Acquisition
 
 A restart of channel n clears its previous-copy valid bit and lock counters,
 sets nco_freq to 0 and timing_mu to 256, pulses chan_restart[n] and starts
-the sequence below.
+the sequence below. A correlation of the channel's earlier capture that is
+still running is abandoned by the FFT (FFT, Reset and channel disable), and
+an acq_done of the channel in the cycle of its restart is dropped, so only a
+capture requested after the restart can give the result of capture 1.
 
 #. Capture 1 is requested with acq_req_restart = 1. Its result (P1, C1,
    power1) is kept in the channel's scratch words of the pilot store.

@@ -42,6 +42,7 @@ module capture_tb;
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .chan_en        (chan_en),
+    .chan_restart   (8'd0),
     .guard          (guard),
     .fe_valid       (fe_valid),
     .fe_channel     (fe_channel),

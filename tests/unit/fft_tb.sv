@@ -52,6 +52,7 @@ module fft_tb;
     .rst_n            (rst_n),
     .test_mode        (test_mode),
     .chan_en          (chan_en),
+    .chan_restart     (8'd0),
     .guard            (guard),
     .sym_ready        (sym_ready),
     .sym_half         (sym_half),
