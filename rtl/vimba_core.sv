@@ -48,6 +48,7 @@ module vimba_core #(
   logic rst_ring_n;
   logic dp_rst_n;
   logic dp_soft_reset;
+  logic dp_soft_sync;
   logic sample_soft_reset;
   logic mbist_hold;
   logic dp_rst_req_n;
@@ -68,7 +69,17 @@ module vimba_core #(
     .rst_out_n(rst_ring_n)
   );
 
-  assign dp_rst_req_n = rst_n & ~dp_soft_reset & ~mbist_hold;
+  // DP_RESET comes from the ring_clk domain, and it is taken into clk first so
+  // that the datapath reset, which clears the SRAM controls, asserts just
+  // after a clk edge
+  vimba_sync u_dp_soft_sync (
+    .clk  (clk),
+    .rst_n(rst_clk_n),
+    .d    (dp_soft_reset),
+    .q    (dp_soft_sync)
+  );
+
+  assign dp_rst_req_n = rst_n & ~dp_soft_sync & ~mbist_hold;
 
   vimba_reset_sync u_rst_dp (
     .clk      (clk),

@@ -214,13 +214,13 @@ input_ns = [-1.7, 16.7]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_if.u_bridge.answer_toggle", "u_ring_if.u_crossing.status_toggle", "u_ring_if.u_regs.config_toggle",
-        "u_ring_if.u_regs.pulse_toggle", "u_ring_if.u_regs.sample_soft_reset", "u_ring_if.u_regs.status_seen",
-        "u_ring_if.u_shift.request_toggle", "u_sample_if.u_capture.word_toggle"]
-reason = "toggles of the held words and the sample soft reset level, each into a two-flop synchronizer (vimba_sync) of the other domain"
+        "u_ring_if.u_regs.pulse_toggle", "u_ring_if.u_regs.sample_soft_reset", "u_ring_if.u_regs.dp_soft_reset",
+        "u_ring_if.u_regs.status_seen", "u_ring_if.u_shift.request_toggle", "u_sample_if.u_capture.word_toggle"]
+reason = "toggles of the held words and the two soft reset levels, each into a two-flop synchronizer (vimba_sync) of the other domain"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_ring_if.u_regs.dp_soft_reset", "u_sample_if.u_receiver.reset_request"]
+from = ["rst_n", "u_sample_if.u_receiver.reset_request"]
 modes = ["func", "mbist"]
 reason = "asserted asynchronously and released through the reset synchronizer (vimba_reset_sync) of each domain; in test mode the synchronizers are bypassed from the pin"
 

@@ -301,6 +301,12 @@ module vimba_tb;
   // lock pins seen high since a run last cleared it
   logic [7:0] lock_seen = 8'd0;
 
+  // the datapath reset asserts just after a rising edge of clk, so with
+  // rst_n high a status pin falls only in the time step of such an edge
+  realtime clk_rise = 0.0;
+
+  always @(posedge clk) clk_rise = $realtime;
+
   always @(lock) lock_seen = lock_seen | lock;
 
   // woken by the pins rather than by every clk edge; pins that settle in
@@ -315,6 +321,9 @@ module vimba_tb;
       status_last = 17'd0;
     end else if (status_now !== status_last) begin
       check(!$isunknown(status_now), $sformatf("status pins unknown: %b", status_now));
+      check((status_last & ~status_now) == 17'd0 || $realtime == clk_rise,
+            $sformatf("status pins %b fell %0.3f ns after the last rising clk edge", status_last & ~status_now,
+                      $realtime - clk_rise));
       lock_fell = lock_fell | (status_last[7:0] & ~lock);
       for (int channel = 0; channel < 8; channel++) begin
         if (lock[channel] && !status_last[channel]) lock_rose[channel] = $realtime;

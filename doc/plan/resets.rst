@@ -22,11 +22,14 @@ sample reset    rst_n, SAMPLE_RESET             the s_clk side of sample_if
 CHAN_EN bit n   CHAN_EN bit n = 0               channel n's state in every datapath unit
 =============== =============================== ==========================================
 
-DP_RESET and SAMPLE_RESET come straight from ring_clk flops and act as
-asynchronous requests. The datapath reset asserts within the clk cycle in
-which one of its sources rises and is released by its synchronizer two clk
-edges after the last source falls. SRAM contents are never cleared by a
-reset.
+DP_RESET and SAMPLE_RESET are ring_clk flops, and each is taken into clk
+through a two-flop synchronizer before it acts. The datapath reset therefore
+asserts just after a rising clk edge: after the second clk edge that sees
+DP_RESET set, or the clk edge at which the MBIST hold rises. It is released
+by its synchronizer two clk edges after the last source falls. rst_n asserts
+every reset asynchronously, so a chip reset in the middle of traffic may
+corrupt the SRAM word that is being written as it asserts. SRAM contents are
+never cleared by a reset.
 
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
@@ -64,7 +67,8 @@ Datapath reset
 ~~~~~~~~~~~~~~
 
 DP_RESET is written at the end of a ring frame, and the datapath reset
-asserts in the same ring_clk cycle. Every datapath register clears at once,
+asserts after its synchronizer's second clk edge, two to three clk cycles
+later. Every datapath register clears at once,
 the SRAM enable registers included, so an SRAM access is either complete
 or never made. Work in flight is abandoned: a partly written symbol half, an
 FFT or correlation job, a tracking update, a soft-byte write and a decode.
