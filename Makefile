@@ -369,6 +369,7 @@ unit:
 	$(PYTHON) tests/unit/capture_check.py --seed 1 --cycles 200000
 	$(PYTHON) tests/unit/fft_check.py --seed 1
 	$(PYTHON) tests/unit/tracking_check.py
+	$(PYTHON) tests/unit/cordic_check.py
 	$(PYTHON) tests/unit/tmcc_check.py
 	$(PYTHON) tests/unit/control_check.py
 	$(PYTHON) tests/unit/status_out_check.py --seed 1
