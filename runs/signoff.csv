@@ -19,17 +19,17 @@ vimba_chip,wire_length_um,28145
 vimba_core,bench_all_acquiring_ns,86131
 vimba_core,bench_first_lock_ns,1.20621e+07
 vimba_core,bench_symbol_cycles,2492
-vimba_core,cell_area_um2,854766
+vimba_core,cell_area_um2,855638
 vimba_core,core_area_um2,3.29205e+06
 vimba_core,die_area_um2,3.29205e+06
-vimba_core,excepted_endpoints,1184
+vimba_core,excepted_endpoints,1180
 vimba_core,exceptions,17
-vimba_core,hold_slack_ns,0.100533
+vimba_core,hold_slack_ns,0.074345
 vimba_core,max_delays_ns,8.695
 vimba_core,multicycles,3
 vimba_core,period_ns,8.695
-vimba_core,power_mw,14.8068
-vimba_core,setup_slack_ns,0.4171
-vimba_core,synth_cells,36220
-vimba_core,timed_endpoints,90491
-vimba_core,wire_length_um,3.83223e+06
+vimba_core,power_mw,15.4823
+vimba_core,setup_slack_ns,0.248027
+vimba_core,synth_cells,36156
+vimba_core,timed_endpoints,90539
+vimba_core,wire_length_um,3.82843e+06
