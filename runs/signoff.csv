@@ -7,15 +7,15 @@ vimba_chip,core_area_um2,3.45301e+06
 vimba_chip,die_area_um2,6.63578e+06
 vimba_chip,excepted_endpoints,92
 vimba_chip,exceptions,18
-vimba_chip,hold_slack_ns,1.02222
+vimba_chip,hold_slack_ns,0.867438
 vimba_chip,max_delays_ns,8.695
 vimba_chip,multicycles,3
 vimba_chip,period_ns,8.695
-vimba_chip,power_mw,14.8645
-vimba_chip,setup_slack_ns,1.29782
+vimba_chip,power_mw,15.538
+vimba_chip,setup_slack_ns,1.06184
 vimba_chip,synth_cells,45
 vimba_chip,timed_endpoints,122
-vimba_chip,wire_length_um,28145
+vimba_chip,wire_length_um,28204.4
 vimba_core,bench_all_acquiring_ns,86131
 vimba_core,bench_first_lock_ns,1.20621e+07
 vimba_core,bench_symbol_cycles,2492
