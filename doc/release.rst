@@ -1,3 +1,50 @@
+Release 1.2
+===========
+
+Release 1.2 of Vimba-EWS mends three faults of release 1.1 in the RTL and
+keeps its function otherwise, with the outlines and the pins of 1.1. Its
+layouts are run core-28 (vimba_core) and chip-15 (vimba_chip), built from
+an empty build folder on commit bd56dae, which a clean clone with an empty
+HOME rebuilt byte for byte. Both levels ended SIGNOFF PASS in whole runs
+(run record "Three RTL mends on one layout"), and ``make handoff`` then
+gathered the views below from that build.
+
+What changed from 1.1
+---------------------
+
+- The tracking CORDIC gives the zero vector the angle 0, so the carrier
+  loop, the timing loop and the fractional step of acquisition hold over
+  all-zero input. A locked channel that got six all-zero symbols could
+  lock half a carrier spacing off with every bit inverted (specification,
+  Tracking, Arithmetic).
+- A restart drops the correlation of the capture that it replaces in the
+  capture unit, the FFT scheduler and tracking, so capture 1 of a new
+  acquisition holds only samples taken after the restart (specification,
+  Tracking, Acquisition; FFT, Reset and channel disable).
+- DP_RESET passes a two-flop clk synchronizer before the datapath reset,
+  so the SRAM controls clear just after a clk edge (specification,
+  Resets).
+- The testbench has two new runs, zero_dropout and restart_capture, a
+  check in every run that a status pin falls only at a rising clk edge
+  while rst_n is high, and test_mode_access runs inside test_mode, since
+  the sign-off takes twelve runs at most. ``make unit`` has a CORDIC check
+  against the model.
+
+Known limitations of 1.2
+------------------------
+
+- clk's mean insertion delay at the core's registers is over the
+  allowance that the port budgets assume at every corner (2.426 against
+  2.2 ns at slow, make clock-tree), although both levels and the flat
+  timing at the chip's pins meet every port.
+- The general mutant draws catch exactly 26 of 30 at both levels.
+- The bench's twelve runs took 384 s at the core, over the 40 s aim.
+- The setup repair buffers rose to 7,640, and the power over the window
+  to 15.48 mW, with the longer clock tree.
+- The limitations of 1.1 below that concern the lock-up latches, the
+  ungated SRAM read registers, the utilization, the four-state workload,
+  the strap via stacks and the per-channel state still hold.
+
 Release 1.1
 ===========
 

@@ -430,3 +430,47 @@ need a BIST pattern whose write and read addresses differ in one cycle
 (27), a working-scale exponent of 13 (7), or an exact model of the
 closed loop or of the tracking multiplier (8, 29), and no run at the pins
 was found for them in this release.
+
+Three RTL mends
+---------------
+
+The RTL mends of record "Three RTL mends on one layout" changed the text
+of five modules. The core's draws came out new, and the chip's are those
+of release 1.1. The bench has
+two more runs, zero_dropout and restart_capture, and test_mode_access runs
+inside test_mode. The draws with the bench alone, from the whole runs with
+``--record`` of core-28 and chip-15 (commits bd56dae and 389106a):
+
+============= ======== ================= ==========================================
+Draw          Bar      Caught            Survivors
+============= ======== ================= ==========================================
+core, general 26 of 30 26 of 30 (87%)    4, 7, 10, 29
+core, control 14 of 20 18 of 20 (90%)    95, 99
+chip, general 26 of 30 26 of 30 (87%)    7, 8, 27, 29
+chip, control 14 of 20 19 of 20 (95%)    94
+============= ======== ================= ==========================================
+
+zero_dropout is the run that catches core 15 (a bit of the tracking
+multiplier's step stuck at 1). Of the core's survivors:
+
+- 4 leaves bit 1 of y out of the CORDIC's zero test. Only a normalized
+  vector of exactly (0, 2) or (0, -2) shows it, and no input at the pins
+  was found that gives one. The unit check ``tests/unit/cordic_check.py``
+  (``make unit``) drives the CORDIC with every vector of one component
+  zero and the other a single set bit, and it fails on this mutant planted
+  in a copy (vector (0, 2): angle 0, model 16,393).
+- 7 resets the service measurement's current_valid to 1, as if channel 0
+  had an FFT in flight from reset. The second fft_start after reset
+  replaces that measurement, and channel 0 can give no tmcc_done before its
+  own first FFT, which is at best that second start, so no run at the pins
+  can see it. This rests on reading status_service; no proof was run.
+- 10 leaves bit 3 out of the FFT stage counter's increment, which matters
+  only past stage 8, the last of a 512-point job; by reading fft_address
+  no job reaches it, and no proof was run.
+- 29 clears bit 6 of one word of the twiddle ROM. The bench checks the
+  FFT only through lock and the TMCC bits, which the small error leaves
+  intact; an exact check of FFT outputs at the pins would catch it.
+
+The control survivors 95 and 99 of the core and all of the chip's
+survivors are those of release 1.1, with the reasons and tests given in
+the sections above. The new runs caught none of them.

@@ -40,3 +40,5 @@ core-27-system-bench,core-27's layout with the second system bench in the sign-o
 chip-14-system-bench,chip-14's layout with the second system bench in the sign-off (ef72586),detailed route and GDS with fill (not rebuilt); whole run SIGNOFF PASS,1.298,0.00,1.022,0,0,,signoff-06-system-bench.rst
 core-27-one-bench,core-27's layout with the testbench of 266fab3 (eleven runs),routed with ECOs (not rebuilt); whole run and release run SIGNOFF PASS,0.417,0.00,0.101,0,0,854766,signoff-07-release-1.1.rst
 chip-14-one-bench,chip-14's layout with the testbench of 266fab3 (eleven runs),detailed route and GDS with fill (not rebuilt); whole run and release run SIGNOFF PASS,1.298,0.00,1.022,0,0,,signoff-07-release-1.1.rst
+core-28-rtl-mends,RTL of bd56dae with the three mends,routed with ECOs from an empty build folder; whole run SIGNOFF PASS,0.248,0.00,0.074,0,0,855638,signoff-08-rtl-mends.rst
+chip-15-rtl-mends,pads and the partition of core-28,detailed route and GDS with fill; whole run SIGNOFF PASS,1.062,0.00,0.867,0,0,,signoff-08-rtl-mends.rst
