@@ -30,6 +30,46 @@ What changed from 1.1
   the sign-off takes twelve runs at most. ``make unit`` has a CORDIC check
   against the model.
 
+Views of 1.2
+------------
+
+The table is written by ``scripts/handoff_manifest.py table`` from the
+manifest of commit 418e2f2e978e, 24 files and 393,144,056 bytes.
+
+==================================== =========== ================================================================
+File                                 Bytes       SHA-256
+==================================== =========== ================================================================
+gds/vimba_chip.gds                   131,019,630 059ed65920cf0826b7c71b8f8381452b4ee48727aab58884eb0216563b9150a0
+gds/vimba_core.gds                   65,242,030  d99f52497631400dc5db436755c656a9531ba0d2874a6ccff2f172400dcdbf23
+lef/vimba_core.lef                   49,321      1eed425cea36661f541fd63d71883f88524fd5dca9c01e676669ba6386bfcbac
+lib/vimba_core_fast.lib              182,923     efc6875dde36d9fd0241906e0bb9f254c376ef3056db18f73874c74c3e7b0019
+lib/vimba_core_slow.lib              184,349     eb8967beeda7e8a8b37040e355e84ad6d61f99046a688dfada7d4e1e3cc3d542
+lib/vimba_core_typ.lib               183,578     e9a825b028deee878d1c1c92310996bcdff3823aad0a6a32138b7a8919421af1
+sdc/vimba_chip_capture.sdc           13,984      7c2c9109bf677e19b052d10a5426948c21aa7f02a97e91c2205178f7556dc6e9
+sdc/vimba_chip_func.sdc              18,936      f9e51351182199ee3a26a2995a8c15f33df0d049ec911589f044002e0b73113b
+sdc/vimba_chip_mbist.sdc             18,936      f9e51351182199ee3a26a2995a8c15f33df0d049ec911589f044002e0b73113b
+sdc/vimba_chip_shift.sdc             13,984      e0bc02aac423f314826042681fc99c61be9a416b1c443f28ef25dd7280c5c97d
+sdc/vimba_core_capture.sdc           20,495      64fc48772cb39b936c9e4e5698bbf512bf1eb0de2bb982158992e1943a1523ea
+sdc/vimba_core_func.sdc              510,278     0b3549be944eecd5c58868e3c9cff5f362525795108c6d9487c97d9b7fca02a1
+sdc/vimba_core_mbist.sdc             510,346     c4cd8ef05e0b57eda30051666adeeed265646b6380743ece088a97e04783b670
+sdc/vimba_core_shift.sdc             20,495      38d90f74bdb5ef93846c26f2ddc4337f4f917cac546df46f743e08fb668286bf
+spef/vimba_chip_fast_1p32V_m40C.spef 224,862     cc8112ee0652f728d277aa58a74417d62223b20ca95e69b0bfdd4aa77ac16b04
+spef/vimba_chip_slow_1p08V_125C.spef 224,862     350ce3b38274fca3e51719d19d62d2556aa25ef81b89c0446b2245e4fc7889bb
+spef/vimba_chip_typ_1p20V_25C.spef   224,859     f2fcb8d4d76ea7362a7080336af5b7821ae34459c9d373d7e0a23313cb84c974
+spef/vimba_core_fast_1p32V_m40C.spef 56,384,069  39f98c980dd021eca67ca4e15eab39c4b7ad220997c87b89c9521517d5c313e7
+spef/vimba_core_slow_1p08V_125C.spef 56,384,069  8462e7c1f10ce3e370d540f4eea3990bdb985f03fdf536f8e9a562a7a6e90053
+spef/vimba_core_typ_1p20V_25C.spef   56,384,066  6ec3eb91b044859c875f3dc4c05cf17a41ee204cb4f661b9ccad7e538cf70ac3
+verilog/vimba_chip.v                 319,573     7cd475b35cb8850aedd512e4a43af9c1c83fdf1ed78b973970de42fe125c6f70
+verilog/vimba_chip_pg.v              552,941     d059a47ff5a45813a62be47f5a899e93cee4cb1a8a3207f95d94682ab49d86d4
+verilog/vimba_core.v                 10,556,243  42c4a3485032ac560b9556ba3e4bc54551e5fd614c82ae072587e6ee6caec1fa
+verilog/vimba_core_pg.v              13,899,227  4c21f33ac93b5fe74fcc25cb02b2ab5926bdea71ca744d6c0364a1ce18fe5638
+==================================== =========== ================================================================
+
+The manifest names the two sign-off reports that judged these views, with
+verdict PASS for vimba_core and vimba_chip, and 0 of their 50 and 55
+inputs changed since. ``make handoff``'s own check found 24 files listed
+and 0 problems.
+
 Known limitations of 1.2
 ------------------------
 
