@@ -69,9 +69,13 @@ every run           only in the time step of a rising  6.380 ns after a clk edge
 
 zero_dropout also failed on all eight channels, in LOCK 0.407 to 0.439
 spacings off, with two other draws of offsets and delays tried in a copy
-of the bench, and passed on the mended RTL with both. Both new runs and
-the resets run pass on the mended RTL from random initial states (seeds 1,
-3 and 7).
+of the bench, and passed on the mended RTL with both. Both new runs
+passed on the mended RTL with random initial values
+(``+verilator+rand+reset+2``); the seeds 1, 3 and 7 given with it may not
+have taken effect, because the command line that ran them put a seed of
+its own first. Every run passed the sign-off's gate-level runs of both
+netlists from three random starts and from all ones (gatesim, 24 of 24 at
+each level).
 
 restart_capture places every restart in the middle of a correlation, so it
 does not reach the single-cycle relations that the mend also covers. A
