@@ -5,9 +5,10 @@ Release 1.2 of Vimba-EWS mends three faults of release 1.1 in the RTL and
 keeps its function otherwise, with the outlines and the pins of 1.1. Its
 layouts are run core-28 (vimba_core) and chip-15 (vimba_chip), built from
 an empty build folder on commit bd56dae, which a clean clone with an empty
-HOME rebuilt byte for byte. Both levels ended SIGNOFF PASS in whole runs
-(run record "Three RTL mends on one layout"), and ``make handoff`` then
-gathered the views below from that build.
+HOME rebuilt byte for byte. Both levels ended SIGNOFF PASS in whole runs,
+and the core also under the release bars in that clone (run record "Three
+RTL mends on one layout"); the chip's release run was not repeated. ``make
+handoff`` then gathered the views below from that build.
 
 What changed from 1.1
 ---------------------

@@ -117,6 +117,11 @@ Step    What ran                                     Result                     
         main after step 5                            its allowance at every corner)
 7       ``.ci/run`` on a clean clone of 6f314fe,     exit 0; the core's mutants     34 min
         empty HOME                                   item passed (1,727 s)
+8       the clone moved to 389106a and rebuilt       SIGNOFF PASS, 29 passed;       78 min
+        (make rebuilt the stages that a scratch      record 19 of 19
+        tree trial had touched, to the same DEF),
+        then ``signoff run signoff/vimba_core.toml
+        --release -j 7``
 ======= ============================================ ============================== ======
 
 Steps 3 and 4 ran side by side with a draw of the chip's mutants (26 of
@@ -128,7 +133,13 @@ that the item allows::
     fail excepted_endpoints: 1180, recorded as 1184 (within 0.02)
     fail power_mw: 15.482, recorded as 14.807 (within 0.296)
 
-Step 4 wrote the new figures (commit 389106a).
+Step 4 wrote the new figures (commit 389106a), and step 8 matched all
+of them under the release bars::
+
+    SIGNOFF PASS vimba_core: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check does not apply in the clone, which has no lock folder
+beside it; it passed 2 of 2 in step 4.
 
 Step 6 ran ``make -k gate gate-fails GATE_NETLIST=build/vimba_core/final.v
 targets-check-fails clock-tree clock-tree-fails pad-list pad-list-fails
@@ -193,8 +204,7 @@ Not checked
   budgets' margin for the tree is gone, although both levels and the flat
   timing at the chip's pins meet every port. A shorter tree needs a new
   layout and new whole runs, which this change does not have.
-- The release run was not repeated at the chip, whose record item would
-  have failed in the same way as the core's before step 5 wrote the new
+- The release run was not repeated at the chip after step 5 wrote its
   figures.
 - Both general mutant draws catch exactly 26 of 30 (mutant record, Three
   RTL mends).
