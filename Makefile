@@ -123,7 +123,7 @@ CTS_OUT = $(BUILD)/cts
 TREE_SETTINGS = $(foreach name,$(sort $(filter CTS_%,$(.VARIABLES))),$(name)=$($(name))) DONT_USE_CELLS=$(DONT_USE_CELLS) HOLD_MARGIN=$(HOLD_MARGIN)
 
 $(BUILD)/cts.key: $(BUILD)/place_detail.key FORCE
-	$(call content_key,$(BUILD)/place_detail.key flow/cts.tcl flow/sram_clock.tcl flow/scan_order.tcl flow/hold_chain.tcl flow/tree_reports.tcl flow/reports.tcl flow/design.tcl,$(TREE_SETTINGS))
+	$(call content_key,$(BUILD)/place_detail.key flow/cts.tcl flow/gate_split.tcl flow/sram_clock.tcl flow/scan_order.tcl flow/hold_chain.tcl flow/tree_reports.tcl flow/reports.tcl flow/design.tcl,$(TREE_SETTINGS))
 
 $(CTS_OUT)/cts.odb: $(BUILD)/cts.key $(DETAIL_OUT)/place_detail.odb
 	@mkdir -p $(CTS_OUT)

@@ -3,6 +3,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 set reports [file dirname $::env(STAGE_OUT)]
 
+# copies of the clock gates whose registers spread wide (gate_split.tcl)
+source [file join [file dirname [info script]] gate_split.tcl]
+if {$::env(CTS_GATE_SPAN) > 0} {
+  gate_split {sg13g2_slgcp_1 sg13g2_lgcp_1} $::env(CTS_GATE_SPAN) $::env(CTS_GATE_MIN_LOADS) $::env(CTS_GATE_MIN_SLACK)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # trees of clk, s_clk and ring_clk, through the test muxes; the strips block
 # Metal1 to Metal4, so the upper levels can only run in the spine and channels
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \

@@ -13,7 +13,9 @@ foreach pin [all_registers -edge_triggered -fall_clock [all_clocks] -clock_pins]
   dict set falling [string map {\\ ""} [get_full_name [$pin instance]]] 1
 }
 
-# the first cell above a clock net that is no buffer or inverter, or the port
+# the first cell above a clock net that is no buffer or inverter, or the port;
+# the copies of a clock gate (gate_split.tcl) give one gated clock and count
+# as the gate itself
 proc clock_root {net} {
   while {true} {
     set driver [$net getFirstOutput]
@@ -22,7 +24,7 @@ proc clock_root {net} {
     }
     set inst [$driver getInst]
     if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-      return [$inst getName]
+      return [regsub {_split\d+$} [$inst getName] ""]
     }
     set net [[$inst findITerm A] getNet]
   }

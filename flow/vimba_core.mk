@@ -65,6 +65,11 @@ export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.15
+# a clock gate's registers are split into groups no wider than this, each
+# behind its own copy of the gate (flow/gate_split.tcl); 0 keeps one gate each
+export CTS_GATE_SPAN = 250
+export CTS_GATE_MIN_LOADS = 8
+export CTS_GATE_MIN_SLACK = 1.5
 # the SRAMs' clock pins get trees of their own from the root, in two groups
 # (west and east), so that they are clocked before the flops that launch
 # their inputs

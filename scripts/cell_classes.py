@@ -112,6 +112,8 @@ def flatten(modules, top, prefix=''):
 # classes of added cells: name, stage that inserts them, rule on instance name and master
 CLASSES = [
     ('clock tree buffers and inverters', 'cts', lambda name, master: name.startswith('clkbuf_')),
+    ('clock gate copies', 'cts',
+     lambda name, master: re.fullmatch(r'.*u_icg_split\d+', name) and master == 'sg13g2_slgcp_1'),
     ('SRAM clock group buffers', 'cts', lambda name, master: re.fullmatch(r'sram_clock_group_\d+_buffer', name)),
     ('scan lock-up latches', 'cts', lambda name, master: re.fullmatch(r'scan_lockup_\d+', name)),
     ('tie cells of the lock-up latches', 'cts', lambda name, master: re.fullmatch(r'scan_lockup_\d+_tie', name)),
