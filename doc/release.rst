@@ -74,6 +74,12 @@ and 0 problems.
 Known limitations of 1.2
 ------------------------
 
+- Release 1.2 is not signed off: on the layouts core-29 and chip-16
+  (commit dca5d9b, clock gate copies ahead of the clk tree) both levels
+  end SIGNOFF PASS and make clock-tree passes, but make scan-in-proof ends
+  undecided, so make signoff fails (signoff/pending). The views above are
+  those of core-28 and chip-15, whose clk tree missed its allowance, and
+  were not gathered again from core-29.
 - clk's mean insertion delay at the core's registers is over the
   allowance that the port budgets assume at every corner (2.426 against
   2.2 ns at slow, make clock-tree), although both levels and the flat

@@ -209,11 +209,11 @@ clock-tree`` measures from the sign-off's own parasitics.
 
 =========== ===================== ===================================================
 Clock       Allowance (ns)        Mean insertion delay at the registers (ns),
-            slow / typ / fast     sign-off extraction, slow / typ / fast (core-25)
+            slow / typ / fast     sign-off extraction, slow / typ / fast (core-29)
 =========== ===================== ===================================================
-clk         2.2 / 1.4 / 1.0       2.069 / 1.325 / 0.895
-ring_clk    1.5 / 1.0 / 0.7       1.154 / 0.726 / 0.487
-s_clk       2.0 / 1.3 / 0.9       1.604 / 1.045 / 0.715
+clk         2.2 / 1.4 / 1.0       2.186 / 1.393 / 0.938
+ring_clk    1.5 / 1.0 / 0.7       1.248 / 0.778 / 0.516
+s_clk       2.0 / 1.3 / 0.9       1.594 / 1.040 / 0.717
 =========== ===================== ===================================================
 
 Until release 1.0 one allowance served every corner, so the minimums at the
@@ -224,8 +224,9 @@ The allowance of clk at slow was also set against the flow's extraction
 times the nominal, gave 2.032 ns. The clock gates of release 1.1 put a gate
 between the tree and 82% of the flops, and on core-25 the sign-off's
 extraction gave 2.069 ns at slow, so that allowance is 2.2 ns. The tree of
-clk runs from the south pad up the spine and out to the far strips in 9 to
-12 levels, with the clock gates of the units below it. The SRAM clock pins
+clk runs from the south pad up the spine and out to the far strips in 10 to
+11 levels, with the clock gates of the units and their copies below it, and
+the copies keep it within that allowance (Clocking). The SRAM clock pins
 hang on trees of their own from the root (Clocking).
 
 =========================== ========= ======================= ===========================
@@ -314,6 +315,20 @@ their hold multiplexer, an enable stuck high costs power alone. Placement
 puts each gate with its bank, and the tree builder builds a subtree below
 it.
 
+The builder balances the subtrees below the gates against the rest of the
+tree, so the slowest subtree sets the insertion delay of all of clk. A gate
+drives its bank from one output of drive strength 1, and where the bank's
+registers lie hundreds of microns apart its subtree needs long wires and
+more levels. Before the tree is built, the clock tree stage therefore
+splits the registers of each gate into groups no wider than 250 um and of
+at least 8 registers, by halving the bank along its longer side, and gives
+each group beyond the first a copy of the gate (``NAME_split1`` and so on),
+with the same clock, enable and test enable, at the middle of its group.
+The copies compute the same gated clock, so the function, the enables and
+the scan behaviour are those of the one gate; the scan ordering counts the
+copies as the gate itself. Of the 151 gates, 149 copies are made, and the
+builder may still move a gate or copy towards its trunk.
+
 Each gate is also open while the reset of its bank is asserted (the
 wrapper ORs the inverted reset into the enable), so that the bank is
 clocked during reset as a free-running bank is. The asynchronous reset
@@ -339,8 +354,8 @@ Scan
 After the floorplan every flip-flop is replaced by its scan twin
 (sg13g2_sdfrbp or sg13g2_sdfrbpq of the same drive), with its scan enable on
 scan_en. The four chains are of equal length (within one flop) and are
-ordered by clock subtree. A subtree holds the flops behind one clock gate,
-behind the s_clk or the ring_clk clock mux, or on the bare clk, and its
+ordered by clock subtree. A subtree holds the flops behind one clock gate
+and its copies, behind the s_clk or the ring_clk clock mux, or on the bare clk, and its
 flops stand together on the chains, so that the skew between two subtrees
 is met only where one subtree hands over to the next.
 
