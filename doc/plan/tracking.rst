@@ -191,10 +191,11 @@ the signal is present:
 
 The products p_i are taken before the sign removal, which leaves their
 magnitude unchanged. The ratio mag(q) / M is near 1 for a steady signal
-and falls to about 0.77 while the timing loop still moves by a large step
-per symbol (G = 16, a channel at -16 carrier spacings). Because the sign
-removal folds every product into the right half plane, noise alone gives
-about 0.68 on average. It passes this test in about 28 % of symbols and
+and falls below 0.75 while the timing loop steps by more than about 200
+(0.4 output samples) per symbol, so a channel whose acquisition left the
+window a few output samples off locks only a few symbols after its steps
+have fallen below that. Because the sign removal folds every product
+into the right half plane, noise alone gives about 0.68 on average. It passes this test in about 28 % of symbols and
 both tests in about 16 %, so four good symbols in a row come from noise
 about once in 1,500 tries. An all-zero input never passes. A channel locks after 4 good symbols in a row and loses lock after 8 symbols
 in a row that are not good. A channel restarts acquisition when it has
