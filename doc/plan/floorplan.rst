@@ -415,13 +415,18 @@ chain behind its pin with a margin of 0.6 ns at the clock tree stage.
 
 Outside the test modes scan_in has a multicycle of two, because its shift
 hold cells cannot fit 40% of the functional period, and the path carries no
-data there. ``make scan-in-proof`` proves this: the final netlist, with
-scan_en held at 0 and scan_in free, equals the RTL, which reads no scan_in,
-at every output and SRAM pin from reset on. ``make scan-in-proof-fails``
-shows the same proof rejecting a copy of the netlist in which scan_in[0] is
-ORed into the data of one functional flop. The proof compares outputs and
-SRAM pins, not registers one by one, so it shows that scan_in is seen at
-no output or SRAM pin.
+data there. ``make scan-in-proof`` proves this in two steps. The final
+netlist with each clock gate copy of the clock tree stage merged into its
+gate, with scan_en held at 0 and scan_in free, equals the RTL, which reads
+no scan_in, at every output and SRAM pin from reset on; and the final
+netlist equals that merged netlist register by register, with every input
+free, the copies taken as copies of their gates. ``make
+scan-in-proof-fails`` shows the first step rejecting a copy of the netlist
+in which scan_in[0] is ORed into the data of one functional flop, and the
+second refusing a copy of the netlist in which one gate copy takes another
+gate's enable. The first step compares outputs and SRAM pins, not
+registers one by one, so it shows that scan_in is seen at no output or
+SRAM pin.
 
 Spare cells and decap
 ~~~~~~~~~~~~~~~~~~~~~
