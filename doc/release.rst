@@ -3,12 +3,14 @@ Release 1.2
 
 Release 1.2 of Vimba-EWS mends three faults of release 1.1 in the RTL and
 keeps its function otherwise, with the outlines and the pins of 1.1. Its
-layouts are run core-28 (vimba_core) and chip-15 (vimba_chip), built from
-an empty build folder on commit bd56dae, which a clean clone with an empty
-HOME rebuilt byte for byte. Both levels ended SIGNOFF PASS in whole runs,
-and the core also under the release bars in that clone (run record "Three
-RTL mends on one layout"); the chip's release run was not repeated. ``make
-handoff`` then gathered the views below from that build.
+layouts are run core-29 (vimba_core) and chip-16 (vimba_chip), whose clock
+tree stage gives each clock gate whose registers spread wide copies ahead
+of the clk tree (commit dca5d9b). Both levels were built from an empty
+build folder, and ``make signoff`` with the record on commit 3c9b7f9
+ended SIGNOFF PASS at both levels, with every project check passed and
+the recorded figures unchanged (run record "Clock gate copies for the clk
+insertion allowance"). ``make handoff`` then gathered the views below from
+that build.
 
 What changed from 1.1
 ---------------------
@@ -30,40 +32,48 @@ What changed from 1.1
   while rst_n is high, and test_mode_access runs inside test_mode, since
   the sign-off takes twelve runs at most. ``make unit`` has a CORDIC check
   against the model.
+- The clock tree stage splits each clock gate's registers into groups no
+  wider than 250 um and gives each group beyond the first a copy of the
+  gate, which keeps clk's insertion delay within the port budgets'
+  allowances (plan, Clocking).
+- ``make scan-in-proof`` proves the final netlist with the gate copies
+  merged into their gates against the RTL, and the merged netlist against
+  the final one register by register; ``make scan-in-proof-fails`` also
+  plants a copy with another gate's enable.
 
 Views of 1.2
 ------------
 
 The table is written by ``scripts/handoff_manifest.py table`` from the
-manifest of commit 418e2f2e978e, 24 files and 393,144,056 bytes.
+manifest of commit 9749be27121a, 24 files and 394,518,272 bytes.
 
 ==================================== =========== ================================================================
 File                                 Bytes       SHA-256
 ==================================== =========== ================================================================
-gds/vimba_chip.gds                   131,019,630 059ed65920cf0826b7c71b8f8381452b4ee48727aab58884eb0216563b9150a0
-gds/vimba_core.gds                   65,242,030  d99f52497631400dc5db436755c656a9531ba0d2874a6ccff2f172400dcdbf23
-lef/vimba_core.lef                   49,321      1eed425cea36661f541fd63d71883f88524fd5dca9c01e676669ba6386bfcbac
-lib/vimba_core_fast.lib              182,923     efc6875dde36d9fd0241906e0bb9f254c376ef3056db18f73874c74c3e7b0019
-lib/vimba_core_slow.lib              184,349     eb8967beeda7e8a8b37040e355e84ad6d61f99046a688dfada7d4e1e3cc3d542
-lib/vimba_core_typ.lib               183,578     e9a825b028deee878d1c1c92310996bcdff3823aad0a6a32138b7a8919421af1
+gds/vimba_chip.gds                   131,383,952 ed55e4a406740b8fa8d34289371def884cb0ff41d3217d6b7ba02f039a859e89
+gds/vimba_core.gds                   65,781,980  286245e22aa48290eaf88e7fa3f3b85ab43471df0f5ac7144d06e2f7b489ce39
+lef/vimba_core.lef                   49,007      39502b964e71a70b7b143d7041af82a40a22a54744d49bdcf4ae23b484d7afa2
+lib/vimba_core_fast.lib              185,460     1f5dc6f5ed9d2865c9315901062565922bf9ee46c35d60292979f09726acf080
+lib/vimba_core_slow.lib              184,724     87ecd12407cd2226b8bf6ae418c71f6c45486e309ed645403adfb1edeb00a346
+lib/vimba_core_typ.lib               184,931     a8205f13c9c7aac4522ef9e5ba842132e939110195a5d9b10c67098a3e27130e
 sdc/vimba_chip_capture.sdc           13,984      7c2c9109bf677e19b052d10a5426948c21aa7f02a97e91c2205178f7556dc6e9
 sdc/vimba_chip_func.sdc              18,936      f9e51351182199ee3a26a2995a8c15f33df0d049ec911589f044002e0b73113b
 sdc/vimba_chip_mbist.sdc             18,936      f9e51351182199ee3a26a2995a8c15f33df0d049ec911589f044002e0b73113b
 sdc/vimba_chip_shift.sdc             13,984      e0bc02aac423f314826042681fc99c61be9a416b1c443f28ef25dd7280c5c97d
-sdc/vimba_core_capture.sdc           20,495      64fc48772cb39b936c9e4e5698bbf512bf1eb0de2bb982158992e1943a1523ea
-sdc/vimba_core_func.sdc              510,278     0b3549be944eecd5c58868e3c9cff5f362525795108c6d9487c97d9b7fca02a1
-sdc/vimba_core_mbist.sdc             510,346     c4cd8ef05e0b57eda30051666adeeed265646b6380743ece088a97e04783b670
-sdc/vimba_core_shift.sdc             20,495      38d90f74bdb5ef93846c26f2ddc4337f4f917cac546df46f743e08fb668286bf
-spef/vimba_chip_fast_1p32V_m40C.spef 224,862     cc8112ee0652f728d277aa58a74417d62223b20ca95e69b0bfdd4aa77ac16b04
-spef/vimba_chip_slow_1p08V_125C.spef 224,862     350ce3b38274fca3e51719d19d62d2556aa25ef81b89c0446b2245e4fc7889bb
-spef/vimba_chip_typ_1p20V_25C.spef   224,859     f2fcb8d4d76ea7362a7080336af5b7821ae34459c9d373d7e0a23313cb84c974
-spef/vimba_core_fast_1p32V_m40C.spef 56,384,069  39f98c980dd021eca67ca4e15eab39c4b7ad220997c87b89c9521517d5c313e7
-spef/vimba_core_slow_1p08V_125C.spef 56,384,069  8462e7c1f10ce3e370d540f4eea3990bdb985f03fdf536f8e9a562a7a6e90053
-spef/vimba_core_typ_1p20V_25C.spef   56,384,066  6ec3eb91b044859c875f3dc4c05cf17a41ee204cb4f661b9ccad7e538cf70ac3
+sdc/vimba_core_capture.sdc           21,083      e8ff3bd4c0372b3359b445cdd9b8dcbe17ad809c0ad79eea0f235799486d2e17
+sdc/vimba_core_func.sdc              510,828     346d6c7b1444a37b4561ca132b6a8646e1eaa02613467032c3b0d3fc86d9b3d9
+sdc/vimba_core_mbist.sdc             510,896     871d9a75151cbd164e83b32b344cda68cde9848248b511c264bec89dcd1b3035
+sdc/vimba_core_shift.sdc             21,083      efa37ba7ad57c3127f2bc64a6d69cfef14612ad1c10a6367b665402f5687d004
+spef/vimba_chip_fast_1p32V_m40C.spef 224,862     772b35093865af3cc690daef0d724960245c230cea80a7bcaff2f63fdd95e9dd
+spef/vimba_chip_slow_1p08V_125C.spef 224,862     082b14d18d7e55549b7b6806ed88100098eb4a00561f722d8e5bbcee76568b54
+spef/vimba_chip_typ_1p20V_25C.spef   224,859     50855a33ed47ca27feda56eae38674aeca55243f0c767c89e7de661cc9bb6087
+spef/vimba_core_fast_1p32V_m40C.spef 56,557,928  3ba76e40e23f807fe3325187f2981c72cb03e883e21f649474d79a6742db6c8b
+spef/vimba_core_slow_1p08V_125C.spef 56,557,928  d0c766cd0eb22475316c9b6d1cfee6b46c27fb0c1168d8c93767d3f918641943
+spef/vimba_core_typ_1p20V_25C.spef   56,557,925  36710c3ce356f43699ac4fea9bd600ef63df43af82fe7ad92edd24e648bbaf1c
 verilog/vimba_chip.v                 319,573     7cd475b35cb8850aedd512e4a43af9c1c83fdf1ed78b973970de42fe125c6f70
 verilog/vimba_chip_pg.v              552,941     d059a47ff5a45813a62be47f5a899e93cee4cb1a8a3207f95d94682ab49d86d4
-verilog/vimba_core.v                 10,556,243  42c4a3485032ac560b9556ba3e4bc54551e5fd614c82ae072587e6ee6caec1fa
-verilog/vimba_core_pg.v              13,899,227  4c21f33ac93b5fe74fcc25cb02b2ab5926bdea71ca744d6c0364a1ce18fe5638
+verilog/vimba_core.v                 10,553,431  39a378169da5b8a4cbe0d26cc2f2b347621375d4e372467601b1aac04d4ecff9
+verilog/vimba_core_pg.v              13,844,179  70fb5d05c6371d7dddc0946ebdd6c26552361db623b06b3e65d0f46d8e55eb6b
 ==================================== =========== ================================================================
 
 The manifest names the two sign-off reports that judged these views, with
@@ -74,20 +84,17 @@ and 0 problems.
 Known limitations of 1.2
 ------------------------
 
-- Release 1.2 is not signed off: on the layouts core-29 and chip-16
-  (commit dca5d9b, clock gate copies ahead of the clk tree) both levels
-  end SIGNOFF PASS and make clock-tree passes, but make scan-in-proof ends
-  undecided, so make signoff fails (signoff/pending). The views above are
-  those of core-28 and chip-15, whose clk tree missed its allowance, and
-  were not gathered again from core-29.
-- clk's mean insertion delay at the core's registers is over the
-  allowance that the port budgets assume at every corner (2.426 against
-  2.2 ns at slow, make clock-tree), although both levels and the flat
-  timing at the chip's pins meet every port.
+- clk's mean insertion delay at the core's registers is within the
+  allowance that the port budgets assume by only 0.014, 0.007 and
+  0.062 ns at slow, typ and fast (2.186, 1.393 and 0.938 ns against 2.2,
+  1.4 and 1.0 ns, make clock-tree).
+- The clock tree stage adds 149 copies of 77 clock gates, which the RTL
+  does not have: the proof of scan_in's multicycle path takes the final
+  netlist with the copies merged into their gates, and proves the merge
+  by a second, paired job.
 - The general mutant draws catch exactly 26 of 30 at both levels.
-- The bench's twelve runs took 384 s at the core, over the 40 s aim.
-- The setup repair buffers rose to 7,640, and the power over the window
-  to 15.48 mW, with the longer clock tree.
+- The bench's twelve runs took 178 s at the core, over the 40 s aim.
+- The power over the window is 15.44 mW at the core (1.1: 14.81 mW).
 - The limitations of 1.1 below that concern the lock-up latches, the
   ungated SRAM read registers, the utilization, the four-state workload,
   the strap via stacks and the per-channel state still hold.

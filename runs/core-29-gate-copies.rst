@@ -136,3 +136,57 @@ and 15.504 mW at the chip (15.482, 15.538); 47,061 placed cells and
 863,696 um2 (47,427, 855,638); mutants 26 of 30 and 18 of 20 at the core,
 26 of 30 and 19 of 20 at the chip, the same survivors; bench 345 s at the
 core.
+
+The scan_in proof with the copies merged
+----------------------------------------
+
+On core-29 the job against the RTL ended undecided, and its diagnosis
+named 321 registers with no partner in the RTL, the 149 copies among
+them, and 153 compare points left unmatched. The proof now runs in two
+jobs (``tools/equiv.mk``, commits 923b25b and a7a5a3b):
+
+- ``scripts/merge_gate_copies.py`` writes the final netlist with each copy
+  removed and the nets of its gated clock driven by its gate's: 149 copies
+  merged into 77 gates. The job of before proves that netlist equal to the
+  RTL, with scan_en held at 0 and scan_in free: EQUIVALENT (exit 0), 18
+  outputs and 3,672 SRAM pins, in 17 s of wall time at 8 threads, where
+  the same job on the netlist with the copies had run out of its 1,426 s
+  budget.
+- A second job proves the merged netlist equal to the final one register
+  by register (registers paired, copies of a clock gate allowed, no input
+  held): EQUIVALENT (exit 0), 7,487 registers paired, 149 copies, 40,522
+  points, in about a second.
+- ``make scan-in-proof-fails`` keeps its first case (scan_in[0] ORed into
+  the data of u_status_out/alert[0]: NOT-EQUIVALENT, exit 1, at alert[0]
+  after 6 frames) and adds a second: a copy of the final netlist in which
+  the copy u_capture/g_channel[0].u_channel_gate.u_icg_split1 takes the
+  enable of channel 1's gate. The paired job refuses it with exit 2 and
+  the reason unmatched-registers, naming that copy, which the claim
+  requires.
+
+Whole run with the proof
+------------------------
+
+Both levels were built again from an empty build folder (commit 365eae9,
+whose layout inputs are those of dca5d9b; core in about 3 minutes, chip in
+about 7), and ``make signoff SIGNOFF_FLAGS="--record -j 12" THREADS=4`` ran
+on commit 3c9b7f9 in 78 min:
+
+- ``SIGNOFF PASS vimba_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
+- ``SIGNOFF PASS vimba_chip: 30 passed; not applicable: frozen, rebuilt, faults, record``
+- The record wrote the same 17 figures at each level as the run on
+  dca5d9b: runs/signoff.csv did not change.
+- make exited 0: gate and gate-fails (chains of 1,796/1,796/1,796/1,795
+  flops, MBIST passes), targets-check (0 of 6 failed), flat-timing
+  (0 failures, setup +0.937 ns, hold +0.086 ns), clock-tree (clk
+  2.186 / 1.393 / 0.938 ns against 2.2 / 1.4 / 1.0 ns; enable checks
+  +0.857 ns setup at slow, +0.312 ns hold at fast), pad-list,
+  cell-classes, scan-in-proof, power-units and every -fails target
+  passed.
+- The bench's runs took 178 s at the core and 216 s at the chip; static
+  drop at 1.25 times power VDD 2.0 mV and VSS 2.2 mV (targets-check);
+  6,987 setup repair buffers, and 153 lock-up latches with 105 tie cells
+  (5,204 um2) (cell-classes).
+- ``make handoff`` on commit 9749be2 wrote 24 views with the manifest of
+  that commit (not dirty), both verdicts PASS, 0 of 50 and 55 inputs
+  changed.

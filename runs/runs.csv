@@ -42,5 +42,5 @@ core-27-one-bench,core-27's layout with the testbench of 266fab3 (eleven runs),r
 chip-14-one-bench,chip-14's layout with the testbench of 266fab3 (eleven runs),detailed route and GDS with fill (not rebuilt); whole run and release run SIGNOFF PASS,1.298,0.00,1.022,0,0,,signoff-07-release-1.1.rst
 core-28-rtl-mends,RTL of bd56dae with the three mends,routed with ECOs from an empty build folder; whole run SIGNOFF PASS,0.248,0.00,0.074,0,0,855638,signoff-08-rtl-mends.rst
 chip-15-rtl-mends,pads and the partition of core-28,detailed route and GDS with fill; whole run SIGNOFF PASS,1.062,0.00,0.867,0,0,,signoff-08-rtl-mends.rst
-core-29-gate-copies,RTL of bd56dae; clock gate copies of dca5d9b,routed with ECOs (stages from the clock tree on rebuilt); whole run SIGNOFF PASS; make clock-tree passes; scan-in-proof inconclusive,0.871,0.00,0.086,0,0,863696,core-29-gate-copies.rst
+core-29-gate-copies,RTL of bd56dae; clock gate copies of dca5d9b,routed with ECOs (stages from the clock tree on rebuilt); whole run SIGNOFF PASS; make clock-tree passes; scan-in-proof inconclusive on dca5d9b and passes with the copies merged on 3c9b7f9 (rebuilt from an empty build folder to the same 17 recorded figures),0.871,0.00,0.086,0,0,863696,core-29-gate-copies.rst
 chip-16-gate-copies,pads and the partition of core-29,detailed route and GDS with fill; whole run SIGNOFF PASS,1.431,0.00,0.754,0,0,,core-29-gate-copies.rst
