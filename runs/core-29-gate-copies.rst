@@ -190,3 +190,18 @@ on commit 3c9b7f9 in 78 min:
 - ``make handoff`` on commit 9749be2 wrote 24 views with the manifest of
   that commit (not dirty), both verdicts PASS, 0 of 50 and 55 inputs
   changed.
+
+Release run
+-----------
+
+A clean clone of commit 9749be2, with an empty build folder and an empty
+HOME, ran ``make signoff SIGNOFF_FLAGS="--release -j 12" THREADS=4
+PYTHON=/usr/bin/python3`` in 97 min, building both levels on the way:
+
+- ``SIGNOFF PASS vimba_core: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``
+- ``SIGNOFF PASS vimba_chip: 30 passed; not applicable: lock, frozen, rebuilt, faults``
+- The record matched 19 of 19 figures at each level, and make exited 0
+  with every project check passed, scan-in-proof and clock-tree included.
+- The clone's final DEF and netlist of the core and final DEF of the chip
+  are byte-equal to those of the build above, and so is the core's
+  picture.
