@@ -9,8 +9,9 @@ of the clk tree (commit dca5d9b). Both levels were built from an empty
 build folder, and ``make signoff`` with the record on commit 3c9b7f9
 ended SIGNOFF PASS at both levels, with every project check passed and
 the recorded figures unchanged; a clean clone of commit 9749be2 with an
-empty HOME rebuilt both levels byte for byte and ended SIGNOFF PASS at
-both under the release bars, matching every recorded figure (run record
+empty HOME rebuilt both levels to byte-equal DEFs and core netlist and
+to GDS files of the same layout (KLayout's layout compare; the files'
+bytes differ), and ended SIGNOFF PASS at both under the release bars, matching every recorded figure (run record
 "Clock gate copies for the clk insertion allowance"). ``make handoff``
 then gathered the views below from the first build.
 

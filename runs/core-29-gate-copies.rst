@@ -204,4 +204,7 @@ PYTHON=/usr/bin/python3`` in 97 min, building both levels on the way:
   with every project check passed, scan-in-proof and clock-tree included.
 - The clone's final DEF and netlist of the core and final DEF of the chip
   are byte-equal to those of the build above, and so is the core's
-  picture.
+  picture. The final GDS files of both levels differ in their bytes (3,000
+  bytes of the core's, most of the chip's), and KLayout's layout compare
+  (LayoutDiff, run by hand, not in the tree) found each the same layout as
+  the main build's, 499 and 573 cells.
